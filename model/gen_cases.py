@@ -1,0 +1,374 @@
+"""Generate the bench cases in tests/cases from synthetic TRN traffic and the reference model."""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+from model import tumen_model as tm
+
+COLUMN = 8
+SUBFIELD_COLUMNS = tm.SUBFIELD_SAMPLES // COLUMN
+SEND_AHEAD = 40
+TAIL_COLUMNS = 64
+MARKER_LINE = "80808080" * 4
+
+FLAG_DROPPED = 1
+FLAG_ABORTED = 2
+FLAG_CORE_RESET = 4
+
+
+class Channel:
+    """Multipath channel of one AWV, with delays and phases that drift per subfield."""
+
+    def __init__(self, rng, paths=None):
+        if paths is not None:
+            self.paths = [(gain, delay, 0.0, 0.0) for gain, delay in paths]
+            return
+        count = rng.randint(2, 4)
+        delay = rng.uniform(6.0, 40.0)
+        amplitude = rng.uniform(30.0, 45.0)
+        self.paths = []
+        for k in range(count):
+            gain = amplitude * cmath.exp(2j * math.pi * rng.random())
+            drift = rng.uniform(-0.15, 0.15)
+            turn = math.radians(rng.uniform(-4.0, 4.0))
+            self.paths.append((gain, delay, drift, turn))
+            delay += rng.uniform(4.0, 28.0)
+            amplitude *= rng.uniform(0.35, 0.8)
+
+    def at(self, time):
+        """Paths (gain, delay) at a time counted in subfield periods."""
+        return [(gain * cmath.exp(1j * turn * time), max(delay + drift * time, 0.0))
+                for gain, delay, drift, turn in self.paths]
+
+
+class Epoch:
+    """Columns between one alignment marker and the next."""
+
+    def __init__(self, marker_line):
+        self.marker_line = marker_line
+        self.subfields = []
+        self.columns = 0
+
+
+class CaseBuilder:
+    """Collects the subfields and strobes of one case and renders its files."""
+
+    def __init__(self, name, seed, writes, noise=2.0, rotate=True):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.writes = writes
+        self.noise = noise
+        self.rotate = rotate
+        self.config = tm.Config()
+        for address, data in writes:
+            self.config.write(address, data)
+        self.channels = {}
+        self.epochs = [Epoch(0)]
+        self.strobes = []
+
+    @property
+    def epoch(self):
+        return self.epochs[-1]
+
+    def line(self, sample):
+        """Line of lanes.hex that holds this sample of the current epoch."""
+        return self.epoch.marker_line + 1 + sample // COLUMN
+
+    def last_start(self):
+        starts = [s["start"] for s in self.epoch.subfields if s["transmit"]]
+        return starts[-1] if starts else None
+
+    def subfield(self, awv, start=None, gap=0, flags=0, paths=None):
+        """Add a transmitted subfield and its strobe; start defaults to back-to-back plus gap."""
+        if start is None:
+            previous = self.last_start()
+            start = SUBFIELD_COLUMNS * COLUMN * 2 if previous is None else previous + tm.SUBFIELD_SAMPLES + gap
+        if awv not in self.channels:
+            self.channels[awv] = Channel(self.rng)
+        channel = Channel(self.rng, paths) if paths is not None else self.channels[awv]
+        self.epoch.subfields.append({"start": start, "awv": awv, "channel": channel, "transmit": True})
+        self.strobe(awv, start, self.line(start) - SEND_AHEAD, flags)
+        self.epoch.columns = max(self.epoch.columns, (start + tm.SUBFIELD_SAMPLES) // COLUMN + 1)
+        return start
+
+    def strobe(self, awv, start, send_line, flags):
+        """Add a strobe for a start sample of the current epoch."""
+        self.strobes.append({"send_line": send_line, "awv": awv, "start": start, "flags": flags,
+                             "epoch": len(self.epochs) - 1, "order": len(self.strobes)})
+
+    def gap(self, columns):
+        """Extend the current epoch by columns of noise."""
+        self.epoch.columns += columns
+
+    def marker(self):
+        """Close the epoch and start a new one with a marker column."""
+        self.epochs.append(Epoch(self.epoch.marker_line + 1 + self.epoch.columns))
+
+    # rendering
+
+    def chips(self):
+        """Complex chips of one subfield with the block signs of the configuration."""
+        chips = np.zeros(tm.SUBFIELD_SAMPLES, dtype=complex)
+        for block, sequence in enumerate(tm.BLOCK_SEQUENCES):
+            sign = -1 if 1 <= block <= 4 and self.config.block_negated(block) else 1
+            chips[tm.BLOCK * block:tm.BLOCK * (block + 1)] = sign * np.array(sequence)
+        if self.rotate:
+            chips *= 1j ** (np.arange(tm.SUBFIELD_SAMPLES) % 4)
+        return chips
+
+    def render(self, epoch):
+        """Quantized I and Q samples of one epoch."""
+        length = epoch.columns * COLUMN
+        received = np.zeros(length + 256, dtype=complex)
+        chips = self.chips()
+        for sub in epoch.subfields:
+            time = (epoch.marker_line + 1 + sub["start"] // COLUMN) / SUBFIELD_COLUMNS
+            for gain, delay in sub["channel"].at(time):
+                whole = int(math.floor(delay))
+                fraction = delay - whole
+                first = sub["start"] + whole
+                received[first:first + tm.SUBFIELD_SAMPLES] += gain * (1.0 - fraction) * chips
+                received[first + 1:first + 1 + tm.SUBFIELD_SAMPLES] += gain * fraction * chips
+        received = received[:length]
+        noise = np.array([[self.rng.gauss(0.0, self.noise) for _ in range(2)] for _ in range(length)])
+        samples_i = np.clip(np.round(received.real + noise[:, 0]), -127, 127).astype(np.int64)
+        samples_q = np.clip(np.round(received.imag + noise[:, 1]), -127, 127).astype(np.int64)
+        return samples_i, samples_q
+
+    def check_strobes(self, order):
+        """Hold every strobe to the rules that keep the outcome independent of lane timing."""
+        active_line = {}
+        for strobe in order:
+            epoch = self.epochs[strobe["epoch"]]
+            start_line = epoch.marker_line + 1 + strobe["start"] // COLUMN
+            previous = active_line.get(strobe["epoch"])
+            if strobe["flags"] & FLAG_DROPPED:
+                continue
+            if start_line - strobe["send_line"] < 32:
+                raise ValueError(f"{self.name}: strobe for {strobe['start']} is sent too late")
+            if strobe["send_line"] < epoch.marker_line + SEND_AHEAD:
+                raise ValueError(f"{self.name}: strobe for {strobe['start']} is sent too close to the marker")
+            if previous is not None:
+                if strobe["send_line"] < previous[0] + 20:
+                    raise ValueError(f"{self.name}: strobe for {strobe['start']} is sent too early")
+                if strobe["start"] - previous[1] < tm.SUBFIELD_SAMPLES:
+                    raise ValueError(f"{self.name}: subfield at {strobe['start']} overlaps")
+            active_line[strobe["epoch"]] = (start_line, strobe["start"])
+
+    def build(self):
+        """Run the model over the case and return the file contents as lists of lines."""
+        for epoch in self.epochs:
+            epoch.columns += TAIL_COLUMNS if epoch is self.epochs[-1] else 0
+        order = sorted(self.strobes, key=lambda s: (s["send_line"], s["order"]))
+        self.check_strobes(order)
+
+        lanes = []
+        samples = []
+        for epoch in self.epochs:
+            samples_i, samples_q = self.render(epoch)
+            samples.append((samples_i, samples_q))
+            lanes.append(MARKER_LINE)
+            for w in range(epoch.columns):
+                words = []
+                for k in range(4):
+                    n = COLUMN * w + 2 * k
+                    words.append((int(samples_i[n]) & 0xFF) | ((int(samples_q[n]) & 0xFF) << 8)
+                                 | ((int(samples_i[n + 1]) & 0xFF) << 16) | ((int(samples_q[n + 1]) & 0xFF) << 24))
+                lanes.append("".join(f"{word:08x}" for word in reversed(words)))
+
+        model = tm.TumenModel()
+        for address, data in self.writes:
+            model.write(address, data)
+        corrections = []
+        report = []
+        summary = []
+        for strobe in order:
+            flags = strobe["flags"]
+            if flags & FLAG_CORE_RESET:
+                model.core_reset()
+            if flags & FLAG_DROPPED:
+                summary.append((strobe, "dropped"))
+                continue
+            if flags & FLAG_ABORTED:
+                model.abort(strobe["awv"])
+                summary.append((strobe, "aborted"))
+                continue
+            samples_i, samples_q = samples[strobe["epoch"]]
+            result = model.process(samples_i, samples_q, strobe["start"], strobe["awv"])
+            corrections.extend(result.corrections)
+            report.extend(result.report)
+            summary.append((strobe, f"seq {result.sequence} first {int(result.first)} "
+                                    f"paths {len(result.corrections)} taps {[p.tap for p in result.peaks]}"))
+
+        files = {
+            "config.hex": [f"{address:03x}{data:08x}" for address, data in self.writes],
+            "lanes.hex": lanes,
+            "strobes.hex": [f"{s['flags']:02x}{s['send_line']:04x}{s['awv']:02x}{s['start'] & 0xFFFF:04x}"
+                            for s in order],
+            "corr.hex": [f"{awv:02x}{path:02x}{delay:04x}{phase:04x}" for awv, path, delay, phase in corrections],
+            "report.hex": [f"{last:01x}{word:016x}" for last, word in report],
+        }
+        meta = [len(files["lanes.hex"]), len(files["strobes.hex"]), len(files["corr.hex"]),
+                len(files["report.hex"]), len(files["config.hex"]), int(self.config.cir), 0, 0]
+        files["meta.hex"] = [f"{value:08x}" for value in meta]
+        return files, summary
+
+
+# registers
+
+CTRL = 0x004
+SIGNS = 0x008
+FOLD = 0x00C
+TRACK = 0x010
+
+
+def case_workload():
+    case = CaseBuilder("workload", 101, [(CTRL, 0x1)])
+    awvs = [3, 17, 17, 42, 5, 63, 0, 3, 17, 28, 28, 9, 42, 5, 3, 63, 0, 9, 28, 17, 5, 42, 3, 3]
+    parity_steps = {6: 1, 13: 3, 19: 1}
+    for k, awv in enumerate(awvs):
+        case.subfield(awv, start=811 if k == 0 else None, gap=parity_steps.get(k, 0))
+    return case
+
+
+def case_cir():
+    case = CaseBuilder("cir", 202, [(CTRL, 0x3)])
+    case.subfield(12, start=960)
+    case.subfield(40)
+    case.subfield(12, gap=8 * 150 + 5)
+    case.subfield(7, gap=8 * 220)
+    case.subfield(40)
+    case.subfield(12)
+    case.subfield(7, gap=8 * 300 + 2)
+    case.subfield(40, gap=8 * 120)
+    return case
+
+
+def case_strobes():
+    case = CaseBuilder("strobes", 303, [(CTRL, 0x1)])
+    case.subfield(21, start=1003)
+    second = case.subfield(22)
+
+    # colliding: lands inside the active subfield
+    case.strobe(30, second + 600, case.line(second) + 35, FLAG_DROPPED)
+    third = case.subfield(23, gap=8 * 130)
+
+    # late: its start has already left the deskew
+    late = third + 900
+    case.strobe(31, late, case.line(late) + 14, FLAG_DROPPED)
+    fourth = case.subfield(21, gap=8 * 100 + 1)
+
+    # pending full: a second strobe in the same line as the fourth's
+    case.strobe(32, fourth + tm.SUBFIELD_SAMPLES, case.line(fourth) - SEND_AHEAD, FLAG_DROPPED)
+    case.subfield(22)
+    fifth = case.subfield(23)
+    case.strobe(33, fifth - 8 * 10, case.line(fifth) + 12, FLAG_DROPPED)
+    case.subfield(21)
+    sixth = case.subfield(22, gap=8 * 60)
+    case.strobe(34, sixth + 500, case.line(sixth) + 30, FLAG_DROPPED)
+    case.subfield(23)
+    case.subfield(21)
+    return case
+
+
+def case_realign():
+    case = CaseBuilder("realign", 404, [(CTRL, 0x1)])
+    case.subfield(8, start=700)
+    case.subfield(9)
+    case.subfield(10)
+    case.subfield(8)
+    case.subfield(11, gap=8 * 40 + 3, flags=FLAG_ABORTED)
+    case.gap(200)
+    case.marker()
+    case.subfield(11, start=8 * 90 + 6)
+    case.subfield(8)
+    case.subfield(11)
+    case.subfield(9)
+    case.subfield(11)
+    case.subfield(10)
+    return case
+
+
+def case_reset():
+    case = CaseBuilder("reset", 505, [(CTRL, 0x1)])
+    case.subfield(50, start=777)
+    case.subfield(51)
+    case.subfield(50)
+    case.subfield(52)
+    case.subfield(51)
+    case.subfield(50, gap=8 * 240, flags=FLAG_CORE_RESET)
+    case.subfield(51)
+    case.subfield(52)
+    case.subfield(50)
+    case.subfield(53, gap=8 * 30, flags=FLAG_ABORTED | FLAG_CORE_RESET)
+    case.subfield(51, gap=8 * 240 + 1)
+    case.subfield(50)
+    case.subfield(51)
+    return case
+
+
+def case_single_path():
+    case = CaseBuilder("single_path", 606, [(CTRL, 0x1), (FOLD, 0x0)], noise=1.0)
+    gain = 50 * cmath.exp(1j * math.radians(-120.0))
+    delays = [20, 20, 20, 21, 21, 21, 22, 22, 22]
+    for k, delay in enumerate(delays):
+        case.subfield(7, start=900 if k == 0 else None, gap=1 if k == 4 else 0, paths=[(gain, float(delay))])
+    return case
+
+
+def case_config():
+    writes = [(CTRL, 0x0), (SIGNS, 0x1A), (FOLD, 0x1), (TRACK, 0x331)]
+    case = CaseBuilder("config", 707, writes, rotate=False)
+    awvs = [33, 34, 33, 34, 35, 33, 35, 34, 33, 35, 34, 33]
+    for k, awv in enumerate(awvs):
+        case.subfield(awv, start=1100 if k == 0 else None, gap=8 * 20 + 1 if k == 6 else 0)
+    return case
+
+
+def case_saturate():
+    case = CaseBuilder("saturate", 808, [(CTRL, 0x1)])
+    awvs = [1, 2, 2, 14, 60, 1, 33, 14, 2, 60, 1, 33, 2, 14, 1, 60]
+    for k, awv in enumerate(awvs):
+        case.subfield(awv, start=730 if k == 0 else None, gap=3 if k == 9 else 0)
+    return case
+
+
+CASES = [case_workload, case_cir, case_strobes, case_realign, case_reset, case_single_path,
+         case_config, case_saturate]
+
+
+def write_cases(directory, verbose=False):
+    """Generate every case into directory/<case>/."""
+    for make in CASES:
+        case = make()
+        files, summary = case.build()
+        folder = os.path.join(directory, case.name)
+        os.makedirs(folder, exist_ok=True)
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
+        counts = ", ".join(f"{name} {len(lines)}" for name, lines in sorted(files.items()) if name != "meta.hex")
+        print(f"{case.name}: {counts}")
+        if verbose:
+            for strobe, outcome in summary:
+                print(f"  line {strobe['send_line']:5d} flags {strobe['flags']} awv {strobe['awv']:2d} "
+                      f"start {strobe['start']:5d}: {outcome}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--verbose", action="store_true")
+    arguments = parser.parse_args()
+    write_cases(arguments.out, arguments.verbose)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
