@@ -43,7 +43,7 @@ class Channel:
 
     def at(self, time):
         """Paths (gain, delay) at a time counted in subfield periods."""
-        return [(gain * cmath.exp(1j * turn * time), max(delay + drift * time, 0.0))
+        return [(gain * cmath.exp(1j * turn * time), min(max(delay + drift * time, 0.0), 110.0))
                 for gain, delay, drift, turn in self.paths]
 
 

@@ -1,0 +1,250 @@
+Tumen-BTP verification
+======================
+
+The RTL is checked against a bit-exact Python reference model of the core. The model takes the
+sample stream, the strobes and the configuration, and gives the corrections and report words that
+the block must produce. A generator builds synthetic TRN traffic through multipath channels, lays
+it into lane words, runs the model and writes the result as case files in ``tests/cases/``. The
+top-level testbench plays the lanes, the timing-recovery block and the MAC from these files and
+compares every correction and report word. Where the model and the specification differ, the
+specification is right.
+
+Reference model
+---------------
+
+The model is the package ``model/`` (Python 3 with numpy). It has one plain function per unit, so
+that a unit testbench can call the step it needs, and a class ``TumenModel`` that holds the block
+state and processes one accepted subfield at a time. Complex values are ``(I, Q)`` integer pairs,
+and every function follows the arithmetic of the specification exactly.
+
+==================================================  ==============================================
+function                                            returns
+==================================================  ==============================================
+``golay_pair()``, ``GA128``, ``GB128``              Ga128 and Gb128 from the recursion
+``golay_complementary(a, b)``                       the complementary test of a pair
+``derotate(i, q, n)``                               (I, Q) times (-j)^n
+``correlate(si, sq, start, block, derot)``          C_b(d), d = 0..127, summed directly
+``correlate_stream(si, sq, start, block, derot)``   the same from ``TwoPhaseCorrelator``
+``TwoPhaseCorrelator.step(pair)``                   Ga and Gb outputs of both phases for one cycle
+``cir(si, sq, start, config)``                      the 128 taps, rounded, signed and turned by j^d
+``pack_taps(taps)``                                 the 64 CIR words
+``fold(old, cir, shift, valid)``                    the new history taps
+``powers(taps)``, ``peak_list(taps, num_paths)``    P(d), and the running list as ``Peak`` entries
+``interpolate(peak)``, ``divide_restoring(n, d)``   measured delay in Q7.8, and q bit by bit
+``cordic_phase(i, q)``                              phase in 2^-16 turn, twelve iterations
+``track_update(slots, peaks, first, config)``       new ``Slot`` states and a ``SlotResult`` per slot
+``corrections(awv, results)``                       (awv, slot, delay, phase) in slot order
+``report_words(awv, start, seq, first, results,     the full report as (last, word) pairs
+cir_words)``
+==================================================  ==============================================
+
+The samples ``si`` and ``sq`` are integer arrays indexed by sample index since the last marker.
+``Config`` holds the configuration registers and applies AHB writes by address.
+
+``TumenModel(num_paths=3)`` keeps the history and valid flag of every AWV, the track slots, the
+sequence counter and the configuration. Its methods are ``write(address, data)``,
+``process(si, sq, start, awv)``, which returns a ``SubfieldResult`` with the CIR, the history,
+the peak list, the slot results, the corrections and the report, ``abort(awv)`` for a subfield
+lost to an alignment loss, and ``core_reset()``.
+
+The model has no notion of cycles. Whether a strobe is accepted, and whether a subfield is
+aborted, is decided by the case (see the strobe flags below), and the model only processes the
+subfields that are accepted and complete.
+
+Readings of the specification
+-----------------------------
+
+A few points are open to more than one reading. The model takes these:
+
+- The sequence number of a report is the count of completed subfields including its own, so the
+  first report after a core reset carries 1.
+- A slot that becomes invalid keeps its old state RAM contents apart from the valid bit. Nothing
+  at the ports depends on them.
+- A peak that no slot claims and that finds no free slot is ignored. With at most NUM_PATHS peaks
+  in the list this never happens.
+- After a core reset the hclk side sends the configuration again, so the subfields that follow use
+  the configuration of ``config.hex``. The cases leave at least 200 columns between a core reset
+  and the next subfield.
+
+Self-test
+---------
+
+``python3 -m model.selftest``, run from the repository root, checks the model against facts that
+do not come from the model itself:
+
+==============  =====================================================================================
+check           what it shows
+==============  =====================================================================================
+golay           Ga128 and Gb128 are complementary (the autocorrelations add to 256 at lag 0, 0 elsewhere)
+correlator      the seven-stage delay-and-add structure gives exactly the direct C_b(d), for blocks 0
+                to 4, even and odd starts, derotation on and off, on random samples
+single_path     one path of gain 60 at 37 degrees, at delay 20 and then 21, derotation on: the
+                strongest peak is at the path's tap and its phase is within 2 degrees of 37
+divider         the restoring divider gives exactly the q of the interpolation formula (20,000 cases)
+==============  =====================================================================================
+
+The model also checks the Golay pair when it is imported. The current result:
+
+.. code-block:: text
+
+   golay: pass
+   correlator: pass
+   single path d=20: peak at tap 20, CIR (6144, 4608), phase 36.89 deg, error -0.11 deg
+   single path d=21: peak at tap 21, CIR (6144, 4608), phase 36.89 deg, error -0.11 deg
+   single_path: pass
+   divider: pass
+   SELFTEST PASS
+
+``python3 -m model.selftest --inject`` corrupts the input of every check (one Golay chip, one
+sample on the delay-and-add side, the j^d turn, one divider bit) and must end with SELFTEST FAIL,
+with each of the four checks failing. Without the j^d turn the phase at delay 21 is off by 90
+degrees.
+
+Stimulus
+--------
+
+A TRN subfield is sent as six blocks Ga, Gb, Ga, Gb, Ga, Gb of +1/-1 chips, each of blocks 1 to 4
+negated when its ``SIGNS`` bit is set, and chip m is multiplied by j^m (pi/2-BPSK). Each AWV has
+its own channel of 2 to 4 paths with complex gains and delays between 6 and 110 samples.
+From one subfield to the next the delays drift by up to 0.15 samples and the phases by up to
+4 degrees. A fractional delay is made by linear interpolation between the two neighbouring
+samples. Every subfield goes through the channel of its AWV, the outputs are added into one
+stream, gaps included, and Gaussian noise (sigma 2 LSB unless stated) is added. The stream is
+rounded and clipped to -127..127, so the marker value 0x80 never occurs in a sample.
+
+Sample index n is I and Q of lane k's word w when n = 8w + 2k (bits [15:0]) or 8w + 2k + 1
+(bits [31:16]), as in the specification (Lanes and samples). Each case uses its own fixed seed,
+so the files change only when the generator or the model changes.
+
+Case files
+----------
+
+Each case is a folder in ``tests/cases/`` with six files for ``$readmemh``: one hex value per
+line, no other text. All cases are for NUM_PATHS = 3.
+
+=================  ========================================================================
+file               one line
+=================  ========================================================================
+``meta.hex``       32 bits, eight lines (table below)
+``config.hex``     one AHB write before traffic, ``{addr[11:0], data[31:0]}``, 11 digits
+``lanes.hex``      one column in send order, ``{word3, word2, word1, word0}``, 32 digits
+``strobes.hex``    one strobe, ``{flags[7:0], send_line[15:0], 2'b0, awv[5:0], start[15:0]}``,
+                   12 digits
+``corr.hex``       one expected correction in output order,
+                   ``{2'b0, awv[5:0], 6'b0, path[1:0], delay[15:0], phase[15:0]}``, 12 digits
+``report.hex``     one expected report word in order, ``{3'b0, last, data[63:0]}``, 17 digits
+=================  ========================================================================
+
+===========  =============================================
+meta line    content
+===========  =============================================
+0            lines in ``lanes.hex``
+1            lines in ``strobes.hex``
+2            lines in ``corr.hex``
+3            lines in ``report.hex``
+4            lines in ``config.hex``
+5            flags, bit 0: CIR words in reports
+6, 7         0
+===========  =============================================
+
+``config.hex`` always writes ``CTRL``, even when it keeps its reset value. Line 0 of ``lanes.hex``
+is the marker column (``80808080`` on all four lanes), and word k of a line goes to lane k. Every
+lane clock cycle with ``lane_lock<k>`` high carries the next line, so the gaps between subfields
+are filled with noise columns. The testbench holds lock high for at least 16 lane cycles before
+line 0. A later marker column (in ``realign``) restarts the sample index at zero on the next line.
+
+``report.hex`` holds the complete reports as the block sends them without back-pressure. A run
+that forces expiry checks each report it receives against the full one: a truncated report is
+its first k words (k at least 1) and a status word with bit 0 set and k in bits [22:16], and a
+dropped report sends nothing.
+
+Strobes
+~~~~~~~
+
+The start line of a strobe is the line that holds its start sample, the marker line plus 1 plus
+start / 8 (rounded down). The testbench sends a strobe in a core cycle after every lane has driven
+line ``send_line`` and before every lane has driven line ``send_line`` + 8, in file order, one per
+cycle. For an accepted strobe ``send_line`` is 40 lines before its start line and at least 20
+lines after the previous subfield's start line, so up to 8 words of lane skew and any lane phase
+give the same outcome.
+
+=====  =================================================================================
+flag   meaning
+=====  =================================================================================
+0      the strobe is dropped: late (``send_line`` at least 12 lines after its start line),
+       colliding (its start is less than 768 samples ahead of the active subfield's start)
+       or pending full (a second strobe on the same ``send_line``)
+1      the subfield is aborted by a disturbance that the testbench makes during it: lock
+       loss, a lane reset, or a core reset when flag 2 is also set. The disturbance begins
+       between 20 and 80 lines after the start line.
+2      a core reset comes before this subfield, in the gap before its ``send_line``, or
+       during the subfield when flag 1 is also set. The model clears the history flags and
+       the sequence counter there.
+=====  =================================================================================
+
+A core reset in a gap begins at least 4 lines after the previous subfield's last line (its start
+line plus 96) and ends at least 40 lines before the next ``send_line``. Every gap before a flag 2
+strobe is at least 200 lines long.
+
+Cases
+-----
+
+Every case ends with 64 noise columns after its last subfield. Sizes are in lines of each file
+(the columns include the marker columns).
+
+===============  =======  =======  ===========  ============  ===================================
+case             columns  strobes  corrections  report words  covers
+===============  =======  =======  ===========  ============  ===================================
+``workload``     2472     24       72           120           back-to-back subfields over eight
+                                                              AWVs, the same AWV twice in a row
+                                                              (17, 28, 3), even and odd starts,
+                                                              default configuration
+``cir``          1744     8        24           552           ``CTRL.CIR`` set, 68-word reports,
+                                                              back-to-back pairs and gaps of 120
+                                                              to 300 columns, for back-pressure
+                                                              and truncation runs
+``strobes``      1441     15       30           50            ten accepted subfields with two
+                                                              late, two colliding and one
+                                                              pending-full strobe among them
+``realign``      1541     11       30           50            a subfield aborted (flag 1) on AWV
+                                                              11, 200 noise columns, a marker on
+                                                              line 809, six subfields of the new
+                                                              epoch; AWV 11 is a first update
+                                                              again, AWV 8 keeps its history
+``reset``        1921     13       36           60            a 240-column gap with a core reset
+                                                              before a flag 2 subfield, no marker,
+                                                              then a subfield aborted by a core
+                                                              reset (flags 1 and 2) and another
+                                                              gap; sequence numbers restart at 1
+``single_path``  1042     9        27           45            one path of gain 50 at -120 degrees
+                                                              at delays 20, 21 and 22 (three
+                                                              subfields each), ``FOLD.SHIFT`` 0,
+                                                              noise sigma 1: the phase stays at
+                                                              -120 degrees across the delay steps
+``config``       1375     12       36           60            ``CTRL`` 0 (derotation off),
+                                                              ``SIGNS`` 0x1A (blocks 1, 3, 4
+                                                              negated), ``FOLD`` 1, ``TRACK``
+                                                              0x331 (KA 1, KB 3, GATE 3)
+``saturate``     1693     16       48           80            back-to-back subfields for the run
+                                                              with lane clocks at four core periods
+===============  =======  =======  ===========  ============  ===================================
+
+In ``config`` the generator sends plain BPSK without the j^m rotation, because with derotation off
+a pi/2-BPSK subfield gives no clear peaks to track. ``CTRL.DEROT`` can only change through an AHB
+write in mid-traffic, which ``config.hex`` cannot express, so it stays off for the whole case.
+``CTRL.CLEAR`` is covered by the model (``TumenModel.write``) but not by a case, for the same
+reason.
+
+Regenerating the cases
+----------------------
+
+The case files are generated and committed. From the repository root:
+
+.. code-block:: text
+
+   python3 -m model.gen_cases --out tests/cases      # add --verbose for one line per strobe
+   python3 -m model.check_cases                      # regenerates into a temporary folder
+
+``check_cases`` prints CASES PASS when every file equals a fresh run, and otherwise names each file
+that differs, with its first differing line, and ends with CASES FAIL. It fails the same way on a
+missing case folder or file. A fresh generation takes about one second.
