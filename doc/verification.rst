@@ -17,26 +17,25 @@ that a unit testbench can call the step it needs, and a class ``TumenModel`` tha
 state and processes one accepted subfield at a time. Complex values are ``(I, Q)`` integer pairs,
 and every function follows the arithmetic of the specification exactly.
 
-==================================================  ==============================================
-function                                            returns
-==================================================  ==============================================
-``golay_pair()``, ``GA128``, ``GB128``              Ga128 and Gb128 from the recursion
-``golay_complementary(a, b)``                       the complementary test of a pair
-``derotate(i, q, n)``                               (I, Q) times (-j)^n
-``correlate(si, sq, start, block, derot)``          C_b(d), d = 0..127, summed directly
-``correlate_stream(si, sq, start, block, derot)``   the same from ``TwoPhaseCorrelator``
-``TwoPhaseCorrelator.step(pair)``                   Ga and Gb outputs of both phases for one cycle
-``cir(si, sq, start, config)``                      the 128 taps, rounded, signed and turned by j^d
-``pack_taps(taps)``                                 the 64 CIR words
-``fold(old, cir, shift, valid)``                    the new history taps
-``powers(taps)``, ``peak_list(taps, num_paths)``    P(d), and the running list as ``Peak`` entries
-``interpolate(peak)``, ``divide_restoring(n, d)``   measured delay in Q7.8, and q bit by bit
-``cordic_phase(i, q)``                              phase in 2^-16 turn, twelve iterations
-``track_update(slots, peaks, first, config)``       new ``Slot`` states and a ``SlotResult`` per slot
-``corrections(awv, results)``                       (awv, slot, delay, phase) in slot order
-``report_words(awv, start, seq, first, results,     the full report as (last, word) pairs
-cir_words)``
-==================================================  ==============================================
+============================================================  =================================================
+function                                                      returns
+============================================================  =================================================
+``golay_pair()``, ``GA128``, ``GB128``                        Ga128 and Gb128 from the recursion
+``golay_complementary(a, b)``                                 the complementary test of a pair
+``derotate(i, q, n)``                                         (I, Q) times (-j)^n
+``correlate(si, sq, start, block, derot)``                    C_b(d), d = 0..127, summed directly
+``correlate_stream(si, sq, start, block, derot)``             the same from ``TwoPhaseCorrelator``
+``TwoPhaseCorrelator.step(pair)``                             Ga and Gb outputs of both phases for one cycle
+``cir(si, sq, start, config)``                                the 128 taps, rounded, signed and turned by j^d
+``pack_taps(taps)``                                           the 64 CIR words
+``fold(old, cir, shift, valid)``                              the new history taps
+``powers(taps)``, ``peak_list(taps, num_paths)``              P(d), and the running list as ``Peak`` entries
+``interpolate(peak)``, ``divide_restoring(n, d)``             measured delay in Q7.8, and q bit by bit
+``cordic_phase(i, q)``                                        phase in 2^-16 turn, twelve iterations
+``track_update(slots, peaks, first, config)``                 new ``Slot`` states and a ``SlotResult`` per slot
+``corrections(awv, results)``                                 (awv, slot, delay, phase) in slot order
+``report_words(awv, start, seq, first, results, cir_words)``  the full report as (last, word) pairs
+============================================================  =================================================
 
 The samples ``si`` and ``sq`` are integer arrays indexed by sample index since the last marker.
 ``Config`` holds the configuration registers and applies AHB writes by address.
