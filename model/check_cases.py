@@ -42,6 +42,7 @@ def compare(expected_root, actual_root):
 
 
 def main():
+    """Command line entry; returns the exit status."""
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases")
     arguments = parser.parse_args()

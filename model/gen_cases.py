@@ -74,6 +74,7 @@ class CaseBuilder:
 
     @property
     def epoch(self):
+        """The epoch being built."""
         return self.epochs[-1]
 
     def line(self, sample):
@@ -81,6 +82,7 @@ class CaseBuilder:
         return self.epoch.marker_line + 1 + sample // COLUMN
 
     def last_start(self):
+        """Start of the last transmitted subfield of the current epoch, or None."""
         starts = [s["start"] for s in self.epoch.subfields if s["transmit"]]
         return starts[-1] if starts else None
 
@@ -229,6 +231,7 @@ TRACK = 0x010
 
 
 def case_workload():
+    """Back-to-back subfields over eight AWVs with repeats and both start parities."""
     case = CaseBuilder("workload", 101, [(CTRL, 0x1)])
     awvs = [3, 17, 17, 42, 5, 63, 0, 3, 17, 28, 28, 9, 42, 5, 3, 63, 0, 9, 28, 17, 5, 42, 3, 3]
     parity_steps = {6: 1, 13: 3, 19: 1}
@@ -238,6 +241,7 @@ def case_workload():
 
 
 def case_cir():
+    """Reports with CIR words, back-to-back pairs and long gaps."""
     case = CaseBuilder("cir", 202, [(CTRL, 0x3)])
     case.subfield(12, start=960)
     case.subfield(40)
@@ -251,6 +255,7 @@ def case_cir():
 
 
 def case_strobes():
+    """Late, colliding and pending-full strobes among accepted ones."""
     case = CaseBuilder("strobes", 303, [(CTRL, 0x1)])
     case.subfield(21, start=1003)
     second = case.subfield(22)
@@ -278,6 +283,7 @@ def case_strobes():
 
 
 def case_realign():
+    """An aborted subfield, a gap and a marker that starts a new epoch."""
     case = CaseBuilder("realign", 404, [(CTRL, 0x1)])
     case.subfield(8, start=700)
     case.subfield(9)
@@ -296,6 +302,7 @@ def case_realign():
 
 
 def case_reset():
+    """Core resets in a gap and during a subfield, without a marker."""
     case = CaseBuilder("reset", 505, [(CTRL, 0x1)])
     case.subfield(50, start=777)
     case.subfield(51)
@@ -314,6 +321,7 @@ def case_reset():
 
 
 def case_single_path():
+    """One path at delays 20, 21 and 22 with a fixed phase."""
     case = CaseBuilder("single_path", 606, [(CTRL, 0x1), (FOLD, 0x0)], noise=1.0)
     gain = 50 * cmath.exp(1j * math.radians(-120.0))
     delays = [20, 20, 20, 21, 21, 21, 22, 22, 22]
@@ -323,6 +331,7 @@ def case_single_path():
 
 
 def case_config():
+    """Non-default SIGNS, FOLD and TRACK with derotation off."""
     writes = [(CTRL, 0x0), (SIGNS, 0x1A), (FOLD, 0x1), (TRACK, 0x331)]
     case = CaseBuilder("config", 707, writes, rotate=False)
     awvs = [33, 34, 33, 34, 35, 33, 35, 34, 33, 35, 34, 33]
@@ -332,6 +341,7 @@ def case_config():
 
 
 def case_saturate():
+    """Back-to-back subfields for the run at four core periods per lane word."""
     case = CaseBuilder("saturate", 808, [(CTRL, 0x1)])
     awvs = [1, 2, 2, 14, 60, 1, 33, 14, 2, 60, 1, 33, 2, 14, 1, 60]
     for k, awv in enumerate(awvs):
@@ -362,6 +372,7 @@ def write_cases(directory, verbose=False):
 
 
 def main():
+    """Command line entry."""
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--verbose", action="store_true")

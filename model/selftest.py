@@ -30,6 +30,7 @@ def quantize(stream):
 
 
 def check_golay(inject):
+    """Complementary property of the pair, and that the test rejects a bad chip."""
     ga, gb = list(tm.GA128), list(tm.GB128)
     if not tm.golay_complementary(ga, gb):
         return "Ga128/Gb128 not complementary"
@@ -45,6 +46,7 @@ def check_golay(inject):
 
 
 def check_correlator(inject):
+    """Delay-and-add correlator against the direct sums."""
     rng = random.Random(11)
     length = 4096
     samples_i = np.array([rng.randint(-127, 127) for _ in range(length)], dtype=np.int64)
@@ -67,6 +69,7 @@ def check_correlator(inject):
 
 
 def check_single_path(inject):
+    """Peak tap and phase of a single path at delays 20 and 21."""
     gain = 60 * cmath.exp(1j * math.radians(37.0))
     start = 1001
     for delay in (20, 21):
@@ -94,6 +97,7 @@ def check_single_path(inject):
 
 
 def check_divider(inject):
+    """Restoring divider against the interpolation formula."""
     rng = random.Random(5)
     for _ in range(20000):
         b = rng.randint(1, 1 << 29)
@@ -110,6 +114,7 @@ def check_divider(inject):
 
 
 def main():
+    """Run every check; returns the exit status."""
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject", action="store_true",
                         help="corrupt every check's input to show that each check can fail")
