@@ -244,6 +244,23 @@ The case files are generated and committed. From the repository root:
    python3 -m model.gen_cases --out tests/cases      # add --verbose for one line per strobe
    python3 -m model.check_cases                      # regenerates into a temporary folder
 
-``check_cases`` prints CASES PASS when every file equals a fresh run, and otherwise names each file
-that differs, with its first differing line, and ends with CASES FAIL. It fails the same way on a
-missing case folder or file. A fresh generation takes about one second.
+``check_cases`` makes two checks. It regenerates every case and compares each file with the
+committed one. It also replays every committed case from its own files, the way the testbench
+reads them: it splits ``lanes.hex`` at the marker columns, unpacks the samples, applies
+``config.hex``, checks every accepted strobe against the send window and runs the model, whose
+corrections and report words must equal ``corr.hex`` and ``report.hex``. This catches a fault in
+the lane packing or the line numbers that a plain regeneration would copy. The script prints
+CASES PASS, or each difference followed by CASES FAIL, and fails the same way on a missing folder
+or file. It takes about a second.
+
+On a copy of the cases with one lane byte changed in ``single_path`` and one strobe of
+``workload`` moved 30 lines later, it reports:
+
+.. code-block:: text
+
+   single_path/lanes.hex: differs from line 231 (1042 committed, 1042 generated lines)
+   workload/strobes.hex: differs from line 4 (24 committed, 24 generated lines)
+   single_path: corr.hex differs from a replay of the case files
+   single_path: report.hex differs from a replay of the case files
+   workload: strobe for 3115 on line 380 breaks the send window
+   CASES FAIL

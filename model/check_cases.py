@@ -7,7 +7,10 @@ import os
 import sys
 import tempfile
 
+import numpy as np
+
 from model import gen_cases
+from model import tumen_model as tm
 
 
 def case_files(root):
@@ -41,6 +44,73 @@ def compare(expected_root, actual_root):
     return differences
 
 
+def read_hex(path):
+    """Values of a $readmemh file."""
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+def replay(folder):
+    """Rebuild one case from its files alone and list where the expected outputs disagree."""
+    meta = read_hex(os.path.join(folder, "meta.hex"))
+    files = {name: read_hex(os.path.join(folder, name + ".hex"))
+             for name in ("lanes", "strobes", "corr", "report", "config")}
+    problems = [f"{name}.hex has {len(files[name])} lines, meta says {meta[k]}"
+                for k, name in enumerate(("lanes", "strobes", "corr", "report", "config"))
+                if len(files[name]) != meta[k]]
+
+    # lanes back to samples, one array per epoch
+    marker = int(gen_cases.MARKER_LINE, 16)
+    markers = [k for k, column in enumerate(files["lanes"]) if column == marker]
+    if not markers or markers[0] != 0:
+        return problems + ["lanes.hex does not begin with a marker column"]
+    epochs = []
+    for k, first in enumerate(markers):
+        end = markers[k + 1] if k + 1 < len(markers) else len(files["lanes"])
+        samples = []
+        for column in files["lanes"][first + 1:end]:
+            for byte in range(16):
+                samples.append(((column >> (8 * byte)) & 0xFF) ^ 0x80)
+        values = np.array(samples, dtype=np.int64) - 128
+        if values.min() < -127:
+            problems.append(f"epoch {k} holds a -128 sample")
+        epochs.append((first, values[0::2], values[1::2]))
+
+    model = tm.TumenModel()
+    for entry in files["config"]:
+        model.write(entry >> 32, entry & 0xFFFFFFFF)
+    if meta[5] & 1 != int(model.config.cir):
+        problems.append("meta flags disagree with CTRL.CIR")
+
+    corrections = []
+    report = []
+    previous_line = {}
+    for entry in files["strobes"]:
+        flags, send_line, awv, start = entry >> 40, (entry >> 24) & 0xFFFF, (entry >> 16) & 0x3F, entry & 0xFFFF
+        epoch = max(k for k, (first, _, _) in enumerate(epochs) if first < send_line)
+        marker_line, samples_i, samples_q = epochs[epoch]
+        start_line = marker_line + 1 + start // 8
+        if flags & 4:
+            model.core_reset()
+        if flags & 1:
+            continue
+        if not (start_line - send_line >= 32 and send_line >= previous_line.get(epoch, send_line - 20) + 20):
+            problems.append(f"strobe for {start} on line {send_line} breaks the send window")
+        previous_line[epoch] = start_line
+        if flags & 2:
+            model.abort(awv)
+            continue
+        result = model.process(samples_i, samples_q, start, awv)
+        corrections.extend((a << 40) | (j << 32) | (d << 16) | p for a, j, d, p in result.corrections)
+        report.extend((last << 64) | word for last, word in result.report)
+
+    if corrections != files["corr"]:
+        problems.append("corr.hex differs from a replay of the case files")
+    if report != files["report"]:
+        problems.append("report.hex differs from a replay of the case files")
+    return problems
+
+
 def main():
     """Command line entry; returns the exit status."""
     parser = argparse.ArgumentParser()
@@ -54,6 +124,14 @@ def main():
         with contextlib.redirect_stdout(io.StringIO()):
             gen_cases.write_cases(scratch)
         differences = compare(arguments.cases, scratch)
+
+    for name in sorted(os.listdir(arguments.cases)):
+        folder = os.path.join(arguments.cases, name)
+        if os.path.isdir(folder):
+            try:
+                differences += [f"{name}: {problem}" for problem in replay(folder)]
+            except (OSError, ValueError) as error:
+                differences.append(f"{name}: cannot replay ({error})")
 
     for difference in differences:
         print(difference)
