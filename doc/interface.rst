@@ -121,7 +121,8 @@ bits        content
 [10:8]      number of valid track slots after the update
 [15:11]     0
 [31:16]     start sample index of the subfield
-[47:32]     sequence number, the count of subfields completed since the core reset, mod 2^16
+[47:32]     sequence number, the count of subfields completed since the core reset with this one
+            included (1 for the first), mod 2^16
 [55:48]     0
 [63:56]     ``8'hA5``
 ==========  ======================================================================

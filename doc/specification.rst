@@ -117,9 +117,16 @@ While unaligned, in each cycle:
    is discarded.
 3. Otherwise, let m be the index of the present head that is furthest ahead (modulo 2^13, ahead
    meaning a difference of 1 to 4095). Every present head behind m is discarded.
+4. In addition to rules 2 and 3, the head of every buffer that holds 16 words or more is
+   discarded, whatever its flags.
 
 Rule 3 lets the block realign on the stored word indices after a core reset alone, when the lanes
-never lost lock and no marker comes. Rule 2 handles a new marker after lock loss.
+never lost lock and no marker comes. Rule 2 handles a new marker after lock loss. Rule 4 keeps the
+buffers of the lanes that still run from filling up while another lane waits for its marker, so
+that the marker's start word is never dropped at a full buffer and no stale start word waits at a
+head. With 8 words of skew a buffer holds at most about 12 words while the deskew waits for the
+last lane's start word, so rule 4 never takes a start word that is still needed. The word count is
+the core's view, the synchronized write pointer less the read pointer.
 
 While aligned, the deskew reads one column in every four-cycle round in which all four heads are
 present, and checks it. A column whose indices agree and whose start flags are all clear is
