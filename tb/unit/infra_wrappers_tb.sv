@@ -1,4 +1,4 @@
-// iverilog -g2012 -o build/infra/wrappers.vvp tb/unit/infra_wrappers_tb.sv rtl/sram_256x64.sv rtl/rf_64x64.sv rtl/rf_32x46.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_2ff.sv macros/*.v tb/models/ICGx2_ASAP7_75t_L.v && vvp -n build/infra/wrappers.vvp
+// run: iverilog -g2012 -o build/infra/wrappers.vvp tb/unit/infra_wrappers_tb.sv rtl/sram_256x64.sv rtl/rf_64x64.sv rtl/rf_32x46.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_2ff.sv macros/*.v tb/models/ICGx2_ASAP7_75t_L.v && vvp -n build/infra/wrappers.vvp
 `timescale 1ns/1ps
 module infra_wrappers_tb;
 
