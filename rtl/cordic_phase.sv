@@ -1,0 +1,186 @@
+// Vectoring CORDIC phase, one value per cycle, seven cycles deep
+//
+// The first cycle folds the half-turn rotation for I < 0 into step 0, which always gives
+// x = |I| + |Q|. Cycles 2 to 6 run two steps each, and the angle sum trails the x/y chain by a
+// cycle because it only needs the step directions. Step 11 only turns z, so the chain stops at the
+// sign of y11. The last cycle adds the final angles and also subtracts each offset, which lets
+// the tracker have the phase error against every slot's prediction without another cycle.
+module cordic_phase #(
+  parameter int NUM_OFFSETS = 3
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+
+  input  logic                          in_valid,
+  input  logic [15:0]                   in_i,
+  input  logic [15:0]                   in_q,
+  input  logic [NUM_OFFSETS-1:0][15:0]  offset,
+
+  output logic                          out_valid,
+  output logic [15:0]                   out_phase,
+  output logic [NUM_OFFSETS-1:0][15:0]  out_diff
+);
+
+  localparam logic [11:0][15:0] ANGLE = {
+    16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd163,
+    16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
+  };
+
+  logic [6:1] stage_valid;
+  logic       gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (rst | in_valid | (|stage_valid) | out_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[5:1], in_valid};
+      out_valid <= stage_valid[6];
+    end
+  end
+
+  // one step: returns {x, y}
+  function automatic logic [33:0] rotate(input logic signed [16:0] x, input logic signed [16:0] y,
+                                         input int step);
+    logic signed [16:0] x_next;
+    logic signed [16:0] y_next;
+    if (!y[16]) begin
+      x_next = x + (y >>> step);
+      y_next = y - (x >>> step);
+    end else begin
+      x_next = x - (y >>> step);
+      y_next = y + (x >>> step);
+    end
+    rotate = {x_next, y_next};
+  endfunction
+
+  // angle sum of two steps with known directions
+  function automatic logic [15:0] angle_pair(input logic up_first, input logic up_second,
+                                             input int step);
+    logic [15:0] first;
+    logic [15:0] second;
+    first = up_first ? ANGLE[step] : -ANGLE[step];
+    second = up_second ? ANGLE[step+1] : -ANGLE[step+1];
+    angle_pair = first + second;
+  endfunction
+
+  // half turn and step 0
+  logic signed [16:0] c1_x;
+  logic signed [16:0] c1_y;
+  logic [15:0]        c1_z;
+  logic signed [16:0] wide_i;
+  logic signed [16:0] wide_q;
+  logic signed [16:0] sum;
+  logic signed [16:0] diff;
+  logic signed [16:0] neg_sum;
+  logic signed [16:0] neg_diff;
+  logic               i_negative;
+  logic               q_negative;
+  logic               q_zero;
+  logic               y0_up;
+
+  assign wide_i = {in_i[15], in_i};
+  assign wide_q = {in_q[15], in_q};
+  assign sum = wide_i + wide_q;
+  assign diff = wide_i - wide_q;
+  assign neg_sum = -wide_i - wide_q;
+  assign neg_diff = wide_q - wide_i;
+  assign i_negative = in_i[15];
+  assign q_negative = in_q[15];
+  assign q_zero = in_q == 16'd0;
+  assign y0_up = i_negative ? (q_negative | q_zero) : ~q_negative;
+
+  always_ff @(posedge gclk) begin
+    if (in_valid) begin
+      case ({i_negative, y0_up})
+        2'b01: begin
+          c1_x <= sum;
+          c1_y <= neg_diff;
+        end
+        2'b00: begin
+          c1_x <= diff;
+          c1_y <= sum;
+        end
+        2'b11: begin
+          c1_x <= neg_sum;
+          c1_y <= diff;
+        end
+        default: begin
+          c1_x <= neg_diff;
+          c1_y <= neg_sum;
+        end
+      endcase
+      c1_z <= {i_negative, 15'd0} + (y0_up ? ANGLE[0] : -ANGLE[0]);
+    end
+  end
+
+  // steps 1 and 2
+  logic signed [16:0] c2_x;
+  logic signed [16:0] c2_y;
+  logic [15:0]        c2_z;
+  logic               c2_up;
+  logic [33:0]        c2_step1;
+  logic [33:0]        c2_step2;
+
+  assign c2_step1 = rotate(c1_x, c1_y, 1);
+  assign c2_step2 = rotate(c2_step1[33:17], c2_step1[16:0], 2);
+
+  always_ff @(posedge gclk) begin
+    if (stage_valid[1]) begin
+      c2_x <= c2_step2[33:17];
+      c2_y <= c2_step2[16:0];
+      c2_up <= ~c2_step1[16];
+      c2_z <= c1_z + (c1_y[16] ? -ANGLE[1] : ANGLE[1]);
+    end
+  end
+
+  // steps 3 to 10, two a cycle
+  logic signed [4:0][16:0] mid_x;
+  logic signed [4:0][16:0] mid_y;
+  logic [4:0][15:0]        mid_z;
+  logic [4:0]              mid_up;
+
+  assign mid_x[0] = c2_x;
+  assign mid_y[0] = c2_y;
+  assign mid_z[0] = c2_z;
+  assign mid_up[0] = c2_up;
+
+  for (genvar s = 1; s < 5; s++) begin : g_stage
+    logic [33:0] first;
+    logic [33:0] second;
+
+    assign first = rotate(mid_x[s-1], mid_y[s-1], 2*s+1);
+    assign second = rotate(first[33:17], first[16:0], 2*s+2);
+
+    always_ff @(posedge gclk) begin
+      if (stage_valid[s+1]) begin
+        mid_x[s] <= second[33:17];
+        mid_y[s] <= second[16:0];
+        mid_up[s] <= ~first[16];
+        mid_z[s] <= mid_z[s-1] + angle_pair(mid_up[s-1], ~mid_y[s-1][16], 2*s);
+      end
+    end
+  end
+
+  // last angles and the error against every offset
+  logic [15:0] phase;
+
+  assign phase = mid_z[4] + angle_pair(mid_up[4], ~mid_y[4][16], 10);
+
+  always_ff @(posedge gclk) begin
+    if (stage_valid[6]) begin
+      out_phase <= phase;
+      for (int n = 0; n < NUM_OFFSETS; n++)
+        out_diff[n] <= phase - offset[n];
+    end
+  end
+
+endmodule
