@@ -2,8 +2,8 @@
 // 6-bit binary counts whose Gray codes are registered and passed through two-flop
 // synchronizers. The core side reads ahead into a two-word queue, so the deskew sees a
 // first-word-fall-through head. While the lane is not admitted, or the core is in reset,
-// the core side copies the synchronized write pointer and drops its queue, which empties
-// the buffer without any lane clock.
+// the core side drops its queue and runs its read pointer up to the synchronized write
+// pointer without reading, which empties the buffer without any lane clock.
 module elastic_buffer (
   // lane side
   input  logic        wclk,
@@ -25,14 +25,6 @@ module elastic_buffer (
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     to_gray = value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [5:0] to_binary(input logic [5:0] gray);
-    logic [5:0] value;
-    value[5] = gray[5];
-    for (int i = 4; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
-    to_binary = value;
   endfunction
 
   // Gray pointers, the sources of both crossings
@@ -95,7 +87,19 @@ module elastic_buffer (
     .q   (wr_gray_sync)
   );
 
-  assign flush = rst || !admit;
+  // We step the read pointer up to the write pointer, one count a cycle, instead of
+  // loading it, because the lane side keeps sampling it during a core reset and a jump
+  // would change several Gray bits at once. Reads resume once the two have met.
+  logic catch_up_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst || !admit)
+      catch_up_q <= 1'b1;
+    else if (empty)
+      catch_up_q <= 1'b0;
+  end
+
+  assign flush = rst || !admit || catch_up_q;
   assign empty = (to_gray(rd_ptr_q) == wr_gray_sync);
 
   // read issue, a register ahead of the macro
@@ -111,9 +115,7 @@ module elastic_buffer (
   assign issue = !flush && !empty && (in_use < 2'd2);
 
   always_ff @(posedge gclk) begin
-    if (flush)
-      rd_ptr_q <= to_binary(wr_gray_sync);
-    else if (issue)
+    if ((flush && !empty) || issue)
       rd_ptr_q <= rd_ptr_q + 6'd1;
     rd_gray_q <= to_gray(rd_ptr_q);
   end
@@ -167,11 +169,9 @@ module elastic_buffer (
   assign head_valid = (count_q != 2'd0);
   assign head_data = queue0_q;
 
-  // Gray pointer checks: a synchronized pointer moves by at most one Gray step per cycle
+  // the synchronized write pointer moves by at most one Gray step per cycle
   logic [5:0] wr_gray_sync_last_q;
   logic       wr_check_q;
-  logic [5:0] rd_gray_sync_last_q;
-  logic       rd_check_q;
 
   always_ff @(posedge gclk) begin
     wr_gray_sync_last_q <= wr_gray_sync;
@@ -184,14 +184,16 @@ module elastic_buffer (
       else $error("elastic buffer: write pointer moved by more than one Gray step");
   end
 
-  always_ff @(posedge wclk) begin
-    rd_gray_sync_last_q <= rd_gray_sync;
-    rd_check_q <= !wrst;
+  // the read pointer crosses to the slower lane clock, so we check its source instead
+  logic [5:0] rd_gray_last_q;
+
+  always_ff @(posedge gclk) begin
+    rd_gray_last_q <= rd_gray_q;
   end
 
-  always @(posedge wclk) begin
-    if (rd_check_q && !wrst)
-      assert ($countones(rd_gray_sync ^ rd_gray_sync_last_q) <= 1)
+  always @(posedge gclk) begin
+    if (wr_check_q && !rst)
+      assert ($countones(rd_gray_q ^ rd_gray_last_q) <= 1)
       else $error("elastic buffer: read pointer moved by more than one Gray step");
   end
 
