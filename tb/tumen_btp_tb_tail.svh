@@ -6,8 +6,8 @@ function automatic int phase_step(input int from, input int to);
   return step >= 32768 ? step - 65536 : step;
 endfunction
 
-// Consecutive corrections of one track, with the delay moved across a tap boundary, keep their
-// phase within 5 degrees (910 units of 2^-16 turn). The corrections were matched bit for bit, so
+// Consecutive corrections of one track whose delay stays within one tap, across a tap boundary
+// too, keep their phase within 5 degrees (910 units of 2^-16 turn). The corrections were matched bit for bit, so
 // this holds for the model's file and the block alike.
 task automatic check_single_path();
   int steps;
@@ -29,8 +29,8 @@ task automatic check_single_path();
     if (last[awv][path] >= 0) begin
       prev_delay = int'(corr_mem[last[awv][path]][31:16]);
       prev_phase = int'(corr_mem[last[awv][path]][15:0]);
-      if ((prev_delay >> 8) != (delay >> 8)) begin
-        steps++;
+      if ((prev_delay >> 8) - (delay >> 8) <= 1 && (delay >> 8) - (prev_delay >> 8) <= 1) begin
+        if ((prev_delay >> 8) != (delay >> 8)) steps++;
         if (phase_step(prev_phase, phase) > 910 || phase_step(prev_phase, phase) < -910)
           fail($sformatf("single path: correction %0d, delay 0x%04h to 0x%04h, phase moved by %0d",
                          c, prev_delay, delay, phase_step(prev_phase, phase)));
