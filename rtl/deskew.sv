@@ -115,7 +115,9 @@ module deskew (
   assign lose = aligned_q && check && ((lane_ready != 4'hF) || (all_present && !take_column));
 
   always_comb begin
-    if (take_column)
+    if (rst)
+      pop = 4'h0;
+    else if (take_column)
       pop = 4'hF;
     else if (aligned_q)
       pop = 4'h0;
