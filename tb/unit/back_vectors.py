@@ -197,6 +197,47 @@ def make_tracker(rng, num_paths, bad):
     return [count] + words
 
 
+def cir_pattern(subfield, w):
+    """CIR word w of a subfield, as the report testbench's buffer model fills it."""
+    return (subfield * 0x9E3779B97F4A7C15 + w * 0x632BE59BD9B4E019 + 0x1234) & ((1 << 64) - 1)
+
+
+def make_report(rng, num_paths, bad):
+    """Subfields with random results; some aborted, half with CIR words."""
+    words = []
+    sequence = 0
+    count = 200
+    for n in range(count):
+        aborted = rng.random() < 0.08
+        awv = rng.randrange(64)
+        first = rng.random() < 0.2
+        with_cir = rng.random() < 0.5
+        start = rng.randrange(1 << 16)
+        results = []
+        for _ in range(num_paths):
+            if rng.random() < 0.6:
+                results.append(tm.SlotResult(True, rng.random() < 0.3, rng.randrange(1 << 15),
+                                             rng.randrange(1 << 16), rng.randrange(128),
+                                             rng.randrange(1 << 30)))
+            else:
+                results.append(tm.SlotResult())
+        if not aborted:
+            sequence += 1
+        cir_words = [cir_pattern(n, w) for w in range(64)] if with_cir else None
+        report = tm.report_words(awv, start, sequence, first, results, cir_words)
+        words.append(awv | (int(first) << 6) | (int(with_cir) << 7) | (int(aborted) << 8) | (start << 16)
+                     | (sequence << 32))
+        for r in results:
+            words.append(int(r.valid) | (int(r.new) << 1) | (r.tap << 8) | (((r.power >> 14) & 0xFFFF) << 16)
+                         | (r.delay << 32) | (r.phase << 48))
+        words.append(len(report))
+        words += [word for _, word in report]
+        words += [0] * (num_paths + 66 - len(report))
+    if bad:
+        words[num_paths + 2] ^= 1 << 8
+    return [count] + words
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unit")
@@ -212,6 +253,8 @@ def main():
         words = make_divider(rng, args.bad)
     elif args.unit == "cordic":
         words = make_cordic(rng, args.bad)
+    elif args.unit == "report":
+        words = make_report(rng, args.num_paths, args.bad)
     elif args.unit == "tracker":
         words = make_tracker(rng, args.num_paths, args.bad)
     else:
