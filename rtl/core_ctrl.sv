@@ -22,7 +22,6 @@ module core_ctrl (
   input  logic [15:0] tmg_sf_start,
 
   input  logic [19:0] cfg,
-  input  logic        sf_complete,
 
   // pair in this cycle, to the correlator
   output logic [1:0]  pair_turn,
@@ -51,8 +50,7 @@ module core_ctrl (
 
   // counters
   output logic [15:0] strobe_drops,
-  output logic [15:0] align_losses,
-  output logic [15:0] subfields
+  output logic [15:0] align_losses
 );
 
   logic gclk;
@@ -231,13 +229,10 @@ module core_ctrl (
     if (rst) begin
       strobe_drops <= 16'd0;
       align_losses <= 16'd0;
-      subfields <= 16'd0;
     end else begin
       strobe_drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
       if (align_loss & (align_losses != 16'hFFFF))
         align_losses <= align_losses + 16'd1;
-      if (sf_complete & (subfields != 16'hFFFF))
-        subfields <= subfields + 16'd1;
     end
   end
 

@@ -76,7 +76,6 @@ module core_pipe #(
     .tmg_sf_awv    (tmg_sf_awv),
     .tmg_sf_start  (tmg_sf_start),
     .cfg           (cfg),
-    .sf_complete   (sf_complete),
     .pair_turn     (pair_turn),
     .pair_derot    (pair_derot),
     .pair_tag      (pair_tag),
@@ -97,8 +96,7 @@ module core_pipe #(
     .sf_kill_begun (sf_kill_begun),
     .sf_last_pair  (sf_last_pair),
     .strobe_drops  (strobe_drops),
-    .align_losses  (align_losses),
-    .subfields     (subfields)
+    .align_losses  (align_losses)
   );
 
   // correlator
@@ -279,6 +277,9 @@ module core_pipe #(
     .sf_start      (sf_start),
     .sf_cir        (sf_cir),
     .sf_buf        (sf_buf),
+    .sf_ka         (sf_ka),
+    .sf_kb         (sf_kb),
+    .sf_gate       (sf_gate),
     .sf_complete   (sf_complete),
     .slot_valid    (slot_valid),
     .slot_new      (slot_new),
@@ -297,6 +298,7 @@ module core_pipe #(
     .rpt_ready     (rpt_ready),
     .rpt_last      (rpt_last),
     .rpt_data      (rpt_data),
+    .subfields     (subfields),
     .report_drops  (report_drops),
     .report_truncs (report_truncs)
   );
