@@ -143,7 +143,10 @@ module cordic_phase #(
   end
 
   // steps 3 to 10, two a cycle
+  // x11 is never used, synthesis drops it
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [4:0][16:0] mid_x;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [4:0][16:0] mid_y;
   logic [4:0][15:0]        mid_z;
   logic [4:0]              mid_up;

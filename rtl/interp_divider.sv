@@ -39,8 +39,9 @@ module interp_divider (
     end
   end
 
-  // one radix-4 step on remainder r < d
-  function automatic logic [35:0] radix4(input logic [31:0] r, input logic [31:0] d,
+  // one radix-4 step on remainder r < d, whose new remainder fits 32 bits again
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [33:0] radix4(input logic [31:0] r, input logic [31:0] d,
                                          input logic [33:0] d3);
     logic signed [34:0] r4;
     logic signed [34:0] t1;
@@ -51,14 +52,15 @@ module interp_divider (
     t2 = r4 - $signed({2'b00, d, 1'b0});
     t3 = r4 - $signed({1'b0, d3});
     if (!t3[34])
-      radix4 = {2'd3, t3[33:0]};
+      radix4 = {2'd3, t3[31:0]};
     else if (!t2[34])
-      radix4 = {2'd2, t2[33:0]};
+      radix4 = {2'd2, t2[31:0]};
     else if (!t1[34])
-      radix4 = {2'd1, t1[33:0]};
+      radix4 = {2'd1, t1[31:0]};
     else
-      radix4 = {2'd0, r4[33:0]};
+      radix4 = {2'd0, r4[31:0]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // numerator, divisor and sign
   logic [6:0]  d1_tap;
@@ -67,18 +69,18 @@ module interp_divider (
   logic        d1_neg;
   logic [31:0] den;
   logic [30:0] c_minus_a;
-  logic [30:0] a_minus_c;
+  logic [29:0] a_minus_c;
 
   assign den = {1'b0, in_p0, 1'b0} - {2'b00, in_pm} - {2'b00, in_pp};
   assign c_minus_a = {1'b0, in_pp} - {1'b0, in_pm};
-  assign a_minus_c = {1'b0, in_pm} - {1'b0, in_pp};
+  assign a_minus_c = in_pm - in_pp;
 
   always_ff @(posedge gclk) begin
     if (in_valid) begin
       d1_tap <= in_tap;
       d1_den <= den;
       d1_neg <= c_minus_a[30] | (c_minus_a == 31'd0);
-      d1_num <= c_minus_a[30] ? a_minus_c[29:0] : c_minus_a[29:0];
+      d1_num <= c_minus_a[30] ? a_minus_c : c_minus_a[29:0];
     end
   end
 
@@ -121,7 +123,7 @@ module interp_divider (
   logic [33:0] d3_den3;
   logic [31:0] d3_rem;
   logic [3:0]  d3_q;
-  logic [35:0] step3;
+  logic [33:0] step3;
 
   assign step3 = radix4(d2_rem, d2_den, d2_den3);
 
@@ -132,7 +134,7 @@ module interp_divider (
       d3_den <= d2_den;
       d3_den3 <= d2_den3;
       d3_rem <= step3[31:0];
-      d3_q <= {d2_q, step3[35:34]};
+      d3_q <= {d2_q, step3[33:32]};
     end
   end
 
@@ -142,7 +144,7 @@ module interp_divider (
   logic [33:0] d4_den3;
   logic [31:0] d4_rem;
   logic [5:0]  d4_q;
-  logic [35:0] step4;
+  logic [33:0] step4;
 
   assign step4 = radix4(d3_rem, d3_den, d3_den3);
 
@@ -153,12 +155,14 @@ module interp_divider (
       d4_den <= d3_den;
       d4_den3 <= d3_den3;
       d4_rem <= step4[31:0];
-      d4_q <= {d3_q, step4[35:34]};
+      d4_q <= {d3_q, step4[33:32]};
     end
   end
 
   // q1 and q0 with the delay, sat15(256 d +- q)
-  logic [35:0]      step5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]      step5;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][14:0] delay_for_digit;
 
   assign step5 = radix4(d4_rem, d4_den, d4_den3);
@@ -174,7 +178,7 @@ module interp_divider (
 
   always_ff @(posedge gclk) begin
     if (stage_valid[4])
-      out_delay <= delay_for_digit[step5[35:34]];
+      out_delay <= delay_for_digit[step5[33:32]];
   end
 
 endmodule

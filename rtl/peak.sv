@@ -272,7 +272,9 @@ module peak #(
   logic [NUM_PATHS-1:0]        a_above;
   logic [NUM_PATHS-1:0]        b_above;
   logic                        b_over_a;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_PATHS-1:0][2:0]   rank_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]                  rank_a;
   logic [2:0]                  rank_b;
 

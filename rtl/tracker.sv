@@ -195,11 +195,19 @@ module tracker #(
     end
   end
 
+  logic [63:0] write_word;
+
+  always_comb begin
+    write_word = '0;
+    for (int j = 0; j < N; j++)
+      if (write_slot == 2'(j))
+        write_word = {st_valid[j], st_x[j], st_v[j], st_p[j], st_r[j]};
+  end
+
   always_ff @(posedge gclk) begin
     if (write_issue) begin
       ram_addr <= {write_awv, write_slot};
-      ram_wdata <= {st_valid[write_slot], st_x[write_slot], st_v[write_slot], st_p[write_slot],
-                    st_r[write_slot]};
+      ram_wdata <= write_word;
     end else if (read_issue) begin
       ram_addr <= {held_awv, read_slot};
     end
@@ -323,15 +331,15 @@ module tracker #(
 
   for (genvar j = 0; j < N; j++) begin : g_distance
     logic [15:0] ahead;
-    logic [15:0] behind;
+    logic [14:0] behind;
 
     assign ahead = {1'b0, delay} - {1'b0, pred_x[j]};
-    assign behind = {1'b0, pred_x[j]} - {1'b0, delay};
+    assign behind = pred_x[j] - delay;
 
     always_ff @(posedge gclk) begin
       if (delay_valid) begin
         error[j][delay_slot] <= ahead;
-        distance[j][delay_slot] <= ahead[15] ? behind[14:0] : ahead[14:0];
+        distance[j][delay_slot] <= ahead[15] ? behind : ahead[14:0];
       end
       if (phase_valid)
         phase_error[j][phase_slot] <= phase_diff[j];
