@@ -186,6 +186,7 @@ module tumen_btp_tb;
   int  report_slots [MAX_REPORTS];
   int  report_corr  [MAX_REPORTS];
   int  report_epoch [MAX_REPORTS];
+  int  report_strobe[MAX_REPORTS];
   int  corr_report  [MAX_CORRS];
   bit  corr_leads   [MAX_CORRS];
   int  num_reports;
@@ -348,6 +349,7 @@ module tumen_btp_tb;
   bit     ready_level;
   int     stall_start_report;
   int     stalls_left;
+  int     stall_until_line;
 
   int     corr_seen;
   longint corr_cycle_last;
@@ -467,17 +469,23 @@ module tumen_btp_tb;
       ready_level = 1;
       return;
     end
-    if (ready_left > 0) begin
-      ready_left--;
+    // A long stall starts while the header of report n is offered and lasts until subfield n + 3
+    // has written its first block, so that report n is truncated and report n + 1 is dropped.
+    if (stall_until_line > 0) begin
+      if (min_done() < stall_until_line) return;
+      stall_until_line = 0;
+      ready_left = 0;
+    end
+    if (backpressure && stalls_left > 0 && rpt_index >= stall_start_report && rpt_index + 3 < num_reports &&
+        rpt_pos == 0 && rpt_valid) begin
+      ready_level = 0;
+      stall_until_line = strobe_first[report_strobe[rpt_index + 3]] + 40;
+      stalls_left--;
+      stall_start_report = rpt_index + 3;
       return;
     end
-    // Long stalls start while a header is offered, so that one report is truncated and the
-    // next one is dropped before the MAC takes words again.
-    if (backpressure && stalls_left > 0 && rpt_index >= stall_start_report && rpt_pos == 0 && rpt_valid) begin
-      ready_level = 0;
-      ready_left = rand_range(1500, 2200);
-      stalls_left--;
-      stall_start_report = rpt_index + 4;
+    if (ready_left > 0) begin
+      ready_left--;
       return;
     end
     ready_level = rand_range(0, 9) < 7;
@@ -889,6 +897,7 @@ module tumen_btp_tb;
           op_add(1, ADDR_SIGNS, expect_signs, 2, 0, 0, "");
           op_add(0, ADDR_SIGNS, 0, 2, 1, expect_signs, "SIGNS in the second hclk cycle after a core reset");
           op_add(0, ADDR_ID, 0, 2, 1, id_value(), "ID in the third hclk cycle after a core reset");
+          op_add(0, ADDR_SIGNS, 0, 2, 1, expect_signs, "SIGNS in the fourth hclk cycle after a core reset");
           ahb_run();
         end
       end
@@ -1027,6 +1036,9 @@ module tumen_btp_tb;
     epoch_dropped = 0;
     ready_left = 0;
     ready_level = 0;
+    stalls_left = 2;
+    stall_until_line = 0;
+    stall_start_report = 1;
     free_mode = 0;
     free_corrs = 0;
     free_words = 0;

@@ -1,7 +1,5 @@
 // Case files, run options and disturbance planning for tumen_btp_tb
 
-int report_strobe [MAX_REPORTS];
-
 task automatic require_file(input string name);
   int fd;
   fd = $fopen({case_dir, "/", name}, "r");

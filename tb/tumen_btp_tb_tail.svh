@@ -86,6 +86,9 @@ task automatic run_figures();
     if (rate < 1.98 || rate > 2.02) fail($sformatf("saturate: %0.4f samples per cycle, 2 expected", rate));
   end
 
+  if (backpressure)
+    $display("back-pressure: %0d reports complete, %0d truncated, %0d dropped", reports_complete, reports_truncated, reports_dropped);
+
   if (test_name == "single_path")
     check_single_path();
 endtask
@@ -134,9 +137,9 @@ task automatic final_resets();
 
   // marker column ahead of every lane
   tail_marker_line = max_done() + 12;
-  start_line = tail_marker_line + 1 + 40;
+  start_line = tail_marker_line + 1 + 120;
   awv = rand_range(0, 63);
-  start = 8 * 40 + rand_range(0, 7);
+  start = 8 * 120 + rand_range(0, 7);
   while (min_done() < tail_marker_line + 20) @(negedge core_clk);
   repeat (80) @(negedge core_clk);
   ahb_check(ADDR_STATUS, 32'h0000_003E, "STATUS after the marker that follows every reset");
