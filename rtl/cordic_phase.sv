@@ -22,10 +22,23 @@ module cordic_phase #(
   output logic [NUM_OFFSETS-1:0][15:0]  out_diff
 );
 
-  localparam logic [11:0][15:0] ANGLE = {
-    16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd163,
-    16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
-  };
+  // atan(2^-i) in 2^-16 turn
+  function automatic logic [15:0] angle(input int step);
+    case (step)
+      0:       angle = 16'd8192;
+      1:       angle = 16'd4836;
+      2:       angle = 16'd2555;
+      3:       angle = 16'd1297;
+      4:       angle = 16'd651;
+      5:       angle = 16'd326;
+      6:       angle = 16'd163;
+      7:       angle = 16'd81;
+      8:       angle = 16'd41;
+      9:       angle = 16'd20;
+      10:      angle = 16'd10;
+      default: angle = 16'd5;
+    endcase
+  endfunction
 
   logic [6:1] stage_valid;
   logic       gclk;
@@ -67,8 +80,8 @@ module cordic_phase #(
                                              input int step);
     logic [15:0] first;
     logic [15:0] second;
-    first = up_first ? ANGLE[step] : -ANGLE[step];
-    second = up_second ? ANGLE[step+1] : -ANGLE[step+1];
+    first = up_first ? angle(step) : -angle(step);
+    second = up_second ? angle(step + 1) : -angle(step + 1);
     angle_pair = first + second;
   endfunction
 
@@ -118,7 +131,7 @@ module cordic_phase #(
           c1_y <= neg_sum;
         end
       endcase
-      c1_z <= {i_negative, 15'd0} + (y0_up ? ANGLE[0] : -ANGLE[0]);
+      c1_z <= {i_negative, 15'd0} + (y0_up ? angle(0) : -angle(0));
     end
   end
 
@@ -138,29 +151,40 @@ module cordic_phase #(
       c2_x <= c2_step2[33:17];
       c2_y <= c2_step2[16:0];
       c2_up <= ~c2_step1[16];
-      c2_z <= c1_z + (c1_y[16] ? -ANGLE[1] : ANGLE[1]);
+      c2_z <= c1_z + (c1_y[16] ? -angle(1) : angle(1));
     end
   end
 
   // steps 3 to 10, two a cycle
   // x11 is never used, synthesis drops it
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [4:0][16:0] mid_x;
+  logic signed [4:1][16:0] mid_x;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [4:0][16:0] mid_y;
-  logic [4:0][15:0]        mid_z;
-  logic [4:0]              mid_up;
-
-  assign mid_x[0] = c2_x;
-  assign mid_y[0] = c2_y;
-  assign mid_z[0] = c2_z;
-  assign mid_up[0] = c2_up;
+  logic signed [4:1][16:0] mid_y;
+  logic [4:1][15:0]        mid_z;
+  logic [4:1]              mid_up;
 
   for (genvar s = 1; s < 5; s++) begin : g_stage
-    logic [33:0] first;
-    logic [33:0] second;
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic [15:0]        z;
+    logic               up;
+    logic [33:0]        first;
+    logic [33:0]        second;
 
-    assign first = rotate(mid_x[s-1], mid_y[s-1], 2*s+1);
+    if (s == 1) begin : g_from_first
+      assign x = c2_x;
+      assign y = c2_y;
+      assign z = c2_z;
+      assign up = c2_up;
+    end else begin : g_from_stage
+      assign x = mid_x[s-1];
+      assign y = mid_y[s-1];
+      assign z = mid_z[s-1];
+      assign up = mid_up[s-1];
+    end
+
+    assign first = rotate(x, y, 2*s+1);
     assign second = rotate(first[33:17], first[16:0], 2*s+2);
 
     always_ff @(posedge gclk) begin
@@ -168,7 +192,7 @@ module cordic_phase #(
         mid_x[s] <= second[33:17];
         mid_y[s] <= second[16:0];
         mid_up[s] <= ~first[16];
-        mid_z[s] <= mid_z[s-1] + angle_pair(mid_up[s-1], ~mid_y[s-1][16], 2*s);
+        mid_z[s] <= z + angle_pair(up, ~y[16], 2*s);
       end
     end
   end

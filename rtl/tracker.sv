@@ -471,7 +471,7 @@ module tracker #(
         end
         if (claim[j][k] | start[j][k]) begin
           tap = tap | ent_tap[k];
-          pow = pow | ent_p0[k][29:14];
+          pow = pow | 16'(ent_p0[k] >> 14);
         end
       end
     end
