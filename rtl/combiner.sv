@@ -10,6 +10,8 @@ module combiner (
   input  logic        scan_en,
 
   // correlator
+  input  logic        early_valid,
+  input  logic [8:0]  early_tag,
   input  logic        corr_valid,
   input  logic [63:0] corr_ga,
   input  logic [63:0] corr_gb,
@@ -95,7 +97,26 @@ module combiner (
   assign previous = tag_block[0] ? previous_ga_q : previous_gb_q;
   assign aligned_word = parity_q ? current : {current[31:0], previous};
 
-  // step 1: aligned word and the buffer read
+  // buffer read, issued from the tag one cycle ahead of the data so that the read data can be
+  // registered before the add
+  logic [1:0] comb_ren_q;
+  logic [5:0] comb_raddr_q;
+  logic       early_read;
+
+  assign early_read = early_valid & early_tag[8] & (early_tag[7:6] != 2'd0);
+
+  always_ff @(posedge run_clk) begin
+    if (rst) begin
+      comb_ren_q <= 2'b00;
+    end else begin
+      comb_ren_q[0] <= early_read & ~buf_q;
+      comb_ren_q[1] <= early_read & buf_q;
+    end
+    if (early_read)
+      comb_raddr_q <= early_tag[5:0];
+  end
+
+  // step 1: aligned word
   logic        word_valid;
   logic        valid1_q;
   logic [63:0] word1_q;
@@ -104,8 +125,6 @@ module combiner (
   logic        sign1_q;
   logic        derot1_q;
   logic        buf1_q;
-  logic [1:0]  comb_ren_q;
-  logic [5:0]  comb_raddr_q;
 
   assign word_valid = corr_valid & tag_word;
 
@@ -116,31 +135,32 @@ module combiner (
     sign1_q <= signs_q[tag_block];
     derot1_q <= derot_q;
     buf1_q <= buf_q;
-    comb_raddr_q <= tag_index;
   end
 
   always_ff @(posedge run_clk) begin
-    if (rst) begin
+    if (rst)
       valid1_q <= 1'b0;
-      comb_ren_q <= 2'b00;
-    end else begin
+    else
       valid1_q <= word_valid;
-      comb_ren_q[0] <= word_valid & (tag_block != 2'd0) & ~buf_q;
-      comb_ren_q[1] <= word_valid & (tag_block != 2'd0) & buf_q;
-    end
   end
 
-  // step 2: rounding to a quarter and block sign
-  // (C + 2) >>> 2 and its negation (~C + 2) >>> 2 are both formed, because a turned tap needs
-  // the negated term.
-  logic        step2_clk;
-  logic        valid2_q;
-  logic [1:0]  block2_q;
-  logic [5:0]  index2_q;
-  logic        derot2_q;
-  logic        buf2_q;
-  logic [3:0][13:0] term_q;
-  logic [3:0][13:0] negated_q;
+  // step 2: rounding to a quarter and block sign, partial sum from the buffer, and the operands
+  // of the final add. A turned tap takes its I or Q from the other component, and a negated output
+  // is formed as ~old + (-c) + 1, so that step 3 is a plain add.
+  logic             step2_clk;
+  logic             valid2_q;
+  logic [5:0]       index2_q;
+  logic             final2_q;
+  logic             reuse2_q;
+  logic             buf2_q;
+  logic [1:0][63:0] buffer_rdata;
+  logic [63:0]      old_word;
+  logic             turning;
+  logic [3:0][15:0] term;
+  logic [3:0][15:0] negated;
+  logic [3:0][15:0] operand_a_q;
+  logic [3:0][15:0] operand_b_q;
+  logic [3:0]       carry_q;
 
   clock_gate u_step2_gate (
     .clk     (clk),
@@ -149,6 +169,7 @@ module combiner (
     .gclk    (step2_clk)
   );
 
+  // (C + 2) >>> 2 and its negation (~C + 2) >>> 2
   for (genvar c = 0; c < 4; c++) begin : round
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] plus;
@@ -157,18 +178,66 @@ module combiner (
 
     assign plus = word1_q[16*c +: 16] + 16'd2;
     assign minus = ~word1_q[16*c +: 16] + 16'd2;
+    assign term[c] = sign1_q ? {{2{minus[15]}}, minus[15:2]} : {{2{plus[15]}}, plus[15:2]};
+    assign negated[c] = sign1_q ? {{2{plus[15]}}, plus[15:2]} : {{2{minus[15]}}, minus[15:2]};
+  end
+
+  assign old_word = (block1_q == 2'd0) ? 64'd0 : buffer_rdata[buf1_q];
+  assign turning = derot1_q & (block1_q == 2'd3);
+
+  // tap 2w turns by 0 or 2 quarters and tap 2w+1 by 1 or 3
+  for (genvar t = 0; t < 2; t++) begin : tap
+    logic [1:0]  turn;
+    logic [15:0] old_i;
+    logic [15:0] old_q;
+
+    assign turn = turning ? {index1_q[0], 1'(t)} : 2'd0;
+    assign old_i = old_word[32*t +: 16];
+    assign old_q = old_word[32*t+16 +: 16];
 
     always_ff @(posedge step2_clk) begin
-      term_q[c] <= sign1_q ? minus[15:2] : plus[15:2];
-      negated_q[c] <= sign1_q ? plus[15:2] : minus[15:2];
+      case (turn)
+        2'd0: begin
+          operand_a_q[2*t] <= old_i;
+          operand_b_q[2*t] <= term[2*t];
+          carry_q[2*t] <= 1'b0;
+          operand_a_q[2*t+1] <= old_q;
+          operand_b_q[2*t+1] <= term[2*t+1];
+          carry_q[2*t+1] <= 1'b0;
+        end
+        2'd1: begin
+          operand_a_q[2*t] <= ~old_q;
+          operand_b_q[2*t] <= negated[2*t+1];
+          carry_q[2*t] <= 1'b1;
+          operand_a_q[2*t+1] <= old_i;
+          operand_b_q[2*t+1] <= term[2*t];
+          carry_q[2*t+1] <= 1'b0;
+        end
+        2'd2: begin
+          operand_a_q[2*t] <= ~old_i;
+          operand_b_q[2*t] <= negated[2*t];
+          carry_q[2*t] <= 1'b1;
+          operand_a_q[2*t+1] <= ~old_q;
+          operand_b_q[2*t+1] <= negated[2*t+1];
+          carry_q[2*t+1] <= 1'b1;
+        end
+        default: begin
+          operand_a_q[2*t] <= old_q;
+          operand_b_q[2*t] <= term[2*t+1];
+          carry_q[2*t] <= 1'b0;
+          operand_a_q[2*t+1] <= ~old_i;
+          operand_b_q[2*t+1] <= negated[2*t];
+          carry_q[2*t+1] <= 1'b1;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge step2_clk) begin
-    block2_q <= block1_q;
     index2_q <= index1_q;
-    derot2_q <= derot1_q;
     buf2_q <= buf1_q;
+    final2_q <= block1_q == 2'd3;
+    reuse2_q <= (block1_q == 2'd0) & (index1_q == 6'd0);
   end
 
   always_ff @(posedge run_clk) begin
@@ -178,14 +247,7 @@ module combiner (
       valid2_q <= valid1_q;
   end
 
-  // step 3: add to the partial sum, turn by j^d on block 4
-  logic [1:0][63:0] buffer_rdata;
-  logic [63:0]      old_word;
-  logic             turning;
-
-  assign old_word = (block2_q == 2'd0) ? 64'd0 : buffer_rdata[buf2_q];
-  assign turning = derot2_q & (block2_q == 2'd3);
-
+  // step 3: final add
   logic        step3_clk;
   logic [63:0] sum_q;
   logic [1:0]  wen_q;
@@ -201,72 +263,9 @@ module combiner (
     .gclk    (step3_clk)
   );
 
-  // Tap 2w turns by 0 or 2 quarters and tap 2w+1 by 1 or 3. A negated output is formed as
-  // ~old + (-c) + 1, which keeps one adder per component.
-  for (genvar t = 0; t < 2; t++) begin : tap
-    logic [1:0]  turn;
-    logic [15:0] old_i;
-    logic [15:0] old_q;
-    logic [15:0] term_i;
-    logic [15:0] term_q_ext;
-    logic [15:0] neg_i;
-    logic [15:0] neg_q;
-    logic [15:0] a_i;
-    logic [15:0] b_i;
-    logic        carry_i;
-    logic [15:0] a_q;
-    logic [15:0] b_q;
-    logic        carry_q;
-
-    assign turn = turning ? {index2_q[0], 1'(t)} : 2'd0;
-    assign old_i = old_word[32*t +: 16];
-    assign old_q = old_word[32*t+16 +: 16];
-    assign term_i = {{2{term_q[2*t][13]}}, term_q[2*t]};
-    assign term_q_ext = {{2{term_q[2*t+1][13]}}, term_q[2*t+1]};
-    assign neg_i = {{2{negated_q[2*t][13]}}, negated_q[2*t]};
-    assign neg_q = {{2{negated_q[2*t+1][13]}}, negated_q[2*t+1]};
-
-    always_comb begin
-      case (turn)
-        2'd0: begin
-          a_i = old_i;
-          b_i = term_i;
-          carry_i = 1'b0;
-          a_q = old_q;
-          b_q = term_q_ext;
-          carry_q = 1'b0;
-        end
-        2'd1: begin
-          a_i = ~old_q;
-          b_i = neg_q;
-          carry_i = 1'b1;
-          a_q = old_i;
-          b_q = term_i;
-          carry_q = 1'b0;
-        end
-        2'd2: begin
-          a_i = ~old_i;
-          b_i = neg_i;
-          carry_i = 1'b1;
-          a_q = ~old_q;
-          b_q = neg_q;
-          carry_q = 1'b1;
-        end
-        default: begin
-          a_i = old_q;
-          b_i = term_q_ext;
-          carry_i = 1'b0;
-          a_q = ~old_i;
-          b_q = neg_i;
-          carry_q = 1'b1;
-        end
-      endcase
-    end
-
-    always_ff @(posedge step3_clk) begin
-      sum_q[32*t +: 16] <= a_i + b_i + {15'd0, carry_i};
-      sum_q[32*t+16 +: 16] <= a_q + b_q + {15'd0, carry_q};
-    end
+  for (genvar c = 0; c < 4; c++) begin : add
+    always_ff @(posedge step3_clk)
+      sum_q[16*c +: 16] <= operand_a_q[c] + operand_b_q[c] + {15'd0, carry_q[c]};
   end
 
   always_ff @(posedge step3_clk)
@@ -280,8 +279,8 @@ module combiner (
     end else begin
       wen_q[0] <= valid2_q & ~buf2_q;
       wen_q[1] <= valid2_q & buf2_q;
-      final_q <= valid2_q & (block2_q == 2'd3);
-      reuse_q <= valid2_q & (block2_q == 2'd0) & (index2_q == 6'd0);
+      final_q <= valid2_q & final2_q;
+      reuse_q <= valid2_q & reuse2_q;
     end
     if (valid2_q)
       reuse_idx_q <= buf2_q;

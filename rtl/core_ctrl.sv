@@ -218,11 +218,26 @@ module core_ctrl (
     sf_kill_begun <= begun_q;
   end
 
-  // saturating counters
+  // saturating counters, one cycle behind their events to keep the strobe check short
+  logic        drop_q;
+  logic        discard_q;
+  logic        loss_q;
   logic [1:0]  drop_count;
   logic [16:0] drops_sum;
 
-  assign drop_count = {1'b0, drop} + {1'b0, align_loss & pending_q};
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      drop_q <= 1'b0;
+      discard_q <= 1'b0;
+      loss_q <= 1'b0;
+    end else begin
+      drop_q <= drop;
+      discard_q <= align_loss & pending_q;
+      loss_q <= align_loss;
+    end
+  end
+
+  assign drop_count = {1'b0, drop_q} + {1'b0, discard_q};
   assign drops_sum = {1'b0, strobe_drops} + {15'd0, drop_count};
 
   always_ff @(posedge gclk) begin
@@ -231,7 +246,7 @@ module core_ctrl (
       align_losses <= 16'd0;
     end else begin
       strobe_drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
-      if (align_loss & (align_losses != 16'hFFFF))
+      if (loss_q & (align_losses != 16'hFFFF))
         align_losses <= align_losses + 16'd1;
     end
   end

@@ -100,6 +100,10 @@ module core_pipe #(
   );
 
   // correlator
+  logic        early_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  early_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        corr_valid;
   logic [63:0] corr_ga;
   logic [63:0] corr_gb;
@@ -108,19 +112,21 @@ module core_pipe #(
   golay_corr #(
     .TAG_WIDTH (10)
   ) u_golay (
-    .clk       (clk),
-    .rst       (rst),
-    .run       (run),
-    .scan_en   (scan_en),
-    .in_valid  (smp_valid),
-    .in_data   (smp_data),
-    .in_turn   (pair_turn),
-    .in_derot  (pair_derot),
-    .in_tag    (pair_tag),
-    .out_valid (corr_valid),
-    .out_ga    (corr_ga),
-    .out_gb    (corr_gb),
-    .out_tag   (corr_tag)
+    .clk         (clk),
+    .rst         (rst),
+    .run         (run),
+    .scan_en     (scan_en),
+    .in_valid    (smp_valid),
+    .in_data     (smp_data),
+    .in_turn     (pair_turn),
+    .in_derot    (pair_derot),
+    .in_tag      (pair_tag),
+    .early_valid (early_valid),
+    .early_tag   (early_tag),
+    .out_valid   (corr_valid),
+    .out_ga      (corr_ga),
+    .out_gb      (corr_gb),
+    .out_tag     (corr_tag)
   );
 
   // combiner and ping-pong buffers
@@ -139,6 +145,8 @@ module core_pipe #(
     .rst           (rst),
     .run           (run),
     .scan_en       (scan_en),
+    .early_valid   (early_valid),
+    .early_tag     (early_tag[8:0]),
     .corr_valid    (corr_valid),
     .corr_ga       (corr_ga),
     .corr_gb       (corr_gb),

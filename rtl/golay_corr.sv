@@ -17,6 +17,8 @@ module golay_corr #(
   input  logic                 in_derot,
   input  logic [TAG_WIDTH-1:0] in_tag,
 
+  output logic                 early_valid,
+  output logic [TAG_WIDTH-1:0] early_tag,
   output logic                 out_valid,
   output logic [63:0]          out_ga,
   output logic [63:0]          out_gb,
@@ -222,6 +224,10 @@ module golay_corr #(
       assign node_valid[k+1] = node_valid[k];
     end
   end
+
+  // The tag one step ahead lets the combiner start its buffer read early.
+  assign early_valid = node_valid[6];
+  assign early_tag = node_tag[6];
 
   // outputs in the CIR word layout, first sample of the pair low
   assign out_valid = node_valid[7];

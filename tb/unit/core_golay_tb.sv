@@ -28,6 +28,8 @@ module core_golay_tb;
     .in_turn   (in_turn),
     .in_derot  (in_derot),
     .in_tag    (in_tag),
+    .early_valid (),
+    .early_tag (),
     .out_valid (out_valid),
     .out_ga    (out_ga),
     .out_gb    (out_gb),
