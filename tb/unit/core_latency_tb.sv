@@ -142,6 +142,7 @@ module core_latency_tb #(
   int last_correction [SUBFIELDS];
   int corrections [SUBFIELDS];
   int current = -1;
+  int reports = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -153,6 +154,8 @@ module core_latency_tb #(
         end
       end
     end
+    if (!rst && rpt_valid && rpt_last)
+      reports++;
     if (!rst && tmg_corr_valid && current >= 0) begin
       last_correction[current] = cycle;
       corrections[current]++;
@@ -212,8 +215,9 @@ module core_latency_tb #(
       else if (latency > worst)
         worst = latency;
     end
+    $display("%0d subfields completed, %0d reports", subfields, reports);
     $display("latency NUM_PATHS=%0d cycles=%0d", NUM_PATHS, worst);
-    if (worst > limit || failures > 0 || strobe_drops != 16'd0)
+    if (worst > limit || failures > 0 || strobe_drops != 16'd0 || subfields != 16'(SUBFIELDS) || reports != SUBFIELDS)
       $display("FAIL");
     else
       $display("PASS");
