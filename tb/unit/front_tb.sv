@@ -1,7 +1,7 @@
 // core_pipe from the deskew side: final CIR words, buffer contents and history words
 // build: verilator --binary --timing -Wno-fatal --top-module front_tb tb/unit/front_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv rtl/golay_corr.sv rtl/combiner.sv rtl/history.sv rtl/peak.sv rtl/tracker.sv rtl/cordic_phase.sv rtl/interp_divider.sv rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
-// Plusargs: +saturate (a pair in every cycle), +bad (one wrong expected word), +dump (lines for the
-// model cross-check).
+// Plusargs: +saturate (a pair in every cycle), +bad (one wrong expected word), +dump (samples and
+// history words for front_crosscheck.py).
 `timescale 1ns/1ps
 module front_tb;
 
