@@ -149,7 +149,7 @@ clock phases.
 
 The core holds one active subfield and one pending strobe. A strobe is registered at the port and
 checked in the next cycle against N, the sample index of the next sample that the deskew will
-release. It is dropped and counted in ``STROBE_DROPS`` when
+release after that cycle (a pair released in the check cycle counts as gone). It is dropped and counted in ``STROBE_DROPS`` when
 
 - the deskew is unaligned,
 - its start is not ahead of N and not equal to N (its first sample has left the deskew),
@@ -162,7 +162,8 @@ releases the pair that holds sample s. When s is odd, the first sample of that p
 previous subfield. The subfield ends with sample s + 767. An alignment loss discards the pending
 strobe (counted in ``STROBE_DROPS``) and aborts the active subfield: no correction and no report
 are made for it, and its AWV's history is marked invalid, so that the AWV's next update writes its
-CIR as it is.
+CIR as it is. A subfield whose last sample has been released is complete and is never aborted, even
+though its history update and tracking go on for a few more cycles.
 
 The configuration (interface document, Registers) in force for a subfield is the one held by the
 core when its first sample is released. A write that arrives later applies from the next subfield.
@@ -265,7 +266,10 @@ When the final CIR word w of a subfield for AWV a arrives, the new history word 
 
 with k = ``FOLD.SHIFT`` (0 to 7). The result always lies between old and cir, so it needs no
 saturation. After the last word the AWV's flag is set. Setting ``CTRL.CLEAR`` clears all flags at
-the start of the next subfield, before its update.
+the start of the next subfield, before its update. Because the previous subfield's update can still
+be running when the next one starts, the clear, like the invalidation of an aborted AWV, takes
+effect after that update has written its flag. The order is therefore always: finish the previous
+update, clear, then fold the new subfield.
 
 Each bank is single-port. Even and odd words alternate between the two banks of the AWV, so each
 bank sees one read and one write every two words. Reads are prefetched into a short buffer ahead of

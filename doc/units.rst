@@ -101,9 +101,12 @@ signal              width  meaning
 ==================  =====  ==============================================================
 
 Block 4 start, from ``core_ctrl`` to tracker and report (``sf_begin`` is a one-cycle pulse and the
-rest is valid with it): ``sf_awv[5:0]``, ``sf_first`` (the AWV's history flag was clear, after any
-CLEAR), ``sf_start[15:0]``, ``sf_cir``, ``sf_buf`` (ping-pong buffer of the subfield), ``sf_ka``,
-``sf_kb``, ``sf_gate``.
+rest is valid with it): ``sf_awv[5:0]``, ``sf_start[15:0]``, ``sf_cir``, ``sf_buf`` (ping-pong
+buffer of the subfield), ``sf_ka``, ``sf_kb``, ``sf_gate``. ``sf_first`` (the AWV's history flag was
+clear, after any CLEAR) comes from the history unit with the same timing. An abort after block 4
+start reaches only the peak unit, because an abort can only come before the subfield's last sample
+and the tracker and report restart at the next ``sf_begin``. The report unit keeps the subfield
+count and drives ``subfields``.
 
 Peak to tracker: ``list_valid`` (one-cycle pulse after word 63 once the list has settled),
 ``list_count[2:0]``, and for each entry e < NUM_PATHS, as packed arrays ``[NUM_PATHS-1:0]``:
