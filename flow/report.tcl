@@ -1,0 +1,87 @@
+# Placement report: slack per clock and corner, area, cell counts, layout picture
+source flow/common.tcl
+load_checkpoint 7_repair.odb
+read_constraints
+set_parasitics
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set out [open $stage_dir/report.txt w]
+proc line {text} { puts $text; puts $::out $text }
+
+# worst and total negative slack for each capturing clock
+line [format "%-10s %-6s %-5s %10s %12s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing]
+foreach corner {ss ff} {
+  foreach check {max min} {
+    set worst {}
+    set total {}
+    set failing {}
+    foreach end [find_timing_paths -path_delay $check -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
+      set clock [get_property $end endpoint_clock]
+      set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+      set slack [get_property $end slack]
+      if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
+      if {$slack < 0} {
+        dict incr failing $clock
+        dict set total $clock [expr {[dict getdef $total $clock 0] + $slack}]
+      }
+    }
+    foreach clock [lsort [dict keys $worst]] {
+      line [format "%-10s %-6s %-5s %10.1f %12.1f %9d" $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+        [dict get $worst $clock] [dict getdef $total $clock 0] [dict getdef $failing $clock 0]]
+    }
+  }
+}
+
+# area and utilization, taps and macros included
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / [$block getDbUnitsPerMicron] ** 2}]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set counts {}
+set areas {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* $name]} {
+    set kind tap
+  } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+    set kind flop
+  } elseif {[string match ICG* $name]} {
+    set kind clock_gate
+  } elseif {[regexp {^(BUF|HB)} $name]} {
+    set kind buffer
+  } elseif {[string match INV* $name]} {
+    set kind inverter
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {[dict getdef $areas $kind 0] + $area}]
+  if {$kind ni {macro tap}} {
+    dict incr counts cells
+    if {[string match *_SL $name]} { dict incr counts slvt }
+  }
+}
+set used [tcl::mathop::+ {*}[dict values $areas]]
+line ""
+line [format "die %.2f x %.2f um, core %.2f x %.2f um, core area %.0f um2" \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
+line [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
+foreach kind {logic buffer inverter flop clock_gate tap macro} {
+  line [format "%-11s %7d %10.1f um2" $kind [dict getdef $counts $kind 0] [dict getdef $areas $kind 0]]
+}
+line [format "standard cells %d, SLVT %d (%.1f%%)" [dict get $counts cells] [dict getdef $counts slvt 0] \
+  [expr {100.0 * [dict getdef $counts slvt 0] / [dict get $counts cells]}]]
+close $out
+
+# layout picture, supply grid hidden
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -width 1600 $stage_dir/placed.png
+
+save_checkpoint 8_report.odb

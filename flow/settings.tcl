@@ -1,0 +1,70 @@
+# Tumen-BTP flow settings, read by every stage (Yosys and OpenROAD)
+
+set design tumen_btp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# platform
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+
+proc cell_libs {corner vts} {
+  global lib_dir
+  set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+  set files {}
+  foreach vt $vts {
+    dict for {group date} $dates {
+      set name $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib
+      if {[file exists $name.gz]} { append name .gz }
+      lappend files $name
+    }
+  }
+  return $files
+}
+
+# Macro Liberty is typical only; the SDC derates it by 10% at every corner.
+set macro_libs {}
+foreach master $macro_masters { lappend macro_libs $lib_dir/$master.lib }
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+
+# synthesis
+set synth_vts {L}
+set synth_period_ps 941
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_keepout 1.0
+set bank_row_span 170.0
+set bank_channel 8.0
+set lane_cluster {40.0 35.0}
+set lane_groups {lane eb rst_lane}
+set pin_layers {M4 M5}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set tap_distance 25
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.62
+set cell_padding 1
+
+# timing repair (ps)
+set setup_margin 0
+set hold_margin 10
+set max_repair_utilization 70
+
+# OpenROAD and other tools share the machine
+set threads 8
