@@ -67,12 +67,12 @@ foreach macro $macros {
   set y0 [expr {[$box yMin] - $keepout}]
   set x1 [expr {[$box xMax] + $keepout}]
   set y1 [expr {[$box yMax] + $keepout}]
+  set rows 0
   foreach row [$block getRows] {
     set area [$row getBBox]
-    if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} {
-      failure "row [$row getName] inside the keep-out of $name"
-    }
+    if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} { incr rows }
   }
+  if {$rows} { failure "$rows rows inside the keep-out of $name" }
 }
 foreach cell $cells {
   if {![$cell isPlaced]} { failure "[$cell getName] not placed" }

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach inst [$block getInsts] {
-  if {[regexp {bank[^0-9]*3\]} [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [regexp {bank[^0-9]*3[^0-9]} [$inst getName]]} {
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setOrient MY
