@@ -1,6 +1,7 @@
 // Deskew of the four lane buffers. While unaligned we discard head words, first those
 // without a start flag when any head has one, otherwise those behind the head that is
-// furthest ahead, until four heads with equal indices and equal start flags line up.
+// furthest ahead, until four heads with equal indices and equal start flags line up. The
+// head of a buffer that holds 16 words or more is discarded as well.
 // While aligned we check one column at a time, pop it into a shift register and release
 // it over four cycles, lane 0 first. A bad column or a lane that is no longer ready ends
 // alignment at the next check, never in a cycle that releases a pair.
@@ -19,6 +20,7 @@ module deskew (
   // buffer heads, lane k in bits [46k+45:46k]
   input  logic [3:0]   head_valid,
   input  logic [183:0] head_data,
+  input  logic [3:0]   deep,
   output logic [3:0]   pop,
 
   // sample pairs to the core
@@ -122,9 +124,9 @@ module deskew (
     else if (aligned_q)
       pop = 4'h0;
     else if (any_start)
-      pop = present & ~start;
+      pop = present & (~start | deep);
     else
-      pop = present & behind;
+      pop = present & (behind | deep);
   end
 
   always_ff @(posedge gclk) begin

@@ -20,11 +20,20 @@ module elastic_buffer (
   input  logic        admit,
   input  logic        pop,
   output logic        head_valid,
-  output logic [45:0] head_data
+  output logic [45:0] head_data,
+  output logic        deep
 );
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     to_gray = value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [5:0] to_binary(input logic [5:0] gray);
+    logic [5:0] value;
+    value[5] = gray[5];
+    for (int i = 4; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    to_binary = value;
   endfunction
 
   // Gray pointers, the sources of both crossings
@@ -168,6 +177,18 @@ module elastic_buffer (
 
   assign head_valid = (count_q != 2'd0);
   assign head_data = queue0_q;
+
+  // 16 words or more not yet popped, registered because it only feeds a discard rule
+  logic [5:0] unread;
+  logic       deep_q;
+
+  assign unread = to_binary(wr_gray_sync) - rd_ptr_q + {4'd0, in_use};
+
+  always_ff @(posedge gclk) begin
+    deep_q <= !flush && (unread >= 6'd16);
+  end
+
+  assign deep = deep_q;
 
   // the synchronized write pointer moves by at most one Gray step per cycle
   logic [5:0] wr_gray_sync_last_q;

@@ -71,9 +71,11 @@ module tumen_btp #(
     .rst      (core_rst)
   );
 
-  // ungated, so that it clocks before any gate enable exists
+  // Ungated, so that it clocks before any gate enable exists. It is set by the first reset
+  // and stays set: a register that loads ~core_rst would read 0 in the cycle after the reset
+  // ends and close every gate for the first edge that should take a transfer.
   always_ff @(posedge core_clk) begin
-    run_q <= ~core_rst;
+    run_q <= run_q | core_rst;
   end
 
   assign run = run_q | core_rst;
@@ -102,6 +104,7 @@ module tumen_btp #(
   logic [3:0]       lane_overflow;
   logic [3:0]       head_valid;
   logic [3:0][45:0] head_data;
+  logic [3:0]       deep;
   logic [3:0]       pop;
 
   assign lane_clk = {lane_clk3, lane_clk2, lane_clk1, lane_clk0};
@@ -141,7 +144,8 @@ module tumen_btp #(
     .admit      (lane_ready[0]),
     .pop        (pop[0]),
     .head_valid (head_valid[0]),
-    .head_data  (head_data[0])
+    .head_data  (head_data[0]),
+    .deep       (deep[0])
   );
 
   // lane 1
@@ -176,7 +180,8 @@ module tumen_btp #(
     .admit      (lane_ready[1]),
     .pop        (pop[1]),
     .head_valid (head_valid[1]),
-    .head_data  (head_data[1])
+    .head_data  (head_data[1]),
+    .deep       (deep[1])
   );
 
   // lane 2
@@ -211,7 +216,8 @@ module tumen_btp #(
     .admit      (lane_ready[2]),
     .pop        (pop[2]),
     .head_valid (head_valid[2]),
-    .head_data  (head_data[2])
+    .head_data  (head_data[2]),
+    .deep       (deep[2])
   );
 
   // lane 3
@@ -246,7 +252,8 @@ module tumen_btp #(
     .admit      (lane_ready[3]),
     .pop        (pop[3]),
     .head_valid (head_valid[3]),
-    .head_data  (head_data[3])
+    .head_data  (head_data[3]),
+    .deep       (deep[3])
   );
 
   // deskew
@@ -267,6 +274,7 @@ module tumen_btp #(
     .lane_overflow       (lane_overflow),
     .head_valid          (head_valid),
     .head_data           (head_data),
+    .deep                (deep),
     .pop                 (pop),
     .smp_valid           (smp_valid),
     .smp_data            (smp_data),

@@ -11,6 +11,7 @@ module deskew_tb;
   logic [3:0]   lane_overflow;
   logic [3:0]   head_valid = 4'h0;
   logic [183:0] head_data = '0;
+  logic [3:0]   deep = 4'h0;
   logic [3:0]   pop;
   logic         smp_valid;
   logic [31:0]  smp_data;
@@ -29,6 +30,7 @@ module deskew_tb;
     .lane_overflow       (lane_overflow),
     .head_valid          (head_valid),
     .head_data           (head_data),
+    .deep                (deep),
     .pop                 (pop),
     .smp_valid           (smp_valid),
     .smp_data            (smp_data),
@@ -57,6 +59,7 @@ module deskew_tb;
   // per lane: words still to come from the lane, and the buffer the deskew sees
   logic [45:0] pending[4][$];
   logic [45:0] fifo[4][$];
+  int          deepest = 0;
   logic [3:0]  pop_seen;
   logic [3:0]  valid_seen;
 
@@ -85,15 +88,30 @@ module deskew_tb;
     end
   end
 
-  // after the rising edge: apply pops, let each lane add a word about every five cycles
+  // After the rising edge: apply pops and let the lanes deliver. A column tick every five
+  // cycles or so gives each lane one word to deliver with a random delay, so lanes run at
+  // the same rate with a few words of jitter, as the lane clocks do.
+  int credit[4] = '{default: 0};
+
   always @(posedge clk) begin
     #0.1;
+    if ($urandom_range(9) < 2)
+      for (int k = 0; k < 4; k++)
+        credit[k]++;
     for (int k = 0; k < 4; k++) begin
       if (pop_seen[k] && valid_seen[k])
         void'(fifo[k].pop_front());
-      if (pending[k].size() != 0 && fifo[k].size() < 32 && $urandom_range(9) < 2)
+      if (pending[k].size() == 0 && credit[k] > 1)
+        credit[k] = 1;
+      if (pending[k].size() != 0 && fifo[k].size() < 32 && credit[k] > 0 &&
+          $urandom_range(2) == 0) begin
         fifo[k].push_back(pending[k].pop_front());
+        credit[k]--;
+      end
       head_valid[k] = (fifo[k].size() != 0);
+      deep[k] = (fifo[k].size() >= 16);
+      if (fifo[k].size() > deepest)
+        deepest = fifo[k].size();
       head_data[46*k +: 46] = head_valid[k] ? fifo[k][0] : 46'h0;
     end
   end
@@ -236,6 +254,34 @@ module deskew_tb;
       expect_column(w, 8 * w, 6);
     rst = 1'b0;
     wait_done(2000, "stale words far behind");
+
+    // 7: lane 2 is not ready while the others run on for 60 words before the marker; their
+    // buffers stay below full, and lane 2 joins just before its start word
+    lane_ready_async[2] = 1'b0;
+    cycles(5);
+    clear_lanes();
+    expected.delete();
+    for (int k = 0; k < 4; k++) begin
+      if (k != 2) begin
+        for (int w = 500; w < 560; w++)
+          pending[k].push_back(entry(k, w, 1'b0, 7));
+        for (int w = 0; w < 20; w++)
+          pending[k].push_back(entry(k, w, w == 0, 7));
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      expected.push_back(pair(2 * k, entry(k, 0, 1'b1, 7)));
+    for (int w = 1; w < 20; w++)
+      expect_column(w, 8 * w, 7);
+    deepest = 0;
+    while (pending[0].size() > 22)
+      cycles(1);
+    if (deepest > 20)
+      fail($sformatf("a buffer reached %0d words while lane 2 waited", deepest));
+    lane_ready_async[2] = 1'b1;
+    for (int w = 0; w < 20; w++)
+      pending[2].push_back(entry(2, w, w == 0, 7));
+    wait_done(2000, "late lane with its marker");
 
     if (errors == 0)
       $display("BENCH PASS");

@@ -34,6 +34,7 @@ module infra_elastic_buffer_tb;
   logic        pop = 1'b0;
   logic        head_valid;
   logic [45:0] head_data;
+  logic        deep;
 
   elastic_buffer dut (
     .wclk       (wclk),
@@ -48,7 +49,8 @@ module infra_elastic_buffer_tb;
     .admit      (admit),
     .pop        (pop),
     .head_valid (head_valid),
-    .head_data  (head_data)
+    .head_data  (head_data),
+    .deep       (deep)
   );
 
   int errors = 0;
@@ -154,6 +156,21 @@ module infra_elastic_buffer_tb;
     core_cycles(10);
     if (!head_valid)
       fail("buffer empty before the core reset");
+    if (!deep || expected.size() < 16)
+      fail($sformatf("deep %b with %0d words", deep, expected.size()));
+    pop_percent = 100;
+    while (expected.size() > 16)
+      core_cycles(1);
+    pop_percent = 0;
+    core_cycles(3);
+    if (!deep)
+      fail("deep clear with 16 words");
+    pop_percent = 100;
+    core_cycles(1);
+    pop_percent = 0;
+    core_cycles(3);
+    if (deep || expected.size() != 15)
+      fail($sformatf("deep %b with %0d words", deep, expected.size()));
     rst = 1'b1;
     core_cycles(16);
     if (head_valid)
