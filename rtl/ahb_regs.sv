@@ -152,7 +152,8 @@ module ahb_regs #(
   logic cfg_req_q;
   logic cfg_launch;
 
-  assign cfg_launch = send_pending_q && !cfg_req_q && !cfg_ack;
+  // Never during reset, because the core may still be taking the held configuration.
+  assign cfg_launch = send_pending_q && !cfg_req_q && !cfg_ack && !rst;
 
   always_ff @(posedge clk) begin
     core_rst_last_q <= core_rst;

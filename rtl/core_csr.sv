@@ -98,7 +98,9 @@ module core_csr (
   logic        sts_req_q;
   logic        launch;
 
-  assign launch = !sts_req_q && !sts_ack;
+  // No new snapshot while in reset: the hclk side may still be taking the held one, so it
+  // must not change under a request that the reset has just withdrawn.
+  assign launch = !sts_req_q && !sts_ack && !rst;
 
   always_ff @(posedge gclk) begin
     if (rst)

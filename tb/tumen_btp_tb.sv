@@ -893,6 +893,7 @@ module tumen_btp_tb;
           if (core_rst_n)
             fail("core reset ended before the AHB accesses during it were done");
           @(posedge core_rst_n);
+          @(negedge hclk);
           op_clear();
           op_add(1, ADDR_SIGNS, expect_signs, 2, 0, 0, "");
           op_add(0, ADDR_SIGNS, 0, 2, 1, expect_signs, "SIGNS in the second hclk cycle after a core reset");
