@@ -92,10 +92,10 @@ run               case           what it adds
 ``backpressure``  cir            CIR words in every report and two long stalls; at least one
                                  truncated and one dropped report are required
 ``strobes``       strobes        late, colliding and pending-full strobes
-``lockloss``      realign        every lane loses lock for 1 to 8 cycles, each at its own line
+``lockloss``      realign        one lane, chosen by the seed, loses lock for 1 to 40 cycles
                                  20 to 80 lines into the aborted subfield; realignment on the
-                                 marker that follows
-``lane_reset``    realign        as ``lockloss`` with a lane reset of minimum length on every lane
+                                 marker that follows, 200 columns later
+``lane_reset``    realign        as ``lockloss`` with a lane reset of minimum length on one lane
 ``core_reset``    reset          core reset of minimum length in the gap and during the aborted
                                  subfield, see below
 ``ahb_reset``     reset          as ``core_reset``, and an AHB reset in mid-traffic with reads and
@@ -170,10 +170,9 @@ Readings
 
 Some points of the specification needed a reading for the testbench:
 
-- A lock loss or lane reset on one lane alone cannot realign in the ``realign`` case. While a lane
-  is not ready the other three buffers are not read, and none of the deskew rules discards heads
-  that agree, so they fill within about 30 words. The marker comes 200 columns later and finds them
-  full, and their start words are dropped. The runs therefore disturb all four lanes.
+- While one lane waits for its marker, the other three keep running. Deskew rule 4 keeps their
+  buffers below 16 words, so the marker's start words are not dropped. The ``lockloss`` run fails
+  on a deskew without rule 4 (lanes overflow and the block never realigns).
 - The sequence number counts the subfield of its own report, so the first report after a core
   reset carries 1, as the model reads it.
 - A report that expires after all but its status word were offered may end with a status word

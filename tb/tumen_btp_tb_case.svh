@@ -233,12 +233,12 @@ task automatic setup_run();
              k, lane_skew[k], lane_period[k], lane_ppm[k], lane_phase[k]);
 endtask
 
-// Lock loss and lane resets hit all four lanes, each at its own line. A single disturbed lane
-// would leave the other three buffers to fill within about 30 words, long before the marker
-// that the case sends 200 columns later, and the spec then drops their start words.
+// Lock loss and lane resets hit one lane, chosen by the seed. The other three keep running and
+// must not lose the start words of the marker that the case sends 200 columns later.
 task automatic plan_disturbances();
   int count;
   int line;
+  int lane;
   count = 0;
   if (disturbance != DISTURB_LOCK && disturbance != DISTURB_LANE_RST) return;
   for (int i = 0; i < num_strobes; i++) begin
@@ -246,15 +246,14 @@ task automatic plan_disturbances();
     if (count > 0) fail("case: more than one lane disturbance");
     count++;
     line = rand_range(strobe_first[i] + 20, strobe_first[i] + 76);
-    for (int k = 0; k < 4; k++) begin
-      if (disturbance == DISTURB_LOCK) begin
-        lock_low_from[k] = line + rand_range(0, 4);
-        lock_low_to[k] = lock_low_from[k] + rand_range(1, 8);
-      end else begin
-        reset_at_line[k] = line + rand_range(0, 4);
-      end
+    lane = rand_range(0, 3);
+    if (disturbance == DISTURB_LOCK) begin
+      lock_low_from[lane] = line;
+      lock_low_to[lane] = line + rand_range(1, 40);
+    end else begin
+      reset_at_line[lane] = line;
     end
-    $display("disturbance of subfield %0d from line %0d", i, line);
+    $display("disturbance of subfield %0d on lane %0d from line %0d", i, lane, line);
   end
 endtask
 
