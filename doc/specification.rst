@@ -411,6 +411,25 @@ then is dropped and counted in ``REPORT_DROPS``. A report that has presented its
 words it has not yet presented, ends with its status word marked truncated, and is counted in
 ``REPORT_TRUNCS``. The MAC can therefore recognize every truncated report by its status word.
 
+Size
+----
+
+The number of tracked paths per AWV, ``NUM_PATHS``, sets most of the tracker, the peak list and the
+report. The plan asked for 3 and accepts 2 to 4, whichever comes nearest to 50,000 placed
+instances. The first synthesis of the full RTL (flat Yosys, LVT, before scan and placement) gave:
+
+===========  ===========  ==================
+NUM_PATHS    cells        cell area (um2)
+===========  ===========  ==================
+2            56,860       6,969
+3            62,969       7,711
+4            71,102       8,622
+===========  ===========  ==================
+
+Placement adds taps, buffers and the clock tree on top of these, so the block is built with
+``NUM_PATHS = 2``, the default of ``tumen_btp``. The cell areas exclude the 12,810 um2 of macros.
+The latency unit testbench measures 27, 29 and 31 cycles for 2, 3 and 4 paths.
+
 Throughput
 ----------
 

@@ -16,6 +16,9 @@ GOLAY_WEIGHTS = (-1, -1, -1, -1, 1, -1, -1)
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
+# tracked paths per AWV, as the top level is built (trial synthesis chose 2)
+NUM_PATHS = 2
+
 HEADER_TAG = 0xA5
 STATUS_TAG = 0x5A
 
@@ -466,7 +469,7 @@ class SubfieldResult:
 @dataclass
 class TumenModel:
     """Block state across subfields: history, flags, tracks, sequence and configuration."""
-    num_paths: int = 3
+    num_paths: int = NUM_PATHS
     config: Config = field(default_factory=Config)
     history: list = field(default_factory=lambda: [[(0, 0)] * TAPS for _ in range(NUM_AWVS)])
     flags: list = field(default_factory=lambda: [False] * NUM_AWVS)

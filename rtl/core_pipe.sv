@@ -1,6 +1,6 @@
 // Core pipeline from the deskew output to the timing port and the report stream
 module core_pipe #(
-  parameter int NUM_PATHS = 3
+  parameter int NUM_PATHS = 2
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Tumen-BTP beam-tracking processor, top level
 module tumen_btp #(
-  parameter int NUM_PATHS = 3
+  parameter int NUM_PATHS = 2
 ) (
   // west: SerDes lanes
   input  logic        lane_clk0,

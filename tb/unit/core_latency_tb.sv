@@ -1,6 +1,6 @@
 // Subfield latency of core_pipe, from the pair that holds sample s + 767 to the last correction
 // NUM_PATHS = 3: verilator --binary --timing -Wno-fatal --top-module core_latency_tb -GNUM_PATHS=3 -Mdir build/latency3 tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv rtl/golay_corr.sv rtl/combiner.sv rtl/history.sv rtl/peak.sv rtl/tracker.sv rtl/cordic_phase.sv rtl/interp_divider.sv rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v && build/latency3/Vcore_latency_tb
-// NUM_PATHS = 4: the same with -GNUM_PATHS=4 -Mdir build/latency4 and build/latency4/Vcore_latency_tb
+// NUM_PATHS = 2 and 4: the same with -GNUM_PATHS=2 or 4 and its own -Mdir
 // Plusargs: +saturate (a pair in every cycle), +limit=N (a tighter bound, to see the check fail).
 `timescale 1ns/1ps
 module core_latency_tb #(
