@@ -21,6 +21,8 @@ HASH_DIR := build/hash
 export FLOW_HOME ?= /opt/orfs/flow
 # yosys-abc writes its scratch files there
 export TMPDIR := /tmp
+# the report draws the layout without a display
+export QT_QPA_PLATFORM := offscreen
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit

@@ -15,12 +15,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 source constraints/common.sdc
 
-# The flow leaves scan_en free (scan_en_free set), so that clock gates and shift paths stay timed.
+# Sign-off holds scan_en low here. The flow sets scan_en_free and leaves it unfixed, so that
+# clock gates and shift paths stay timed and get their repair.
 if {![info exists ::scan_en_free]} {
   # functional operation: scan enable low
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en switches only between shift and capture, 10 ns scan clock cycles apart, in every domain
+  # scan_en switches only between shift and capture, a 10 ns scan cycle apart, in every domain
   set_max_delay 9400 -from [get_ports scan_en]
   # scan_en is static while any clock runs at its functional rate
   set_false_path -hold -from [get_ports scan_en]

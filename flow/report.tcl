@@ -8,6 +8,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set out [open $stage_dir/report.txt w]
 proc line {text} { puts $text; puts $::out $text }
+proc lookup {values key} { expr {[dict exists $values $key] ? [dict get $values $key] : 0} }
 
 # worst and total negative slack for each capturing clock
 line [format "%-10s %-6s %-5s %10s %12s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing]
@@ -23,12 +24,12 @@ foreach corner {ss ff} {
       if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
       if {$slack < 0} {
         dict incr failing $clock
-        dict set total $clock [expr {[dict getdef $total $clock 0] + $slack}]
+        dict set total $clock [expr {[lookup $total $clock] + $slack}]
       }
     }
     foreach clock [lsort [dict keys $worst]] {
       line [format "%-10s %-6s %-5s %10.1f %12.1f %9d" $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] \
-        [dict get $worst $clock] [dict getdef $total $clock 0] [dict getdef $failing $clock 0]]
+        [dict get $worst $clock] [lookup $total $clock] [lookup $failing $clock]]
     }
   }
 }
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   dict incr counts $kind
-  dict set areas $kind [expr {[dict getdef $areas $kind 0] + $area}]
+  dict set areas $kind [expr {[lookup $areas $kind] + $area}]
   if {$kind ni {macro tap}} {
     dict incr counts cells
     if {[string match *_SL $name]} { dict incr counts slvt }
@@ -73,15 +74,13 @@ line [format "die %.2f x %.2f um, core %.2f x %.2f um, core area %.0f um2" \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
 line [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
 foreach kind {logic buffer inverter flop clock_gate tap macro} {
-  line [format "%-11s %7d %10.1f um2" $kind [dict getdef $counts $kind 0] [dict getdef $areas $kind 0]]
+  line [format "%-11s %7d %10.1f um2" $kind [lookup $counts $kind] [lookup $areas $kind]]
 }
-line [format "standard cells %d, SLVT %d (%.1f%%)" [dict get $counts cells] [dict getdef $counts slvt 0] \
-  [expr {100.0 * [dict getdef $counts slvt 0] / [dict get $counts cells]}]]
+line [format "standard cells %d, SLVT %d (%.1f%%)" [dict get $counts cells] [lookup $counts slvt] \
+  [expr {100.0 * [lookup $counts slvt] / [dict get $counts cells]}]]
 close $out
 
 # layout picture, supply grid hidden
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $stage_dir/placed.png
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage_dir/placed.png
 
 save_checkpoint 8_report.odb

@@ -62,7 +62,8 @@ set place_density 0.62
 set cell_padding 1
 
 # timing repair (ps)
-set setup_margin 0
+# margin for the legalization that follows repair
+set setup_margin 15
 set hold_margin 10
 set max_repair_utilization 70
 
