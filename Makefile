@@ -94,6 +94,7 @@ $(FLOW_DIR)/7_repair.odb: $(call stamp,$(FLOW_DIR)/6_detail_place.odb flow/repai
 $(FLOW_DIR)/8_report.odb: $(call stamp,$(FLOW_DIR)/7_repair.odb flow/report.tcl $(flow_common) $(func_sdc))
 	$(call stage,report,$(OPENROAD))
 	@cat $(FLOW_DIR)/report.txt
+	@grep -H 'stage time' $(FLOW_DIR)/logs/*.log | sed 's|.*/||'
 
 # shift-mode constraints on the scan netlist: every query matches, every endpoint is timed
 check-sdc: $(FLOW_DIR)/shift_sdc.ok

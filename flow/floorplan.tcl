@@ -67,8 +67,13 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set bank_width 16.72
-set bank_height 42.0
+proc size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  list [um [$cell getWidth]] [um [$cell getHeight]]
+}
+lassign [size fakeram_256x64] bank_width bank_height
+lassign [size fakeregfile_64x64] cir_width cir_height
+lassign [size fakeregfile_32x46] buffer_width buffer_height
 
 # History banks: four mirrored pairs per row over the eastern span, pins facing a shared
 # channel. Banks 0 to 7 stand along the south edge, 8 to 15 along the north edge.
@@ -106,11 +111,11 @@ set tmg_y0 [expr {$band_y0 + $bank_height + $macro_keepout}]
 set cir_buffers [find_macros fakeregfile_64x64 {(^|\.)u_comb\.}]
 if {[llength $cir_buffers] != 2} { fail "expected two CIR buffers, found [llength $cir_buffers]" }
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
-set cir_x [expr {$bank_x0 - 8.36 - 2 * $macro_keepout}]
-set cir_y [expr {$band_middle - 28.0 - $macro_keepout}]
+set cir_x [expr {$bank_x0 - $cir_width - 2 * $macro_keepout}]
+set cir_y [expr {$band_middle - $cir_height - $macro_keepout}]
 foreach buffer $cir_buffers {
   place $buffer $cir_x $cir_y R0
-  set cir_y [expr {$cir_y + 28.0 + 2 * $macro_keepout}]
+  set cir_y [expr {$cir_y + $cir_height + 2 * $macro_keepout}]
 }
 
 # Lane clusters down the west edge, lane 0 at the north. Each holds the lane's pins,
@@ -127,7 +132,7 @@ if {[llength $buffers] != 4} { fail "expected four elastic buffers, found [lleng
 foreach buffer $buffers {
   regexp {^u_eb([0-9])} [$buffer getName] -> lane
   lassign $cluster($lane) cx0 cy0 cx1 cy1
-  place $buffer [expr {$cx1 - 6.08 - $macro_keepout}] [expr {($cy0 + $cy1 - 16.8) / 2}] R0
+  place $buffer [expr {$cx1 - $buffer_width - $macro_keepout}] [expr {($cy0 + $cy1 - $buffer_height) / 2}] R0
 }
 
 check_macros
@@ -138,7 +143,7 @@ check_macros
 foreach lane {0 1 2 3} {
   set region [odb::dbRegion_create $block lane_cluster$lane]
   lassign $cluster($lane) cx0 cy0 cx1 cy1
-  set cx1 [expr {$cx1 - 6.08 - 2 * $macro_keepout}]
+  set cx1 [expr {$cx1 - $buffer_width - 2 * $macro_keepout}]
   set cx1 [expr {$x0 + round(($cx1 - $x0) / $site_width) * $site_width}]
   set cy0 [expr {$y0 + round(($cy0 - $y0) / $row_height) * $row_height}]
   set cy1 [expr {$y0 + round(($cy1 - $y0) / $row_height) * $row_height}]
@@ -159,7 +164,6 @@ puts "lane cluster members: $members"
 if {0 in $members} { fail "a lane cluster has no cells" }
 
 # Pins: lanes west, timing port east, AHB-Lite and report north, core clock, reset and scan south
-set west {}
 set east {}
 set ahb {}
 set report {}

@@ -1,6 +1,4 @@
-# Scan flop substitution: every plain flop becomes its SDFH twin before placement, so
-# that placement and timing see the scan mux. Chains are stitched later; until then
-# SE hangs on scan_en and SI on the flop's own output.
+# Scan flop substitution, ahead of placement so that timing sees the scan mux
 source flow/common.tcl
 load_checkpoint 3_pdn.odb
 
@@ -35,6 +33,8 @@ foreach inst [$block getInsts] {
     set output [odb::dbNet_create $block ${name}_qn]
     [$scan findITerm QN] connect $output
   }
+  # Until the chains are stitched, SI takes the flop's own output: the shift path then
+  # gets hold repair like a short chain link, and no input floats.
   [$scan findITerm SI] connect $output
   [$scan findITerm SE] connect $scan_enable
   odb::dbInst_destroy $inst
