@@ -55,8 +55,10 @@ def replay(folder):
     meta = read_hex(os.path.join(folder, "meta.hex"))
     files = {name: read_hex(os.path.join(folder, name + ".hex"))
              for name in ("lanes", "strobes", "corr", "report", "config")}
+    writes_path = os.path.join(folder, "writes.hex")
+    files["writes"] = read_hex(writes_path) if os.path.exists(writes_path) else []
     problems = [f"{name}.hex has {len(files[name])} lines, meta says {meta[k]}"
-                for k, name in enumerate(("lanes", "strobes", "corr", "report", "config"))
+                for k, name in ((0, "lanes"), (1, "strobes"), (2, "corr"), (3, "report"), (4, "config"), (6, "writes"))
                 if len(files[name]) != meta[k]]
 
     # lanes back to samples, one array per epoch
@@ -82,9 +84,29 @@ def replay(folder):
     if meta[5] & 1 != int(model.config.cir):
         problems.append("meta flags disagree with CTRL.CIR")
 
+    # mid-traffic writes: line, address, data
+    writes = [(entry >> 44, (entry >> 32) & 0xFFF, entry & 0xFFFFFFFF) for entry in files["writes"]]
+    if writes != sorted(writes, key=lambda w: w[0]):
+        problems.append("writes.hex is not in line order")
+    start_lines = []
+    for entry in files["strobes"]:
+        send_line, start = (entry >> 24) & 0xFFFF, entry & 0xFFFF
+        if not entry >> 40 & 1:
+            first = max(first for first, _, _ in epochs if first < send_line)
+            start_lines.append(first + 1 + start // 8)
+    start_lines.sort()
+    for line, address, _ in writes:
+        before = [s for s in start_lines if s <= line]
+        after = [s for s in start_lines if s > line]
+        if not before or not gen_cases.WRITE_AFTER_START <= line - before[-1] <= gen_cases.SUBFIELD_COLUMNS \
+                or (after and after[0] - line < gen_cases.WRITE_BEFORE_NEXT):
+            problems.append(f"write of 0x{address:03x} on line {line} is not well inside a subfield")
+
     corrections = []
     report = []
     previous_line = {}
+    peak_x = 0
+    pending = list(writes)
     for entry in files["strobes"]:
         flags, send_line, awv, start = entry >> 40, (entry >> 24) & 0xFFFF, (entry >> 16) & 0x3F, entry & 0xFFFF
         epoch = max(k for k, (first, _, _) in enumerate(epochs) if first < send_line)
@@ -94,6 +116,9 @@ def replay(folder):
             model.core_reset()
         if flags & 1:
             continue
+        while pending and pending[0][0] < start_line:
+            model.write(pending[0][1], pending[0][2])
+            pending.pop(0)
         if not (start_line - send_line >= 32 and send_line >= previous_line.get(epoch, send_line - 20) + 20):
             problems.append(f"strobe for {start} on line {send_line} breaks the send window")
         previous_line[epoch] = start_line
@@ -103,12 +128,15 @@ def replay(folder):
         result = model.process(samples_i, samples_q, start, awv)
         corrections.extend((a << 40) | (j << 32) | (d << 16) | p for a, j, d, p in result.corrections)
         report.extend((last << 64) | word for last, word in result.report)
+        peak_x = max([peak_x] + [gen_cases.cordic_peak_x(p.i, p.q) for p in result.peaks])
 
+    if pending:
+        problems.append(f"{len(pending)} writes come after the last subfield")
     if corrections != files["corr"]:
         problems.append("corr.hex differs from a replay of the case files")
     if report != files["report"]:
         problems.append("report.hex differs from a replay of the case files")
-    return problems
+    return problems, peak_x
 
 
 def main():
@@ -125,13 +153,21 @@ def main():
             gen_cases.write_cases(scratch)
         differences = compare(arguments.cases, scratch)
 
+    peak_x = 0
     for name in sorted(os.listdir(arguments.cases)):
         folder = os.path.join(arguments.cases, name)
         if os.path.isdir(folder):
             try:
-                differences += [f"{name}: {problem}" for problem in replay(folder)]
+                problems, case_peak_x = replay(folder)
+                differences += [f"{name}: {problem}" for problem in problems]
+                peak_x = max(peak_x, case_peak_x)
             except (OSError, ValueError) as error:
                 differences.append(f"{name}: cannot replay ({error})")
+
+    # The phase CORDIC's 17-bit x must pass 32767 in some case, or its top bits go untested.
+    print(f"peak CORDIC x {peak_x}")
+    if peak_x < 32768:
+        differences.append(f"no case drives the phase CORDIC's x past 32767 (peak {peak_x})")
 
     for difference in differences:
         print(difference)

@@ -6,6 +6,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -21,13 +22,31 @@ FLAG_DROPPED = 1
 FLAG_ABORTED = 2
 FLAG_CORE_RESET = 4
 
+WRITE_AFTER_START = 20
+WRITE_BEFORE_NEXT = 40
+
+
+def cordic_peak_x(i, q):
+    """Largest x + (y >>> step) that the phase CORDIC forms for (I, Q), in the steps with y >= 0."""
+    x, y = (-i, -q) if i < 0 else (i, q)
+    peak = 0
+    for step in range(len(tm.CORDIC_ANGLES)):
+        if y >= 0:
+            x, y = x + (y >> step), y - (x >> step)
+            peak = max(peak, x)
+        else:
+            x, y = x - (y >> step), y + (x >> step)
+    return peak
+
 
 class Channel:
     """Multipath channel of one AWV, with delays and phases that drift per subfield."""
 
     def __init__(self, rng, paths=None):
+        self.latest = 110.0
         if paths is not None:
             self.paths = [(gain, delay, 0.0, 0.0) for gain, delay in paths]
+            self.latest = float(tm.TAPS - 1)
             return
         count = rng.randint(2, 4)
         delay = rng.uniform(6.0, 40.0)
@@ -43,7 +62,7 @@ class Channel:
 
     def at(self, time):
         """Paths (gain, delay) at a time counted in subfield periods."""
-        return [(gain * cmath.exp(1j * turn * time), min(max(delay + drift * time, 0.0), 110.0))
+        return [(gain * cmath.exp(1j * turn * time), min(max(delay + drift * time, 0.0), self.latest))
                 for gain, delay, drift, turn in self.paths]
 
 
@@ -59,18 +78,18 @@ class Epoch:
 class CaseBuilder:
     """Collects the subfields and strobes of one case and renders its files."""
 
-    def __init__(self, name, seed, writes, noise=2.0, rotate=True):
+    def __init__(self, name, seed, writes, noise=2.0):
         self.name = name
         self.rng = random.Random(seed)
         self.writes = writes
         self.noise = noise
-        self.rotate = rotate
         self.config = tm.Config()
         for address, data in writes:
             self.config.write(address, data)
         self.channels = {}
         self.epochs = [Epoch(0)]
         self.strobes = []
+        self.traffic_writes = []
 
     @property
     def epoch(self):
@@ -94,7 +113,8 @@ class CaseBuilder:
         if awv not in self.channels:
             self.channels[awv] = Channel(self.rng)
         channel = Channel(self.rng, paths) if paths is not None else self.channels[awv]
-        self.epoch.subfields.append({"start": start, "awv": awv, "channel": channel, "transmit": True})
+        self.epoch.subfields.append({"start": start, "awv": awv, "channel": channel, "transmit": True,
+                                     "config": replace(self.config)})
         self.strobe(awv, start, self.line(start) - SEND_AHEAD, flags)
         self.epoch.columns = max(self.epoch.columns, (start + tm.SUBFIELD_SAMPLES) // COLUMN + 1)
         return start
@@ -103,6 +123,15 @@ class CaseBuilder:
         """Add a strobe for a start sample of the current epoch."""
         self.strobes.append({"send_line": send_line, "awv": awv, "start": start, "flags": flags,
                              "epoch": len(self.epochs) - 1, "order": len(self.strobes)})
+
+    def write(self, address, data, start, columns):
+        """AHB write in mid-traffic, on the line `columns` after the start line of the subfield at start.
+
+        It applies from the next subfield on, in the stimulus as in the model.
+        """
+        self.traffic_writes.append({"line": self.line(start) + columns, "address": address, "data": data,
+                                    "epoch": len(self.epochs) - 1})
+        self.config.write(address, data)
 
     def gap(self, columns):
         """Extend the current epoch by columns of noise."""
@@ -114,13 +143,18 @@ class CaseBuilder:
 
     # rendering
 
-    def chips(self):
-        """Complex chips of one subfield with the block signs of the configuration."""
+    @staticmethod
+    def chips(config):
+        """Complex chips of one subfield with the block signs of its configuration.
+
+        With derotation off the subfield is sent as plain BPSK, because pi/2-BPSK would then give
+        no clear peaks to track.
+        """
         chips = np.zeros(tm.SUBFIELD_SAMPLES, dtype=complex)
         for block, sequence in enumerate(tm.BLOCK_SEQUENCES):
-            sign = -1 if 1 <= block <= 4 and self.config.block_negated(block) else 1
+            sign = -1 if 1 <= block <= 4 and config.block_negated(block) else 1
             chips[tm.BLOCK * block:tm.BLOCK * (block + 1)] = sign * np.array(sequence)
-        if self.rotate:
+        if config.derot:
             chips *= 1j ** (np.arange(tm.SUBFIELD_SAMPLES) % 4)
         return chips
 
@@ -128,8 +162,8 @@ class CaseBuilder:
         """Quantized I and Q samples of one epoch."""
         length = epoch.columns * COLUMN
         received = np.zeros(length + 256, dtype=complex)
-        chips = self.chips()
         for sub in epoch.subfields:
+            chips = self.chips(sub["config"])
             time = (epoch.marker_line + 1 + sub["start"] // COLUMN) / SUBFIELD_COLUMNS
             for gain, delay in sub["channel"].at(time):
                 whole = int(math.floor(delay))
@@ -163,12 +197,27 @@ class CaseBuilder:
                     raise ValueError(f"{self.name}: subfield at {strobe['start']} overlaps")
             active_line[strobe["epoch"]] = (start_line, strobe["start"])
 
+    def check_writes(self, order):
+        """Hold every mid-traffic write well inside a subfield, clear of the next start."""
+        starts = sorted(self.epochs[s["epoch"]].marker_line + 1 + s["start"] // COLUMN
+                        for s in order if not s["flags"] & FLAG_DROPPED)
+        for write in self.traffic_writes:
+            before = [line for line in starts if line <= write["line"]]
+            after = [line for line in starts if line > write["line"]]
+            if not before or write["line"] - before[-1] < WRITE_AFTER_START \
+                    or write["line"] - before[-1] > SUBFIELD_COLUMNS:
+                raise ValueError(f"{self.name}: write on line {write['line']} is not well inside a subfield")
+            if after and after[0] - write["line"] < WRITE_BEFORE_NEXT:
+                raise ValueError(f"{self.name}: write on line {write['line']} is too close to the next subfield")
+
     def build(self):
         """Run the model over the case and return the file contents as lists of lines."""
         for epoch in self.epochs:
             epoch.columns += TAIL_COLUMNS if epoch is self.epochs[-1] else 0
         order = sorted(self.strobes, key=lambda s: (s["send_line"], s["order"]))
         self.check_strobes(order)
+        self.check_writes(order)
+        writes = sorted(self.traffic_writes, key=lambda w: w["line"])
 
         lanes = []
         samples = []
@@ -190,6 +239,8 @@ class CaseBuilder:
         corrections = []
         report = []
         summary = []
+        peak_x = 0
+        pending = list(writes)
         for strobe in order:
             flags = strobe["flags"]
             if flags & FLAG_CORE_RESET:
@@ -197,6 +248,10 @@ class CaseBuilder:
             if flags & FLAG_DROPPED:
                 summary.append((strobe, "dropped"))
                 continue
+            start_line = self.epochs[strobe["epoch"]].marker_line + 1 + strobe["start"] // COLUMN
+            while pending and pending[0]["line"] < start_line:
+                model.write(pending[0]["address"], pending[0]["data"])
+                pending.pop(0)
             if flags & FLAG_ABORTED:
                 model.abort(strobe["awv"])
                 summary.append((strobe, "aborted"))
@@ -205,6 +260,7 @@ class CaseBuilder:
             result = model.process(samples_i, samples_q, strobe["start"], strobe["awv"])
             corrections.extend(result.corrections)
             report.extend(result.report)
+            peak_x = max([peak_x] + [cordic_peak_x(p.i, p.q) for p in result.peaks])
             summary.append((strobe, f"seq {result.sequence} first {int(result.first)} "
                                     f"paths {len(result.corrections)} taps {[p.tap for p in result.peaks]}"))
 
@@ -216,10 +272,12 @@ class CaseBuilder:
             "corr.hex": [f"{awv:02x}{path:02x}{delay:04x}{phase:04x}" for awv, path, delay, phase in corrections],
             "report.hex": [f"{last:01x}{word:016x}" for last, word in report],
         }
+        if writes:
+            files["writes.hex"] = [f"{w['line']:04x}{w['address']:03x}{w['data']:08x}" for w in writes]
         meta = [len(files["lanes.hex"]), len(files["strobes.hex"]), len(files["corr.hex"]),
-                len(files["report.hex"]), len(files["config.hex"]), int(self.config.cir), 0, 0]
+                len(files["report.hex"]), len(files["config.hex"]), int(self.config.cir), len(writes), 0]
         files["meta.hex"] = [f"{value:08x}" for value in meta]
-        return files, summary
+        return files, summary, peak_x
 
 
 # registers
@@ -279,6 +337,8 @@ def case_strobes():
     case.strobe(34, sixth + 500, case.line(sixth) + 30, FLAG_DROPPED)
     case.subfield(23)
     case.subfield(21)
+    case.subfield(22, gap=8 * 320)
+    case.subfield(23)
     return case
 
 
@@ -321,22 +381,36 @@ def case_reset():
 
 
 def case_single_path():
-    """One path at delays 20, 21 and 22 with a fixed phase."""
+    """One path at delays 20, 21 and 22 with a fixed phase, then a path near full scale."""
     case = CaseBuilder("single_path", 606, [(CTRL, 0x1), (FOLD, 0x0)], noise=1.0)
     gain = 50 * cmath.exp(1j * math.radians(-120.0))
     delays = [20, 20, 20, 21, 21, 21, 22, 22, 22]
     for k, delay in enumerate(delays):
         case.subfield(7, start=900 if k == 0 else None, gap=1 if k == 4 else 0, paths=[(gain, float(delay))])
+
+    # Samples near +-120 give history taps near (15300, 14500), where the phase CORDIC's x passes
+    # 32767. The two angles steer y to either side of zero after step 9, where x is largest.
+    for angle in (43.5, 46.7, 43.5, 46.7):
+        case.subfield(12, paths=[(165 * cmath.exp(1j * math.radians(angle)), 30.0)])
     return case
 
 
 def case_config():
-    """Non-default SIGNS, FOLD and TRACK with derotation off."""
+    """Non-default configuration, changed in mid-traffic, with a CLEAR and a late echo."""
     writes = [(CTRL, 0x0), (SIGNS, 0x1A), (FOLD, 0x1), (TRACK, 0x331)]
-    case = CaseBuilder("config", 707, writes, rotate=False)
-    awvs = [33, 34, 33, 34, 35, 33, 35, 34, 33, 35, 34, 33]
+    case = CaseBuilder("config", 707, writes)
+    echo = [(45 * cmath.exp(1j * math.radians(30.0)), 40.0), (40 * cmath.exp(1j * math.radians(-100.0)), 126.0)]
+    awvs = [33, 34, 36, 33, 34, 35, 36, 33, 35, 34, 36, 33, 35, 34]
+
+    # Each SIGNS change flips block 4 in front of a back-to-back subfield, so that the taps of the
+    # late echo that leave the combiner after the next start show which signs were taken.
+    traffic = {2: [(SIGNS, 0x0C)], 4: [(FOLD, 0x2), (TRACK, 0x322)], 7: [(CTRL, 0x4)],
+               10: [(CTRL, 0x1), (SIGNS, 0x12)]}
     for k, awv in enumerate(awvs):
-        case.subfield(awv, start=1100 if k == 0 else None, gap=8 * 20 + 1 if k == 6 else 0)
+        start = case.subfield(awv, start=1100 if k == 0 else None, gap=8 * 20 + 1 if k == 6 else 0,
+                              paths=echo if awv == 36 else None)
+        for n, (address, data) in enumerate(traffic.get(k, [])):
+            case.write(address, data, start, 24 + 12 * n)
     return case
 
 
@@ -357,14 +431,14 @@ def write_cases(directory, verbose=False):
     """Generate every case into directory/<case>/."""
     for make in CASES:
         case = make()
-        files, summary = case.build()
+        files, summary, peak_x = case.build()
         folder = os.path.join(directory, case.name)
         os.makedirs(folder, exist_ok=True)
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))
         counts = ", ".join(f"{name} {len(lines)}" for name, lines in sorted(files.items()) if name != "meta.hex")
-        print(f"{case.name}: {counts}")
+        print(f"{case.name}: {counts}, peak CORDIC x {peak_x}")
         if verbose:
             for strobe, outcome in summary:
                 print(f"  line {strobe['send_line']:5d} flags {strobe['flags']} awv {strobe['awv']:2d} "

@@ -9,6 +9,7 @@ module tumen_btp_tb;
   localparam int MAX_WORDS   = 262144;
   localparam int MAX_REPORTS = 16384;
   localparam int MAX_CONFIG  = 256;
+  localparam int MAX_WRITES  = 256;
 
   localparam logic [31:0] MARKER = 32'h8080_8080;
 
@@ -163,12 +164,14 @@ module tumen_btp_tb;
   logic [47:0]  strobe_mem [0:MAX_STROBES-1];
   logic [47:0]  corr_mem   [0:MAX_CORRS-1];
   logic [67:0]  report_mem [0:MAX_WORDS-1];
+  logic [59:0]  writes_mem [0:MAX_WRITES-1];
 
   int num_lines;
   int num_strobes;
   int num_corrs;
   int num_words;
   int num_config;
+  int num_writes;
   bit case_cir;
 
   // derived from the case
@@ -236,6 +239,7 @@ module tumen_btp_tb;
   bit    background_ahb;
   bit    lane_skew_max;
   bit    saturate;
+  bit    overflow_run;
   int    disturbance;
   localparam int DISTURB_NONE      = 0;
   localparam int DISTURB_LOCK      = 1;
@@ -324,11 +328,14 @@ module tumen_btp_tb;
   end
 
   // clocks
+  // core_slow doubles the period of core_clk from its next edge on
+  bit core_slow;
+
   task automatic run_clock(input int which, input real period, input real phase);
     real next_edge;
     next_edge = $realtime + phase;
     forever begin
-      next_edge += period / 2.0;
+      next_edge += (which == 0 && core_slow) ? period : period / 2.0;
       #(next_edge - $realtime);
       case (which)
         0: core_clk = ~core_clk;
@@ -674,6 +681,14 @@ module tumen_btp_tb;
   real core_rise_at;
   int  strobes_sent;
   int  strobes_expected_out;
+  logic [3:0] lanes_overflowed;
+  bit  overflow_done;
+  int  writes_done;
+
+  // STATUS in steady traffic: aligned, every lane ready, and the sticky overflow flags
+  function automatic logic [31:0] status_running();
+    return {22'b0, lanes_overflowed, 6'h3E};
+  endfunction
 
   // expected register state and a quiet subfield-free chip after reset
   task automatic check_reset_registers(input string when, input bit lanes_idle);
@@ -782,7 +797,7 @@ module tumen_btp_tb;
         3: op_add(0, ADDR_FOLD, 0, 2, 1, expect_fold, "FOLD in traffic");
         4: op_add(0, ADDR_TRACK, 0, 2, 1, expect_track, "TRACK in traffic");
         default: begin
-          status_expect = 32'h0000_003E;
+          status_expect = status_running();
           op_add(0, ADDR_STATUS, 0, 2, status_stable && core_rst_n && $realtime > core_rise_at + 60.0,
                  status_expect, "STATUS in traffic");
         end
@@ -976,7 +991,7 @@ module tumen_btp_tb;
     op_add(0, ADDR_REPORT_DROPS, 0, 2, 1, epoch_dropped, "REPORT_DROPS at the end");
     op_add(0, ADDR_REPORT_TRUNCS, 0, 2, 1, epoch_truncated, "REPORT_TRUNCS at the end");
     op_add(0, ADDR_ALIGN_LOSSES, 0, 2, 1, epoch_losses, "ALIGN_LOSSES at the end");
-    op_add(0, ADDR_STATUS, 0, 2, 1, 32'h0000_003E, "STATUS at the end");
+    op_add(0, ADDR_STATUS, 0, 2, 1, status_running(), "STATUS at the end");
     op_add(0, ADDR_ID, 0, 2, 1, id_value(), "ID at the end");
     op_add(0, ADDR_CTRL, 0, 2, 1, expect_ctrl, "CTRL at the end");
     op_add(0, ADDR_SIGNS, 0, 2, 1, expect_signs, "SIGNS at the end");
@@ -1052,6 +1067,10 @@ module tumen_btp_tb;
     core_rise_at = 0.0;
     strobes_sent = 0;
     strobes_expected_out = 0;
+    lanes_overflowed = '0;
+    core_slow = 0;
+    overflow_done = 0;
+    writes_done = 0;
     tail_marker_line = -1;
     for (int k = 0; k < 4; k++) begin
       lane_started[k] = 0;
@@ -1107,6 +1126,10 @@ module tumen_btp_tb;
       fork
         background_reads();
       join_none
+    if (num_writes > 0)
+      fork
+        traffic_writes();
+      join_none
 
     // strobes in file order, with the run's resets and disturbances
     for (int i = 0; i < num_strobes; i++) begin
@@ -1120,6 +1143,10 @@ module tumen_btp_tb;
         if (min_done() >= limit_line)
           fail($sformatf("core reset before strobe %0d ended after line %0d", i, limit_line));
       end
+
+      if (overflow_run && !overflow_done && i > 0 && (strobe_flags[i] & 3) == 0 &&
+          strobe_line[i] - prev_start_line(i) - 96 >= 180)
+        overflow_stretch(i);
 
       send_strobe(i, i > 0 && strobe_line[i] == strobe_line[i - 1]);
 
@@ -1139,6 +1166,10 @@ module tumen_btp_tb;
                        corr_seen, num_corrs, rpt_index, num_reports));
     end
     repeat (1500) @(negedge core_clk);
+    if (overflow_run && !overflow_done)
+      fail("overflow: the case has no gap long enough for the stretch");
+    if (num_writes > 0 && writes_done != num_writes)
+      fail($sformatf("%0d of %0d mid-traffic writes were made", writes_done, num_writes));
     if (backpressure && (reports_truncated == 0 || reports_dropped == 0))
       fail($sformatf("back-pressure forced %0d truncated and %0d dropped reports, at least one of each needed",
                      reports_truncated, reports_dropped));

@@ -36,13 +36,14 @@ task automatic choose_run();
   background_ahb = 1;
   lane_skew_max  = 0;
   saturate       = 0;
+  overflow_run   = 0;
   disturbance    = DISTURB_NONE;
   case (test_name)
     "workload":    begin case_name = "workload"; ready_always = 1; background_ahb = 0; end
     "saturate":    begin case_name = "saturate"; ready_always = 1; background_ahb = 0; saturate = 1; end
     "skew":        begin case_name = "workload"; lane_skew_max = 1; end
     "backpressure": begin case_name = "cir"; backpressure = 1; end
-    "strobes":     case_name = "strobes";
+    "strobes":     begin case_name = "strobes"; overflow_run = 1; end
     "lockloss":    begin case_name = "realign"; disturbance = DISTURB_LOCK; end
     "lane_reset":  begin case_name = "realign"; disturbance = DISTURB_LANE_RST; end
     "core_reset":  begin case_name = "reset"; disturbance = DISTURB_CORE_RST; end
@@ -69,10 +70,15 @@ task automatic load_case();
   num_words   = int'(meta_mem[3]);
   num_config  = int'(meta_mem[4]);
   case_cir    = meta_mem[5][0];
+  num_writes  = int'(meta_mem[6]);
   if (num_lines < 2 || num_lines > MAX_LINES - 4096 || num_strobes > MAX_STROBES || num_corrs > MAX_CORRS ||
-      num_words > MAX_WORDS || num_config > MAX_CONFIG)
-    fail($sformatf("case sizes out of range: %0d lines, %0d strobes, %0d corrections, %0d report words, %0d writes",
-                   num_lines, num_strobes, num_corrs, num_words, num_config));
+      num_words > MAX_WORDS || num_config > MAX_CONFIG || num_writes > MAX_WRITES)
+    fail($sformatf("case sizes out of range: %0d lines, %0d strobes, %0d corrections, %0d report words, %0d writes, %0d mid-traffic writes",
+                   num_lines, num_strobes, num_corrs, num_words, num_config, num_writes));
+  if (num_writes > 0) begin
+    require_file("writes.hex");
+    $readmemh({case_dir, "/writes.hex"}, writes_mem, 0, num_writes - 1);
+  end
   if (num_config > 0) $readmemh({case_dir, "/config.hex"}, config_mem, 0, num_config - 1);
   $readmemh({case_dir, "/lanes.hex"}, lanes_mem, 0, num_lines - 1);
   if (num_strobes > 0) $readmemh({case_dir, "/strobes.hex"}, strobe_mem, 0, num_strobes - 1);
@@ -279,4 +285,63 @@ task automatic disturb_subfield(input int i);
   wait_outputs_before(i, first + 80, $sformatf("core reset in subfield %0d", i));
   disturbances++;
   core_reset_sequence(disturbance == DISTURB_ALL_RST, report_count_before(i));
+endtask
+
+// Mid-traffic AHB writes of the case, each made after every lane has driven its line. The case
+// places them well inside a subfield, so they apply from the next subfield start.
+task automatic traffic_writes();
+  int line;
+  logic [11:0] addr;
+  logic [31:0] data;
+  for (int i = 0; i < num_writes; i++) begin
+    line = int'(writes_mem[i][59:44]);
+    addr = writes_mem[i][43:32];
+    data = writes_mem[i][31:0];
+    while (min_done() <= line) @(negedge hclk);
+    ahb_write(addr, data);
+    set_expected(addr, data);
+    if (min_done() > line + 12)
+      fail($sformatf("write %0d of 0x%03h: made after every lane had driven line %0d", i, addr, line + 12));
+    writes_done++;
+  end
+endtask
+
+// Lane overflow in a long gap. core_clk runs at twice its period for 600 ns while the lanes keep
+// sending. The deskew then takes one column per 7.5 ns against one word per 4.5 ns on every lane,
+// so every buffer fills and drops words. Each lane drops in its own places, which ends alignment
+// at least once, and the deskew must realign on the word indices before the next strobe. How
+// often alignment is lost depends on the lane phases, so ALIGN_LOSSES is read back here and the
+// final check counts from that value.
+task automatic overflow_stretch(input int i);
+  int from_line;
+  logic [31:0] losses;
+  from_line = prev_start_line(i) + 100;
+  while (min_done() < from_line) @(negedge core_clk);
+  wait_outputs_before(i, strobe_line[i] - 200, $sformatf("overflow before strobe %0d", i));
+
+  status_stable = 0;
+  $display("overflow: core_clk at twice its period for 600 ns from line %0d", min_done());
+  core_slow = 1;
+  #600.0;
+  @(negedge core_clk);
+  core_slow = 0;
+  lanes_overflowed = 4'hF;
+
+  repeat (300) @(negedge core_clk);
+  ahb_lock();
+  @(negedge hclk);
+  op_clear();
+  op_add(0, ADDR_STATUS, 0, 2, 1, status_running(), "STATUS after every lane overflowed");
+  op_add(0, ADDR_ALIGN_LOSSES, 0, 2, 0, 0, "");
+  ahb_run();
+  losses = op_result[1];
+  ahb_unlock();
+  if (losses <= epoch_losses || losses > epoch_losses + 20)
+    fail($sformatf("overflow: ALIGN_LOSSES is %0d, from %0d before the stretch", losses, epoch_losses));
+  $display("overflow: %0d alignment losses, realigned at line %0d", losses - epoch_losses, min_done());
+  epoch_losses = int'(losses);
+  if (min_done() >= strobe_line[i] - 8)
+    fail($sformatf("overflow: the block was checked after line %0d", strobe_line[i] - 8));
+  status_stable = 1;
+  overflow_done = 1;
 endtask
