@@ -40,7 +40,7 @@ function                                                      returns
 The samples ``si`` and ``sq`` are integer arrays indexed by sample index since the last marker.
 ``Config`` holds the configuration registers and applies AHB writes by address.
 
-``TumenModel(num_paths=3)`` keeps the history and valid flag of every AWV, the track slots, the
+``TumenModel(num_paths=NUM_PATHS)`` keeps the history and valid flag of every AWV, the track slots, the
 sequence counter and the configuration. Its methods are ``write(address, data)``,
 ``process(si, sq, start, awv)``, which returns a ``SubfieldResult`` with the CIR, the history,
 the peak list, the slot results, the corrections and the report, ``abort(awv)`` for a subfield
@@ -104,7 +104,8 @@ Stimulus
 
 A TRN subfield is sent as six blocks Ga, Gb, Ga, Gb, Ga, Gb of +1/-1 chips, each of blocks 1 to 4
 negated when its ``SIGNS`` bit is set, and chip m is multiplied by j^m (pi/2-BPSK). Each AWV has
-its own channel of 2 to 4 paths with complex gains and delays between 6 and 110 samples.
+its own channel of 2 to 4 paths with complex gains and delays between 6 and 110 samples, unless
+the case gives the paths itself (fixed gains and delays up to 127).
 From one subfield to the next the delays drift by up to 0.15 samples and the phases by up to
 4 degrees. A fractional delay is made by linear interpolation between the two neighbouring
 samples. Every subfield goes through the channel of its AWV, the outputs are added into one
@@ -118,8 +119,9 @@ so the files change only when the generator or the model changes.
 Case files
 ----------
 
-Each case is a folder in ``tests/cases/`` with six files for ``$readmemh``: one hex value per
-line, no other text. All cases are for NUM_PATHS = 3.
+Each case is a folder in ``tests/cases/`` with six files for ``$readmemh``, and a seventh,
+``writes.hex``, when the case writes registers in mid-traffic. Every file holds one hex value per
+line and no other text. All cases are for NUM_PATHS = 2.
 
 =================  ========================================================================
 file               one line
@@ -132,6 +134,8 @@ file               one line
 ``corr.hex``       one expected correction in output order,
                    ``{2'b0, awv[5:0], 6'b0, path[1:0], delay[15:0], phase[15:0]}``, 12 digits
 ``report.hex``     one expected report word in order, ``{3'b0, last, data[63:0]}``, 17 digits
+``writes.hex``     one AHB write in mid-traffic, ``{line[15:0], addr[11:0], data[31:0]}``,
+                   15 digits, in line order
 =================  ========================================================================
 
 ===========  =============================================
@@ -143,7 +147,8 @@ meta line    content
 3            lines in ``report.hex``
 4            lines in ``config.hex``
 5            flags, bit 0: CIR words in reports
-6, 7         0
+6            lines in ``writes.hex`` (0 when the file is absent)
+7            0
 ===========  =============================================
 
 ``config.hex`` always writes ``CTRL``, even when it keeps its reset value. Line 0 of ``lanes.hex``
@@ -185,6 +190,18 @@ A core reset in a gap begins at least 4 lines after the previous subfield's last
 line plus 96) and ends at least 40 lines before the next ``send_line``. Every gap before a flag 2
 strobe is at least 200 lines long.
 
+Mid-traffic writes
+~~~~~~~~~~~~~~~~~~
+
+The testbench makes each write of ``writes.hex`` after every lane has driven line ``line``, and it
+fails when every lane has driven 12 more lines before the write is done. The generator places a
+write at least 20 lines after the start line of a subfield, within that subfield, and at least 40
+lines before the next start line. The write then reaches the core well after the subfield's first
+sample and well before the next one, whatever the lane skew, so the model applies it from the next
+subfield on, in the stimulus (block signs, pi/2-BPSK or plain BPSK) as in its own state. A write
+of ``CTRL`` with bit 2 set (CLEAR) clears every history flag at that next subfield. Writes are
+only given to cases whose runs make no AHB reset, because an AHB reset would undo them.
+
 Cases
 -----
 
@@ -194,45 +211,67 @@ Every case ends with 64 noise columns after its last subfield. Sizes are in line
 ===============  =======  =======  ===========  ============  ===================================
 case             columns  strobes  corrections  report words  covers
 ===============  =======  =======  ===========  ============  ===================================
-``workload``     2472     24       72           120           back-to-back subfields over eight
+``workload``     2472     24       48           96            back-to-back subfields over eight
                                                               AWVs, the same AWV twice in a row
                                                               (17, 28, 3), even and odd starts,
                                                               default configuration
-``cir``          1744     8        24           552           ``CTRL.CIR`` set, 68-word reports,
+``cir``          1744     8        16           544           ``CTRL.CIR`` set, 68-word reports,
                                                               back-to-back pairs and gaps of 120
                                                               to 300 columns, for back-pressure
                                                               and truncation runs
-``strobes``      1441     15       30           50            ten accepted subfields with two
+``strobes``      1953     17       24           48            twelve accepted subfields with two
                                                               late, two colliding and one
-                                                              pending-full strobe among them
-``realign``      1541     11       30           50            a subfield aborted (flag 1) on AWV
+                                                              pending-full strobe among them, and
+                                                              a 320-column gap before the last two
+                                                              for the lane overflow run
+``realign``      1541     11       20           40            a subfield aborted (flag 1) on AWV
                                                               11, 200 noise columns, a marker on
                                                               line 809, six subfields of the new
                                                               epoch; AWV 11 is a first update
                                                               again, AWV 8 keeps its history
-``reset``        1921     13       36           60            a 240-column gap with a core reset
+``reset``        1921     13       24           48            a 240-column gap with a core reset
                                                               before a flag 2 subfield, no marker,
                                                               then a subfield aborted by a core
                                                               reset (flags 1 and 2) and another
                                                               gap; sequence numbers restart at 1
-``single_path``  1042     9        27           45            one path of gain 50 at -120 degrees
+``single_path``  1426     13       26           52            one path of gain 50 at -120 degrees
                                                               at delays 20, 21 and 22 (three
                                                               subfields each), ``FOLD.SHIFT`` 0,
                                                               noise sigma 1: the phase stays at
-                                                              -120 degrees across the delay steps
-``config``       1375     12       36           60            ``CTRL`` 0 (derotation off),
-                                                              ``SIGNS`` 0x1A (blocks 1, 3, 4
-                                                              negated), ``FOLD`` 1, ``TRACK``
-                                                              0x331 (KA 1, KB 3, GATE 3)
-``saturate``     1693     16       48           80            back-to-back subfields for the run
+                                                              -120 degrees across the delay steps;
+                                                              then four subfields of one path of
+                                                              gain 165 at 43.5 and 46.7 degrees
+``config``       1567     14       28           56            ``CTRL`` 0 (derotation off),
+                                                              ``SIGNS`` 0x1A, ``FOLD`` 1,
+                                                              ``TRACK`` 0x331 (KA 1, KB 3,
+                                                              GATE 3), six writes in mid-traffic
+                                                              and a CLEAR (below)
+``saturate``     1693     16       32           64            back-to-back subfields for the run
                                                               with lane clocks at four core periods
 ===============  =======  =======  ===========  ============  ===================================
 
-In ``config`` the generator sends plain BPSK without the j^m rotation, because with derotation off
-a pi/2-BPSK subfield gives no clear peaks to track. ``CTRL.DEROT`` can only change through an AHB
-write in mid-traffic, which ``config.hex`` cannot express, so it stays off for the whole case.
-``CTRL.CLEAR`` is covered by the model (``TumenModel.write``) but not by a case, for the same
-reason.
+The writes of ``config`` are made in these subfields (counted from 0):
+
+========  ==================================  ===============================================
+subfield  writes                              what the next subfields show
+========  ==================================  ===============================================
+2         ``SIGNS`` 0x0C                      blocks 2 and 3 negated, block 4 no longer
+4         ``FOLD`` 2, ``TRACK`` 0x322         history kept (no first update), new weights
+7         ``CTRL`` 0x4                        CLEAR: every AWV's next update is a first update
+10        ``CTRL`` 0x1, ``SIGNS`` 0x12        derotation on with pi/2-BPSK, blocks 1 and 4
+========  ==================================  ===============================================
+
+With derotation off the generator sends plain BPSK without the j^m rotation, because a
+pi/2-BPSK subfield then gives no clear peaks to track. AWV 36 has fixed paths at delays 40 and
+126, and both SIGNS writes are made during one of its subfields with a back-to-back subfield
+behind it. Block 4 is still being combined for the last few taps when the next subfield starts,
+so a combiner that took the new signs at any time other than the subfield's start would change
+the echo at tap 126.
+
+In ``single_path`` the history taps of the strong path are near (15300, 14500), which takes the
+phase CORDIC's x to about 34,800. In the other cases it stays below 10,000.
+The two angles put y on either side of zero after step 9, so both directions of the late steps
+see the large x.
 
 Regenerating the cases
 ----------------------
@@ -244,22 +283,29 @@ The case files are generated and committed. From the repository root:
    python3 -m model.gen_cases --out tests/cases      # add --verbose for one line per strobe
    python3 -m model.check_cases                      # regenerates into a temporary folder
 
-``check_cases`` makes two checks. It regenerates every case and compares each file with the
+``check_cases`` makes three checks. It regenerates every case and compares each file with the
 committed one. It also replays every committed case from its own files, the way the testbench
 reads them: it splits ``lanes.hex`` at the marker columns, unpacks the samples, applies
-``config.hex``, checks every accepted strobe against the send window and runs the model, whose
-corrections and report words must equal ``corr.hex`` and ``report.hex``. This catches a fault in
+``config.hex``, checks every accepted strobe against the send window and every write of
+``writes.hex`` against its placement, applies the writes at the next subfield start and runs the
+model, whose corrections and report words must equal ``corr.hex`` and ``report.hex``. Finally it
+prints the largest x that the phase CORDIC forms in a step with y >= 0 over all cases, which
+must exceed 32767. This catches a fault in
 the lane packing or the line numbers that a plain regeneration would copy. The script prints
 CASES PASS, or each difference followed by CASES FAIL, and fails the same way on a missing folder
 or file. It takes about a second.
 
-On a copy of the cases with one lane byte changed in ``single_path`` and one strobe of
-``workload`` moved 30 lines later, it reports:
+On a copy of the cases with one lane byte changed in ``single_path``, one strobe of ``workload``
+moved 30 lines later and the first write of ``config`` moved 14 lines earlier (6 lines after its
+subfield's start line), it reports:
 
 .. code-block:: text
 
-   single_path/lanes.hex: differs from line 231 (1042 committed, 1042 generated lines)
+   peak CORDIC x 34790
+   config/writes.hex: differs from line 1 (6 committed, 6 generated lines)
+   single_path/lanes.hex: differs from line 231 (1426 committed, 1426 generated lines)
    workload/strobes.hex: differs from line 4 (24 committed, 24 generated lines)
+   config: write of 0x008 on line 340 is not well inside a subfield
    single_path: corr.hex differs from a replay of the case files
    single_path: report.hex differs from a replay of the case files
    workload: strobe for 3115 on line 380 breaks the send window

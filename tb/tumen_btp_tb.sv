@@ -1004,6 +1004,40 @@ module tumen_btp_tb;
   `include "tumen_btp_tb_case.svh"
   `include "tumen_btp_tb_tail.svh"
 
+  // Case files, clocks and the first resets are handled in a block of their own. Verilator splits
+  // the long main sequence into C++ functions, and a fork that straddles a split does not compile.
+  bit start_go;
+  bit start_done;
+
+  initial begin : start
+    #0;
+    wait (start_go);
+    setup_run();
+
+    // clocks with random phases
+    fork
+      run_clock(0, core_period, 0.0);
+      run_clock(1, hclk_period, rand_real() * hclk_period);
+      run_clock(2, lane_period[0], lane_phase[0]);
+      run_clock(3, lane_period[1], lane_phase[1]);
+      run_clock(4, lane_period[2], lane_phase[2]);
+      run_clock(5, lane_period[3], lane_phase[3]);
+    join_none
+
+    // resets at their minimum lengths
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (AHB_RESET_CYCLES) @(negedge hclk);
+        ahb_hresetn = 1'b1;
+      end
+    join
+    start_done = 1;
+  end
+
   // main sequence
   initial begin : main
     real stream_lead;
@@ -1083,29 +1117,9 @@ module tumen_btp_tb;
       reset_at_line[k] = -1;
     end
 
-    setup_run();
-
-    // clocks with random phases
-    fork
-      run_clock(0, core_period, 0.0);
-      run_clock(1, hclk_period, rand_real() * hclk_period);
-      run_clock(2, lane_period[0], lane_phase[0]);
-      run_clock(3, lane_period[1], lane_phase[1]);
-      run_clock(4, lane_period[2], lane_phase[2]);
-      run_clock(5, lane_period[3], lane_phase[3]);
-    join_none
-
-    // resets at their minimum lengths
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (AHB_RESET_CYCLES) @(negedge hclk);
-        ahb_hresetn = 1'b1;
-      end
-    join
+    start_done = 0;
+    start_go = 1;
+    wait (start_done);
     set_defaults();
     repeat (40) @(negedge hclk);
 
@@ -1126,10 +1140,6 @@ module tumen_btp_tb;
       fork
         background_reads();
       join_none
-    if (num_writes > 0)
-      fork
-        traffic_writes();
-      join_none
 
     // strobes in file order, with the run's resets and disturbances
     for (int i = 0; i < num_strobes; i++) begin
@@ -1143,10 +1153,6 @@ module tumen_btp_tb;
         if (min_done() >= limit_line)
           fail($sformatf("core reset before strobe %0d ended after line %0d", i, limit_line));
       end
-
-      if (overflow_run && !overflow_done && i > 0 && (strobe_flags[i] & 3) == 0 &&
-          strobe_line[i] - prev_start_line(i) - 96 >= 180)
-        overflow_stretch(i);
 
       send_strobe(i, i > 0 && strobe_line[i] == strobe_line[i - 1]);
 
@@ -1183,6 +1189,22 @@ module tumen_btp_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish(0);
+  end
+
+  // mid-traffic writes and the overflow stretch, alongside the strobes
+  initial begin : writes
+    #1.0;
+    wait (stream_go);
+    traffic_writes();
+  end
+
+  initial begin : overflow
+    #1.0;
+    wait (stream_go);
+    if (overflow_run)
+      for (int i = 1; i < num_strobes && !overflow_done; i++)
+        if ((strobe_flags[i] & 3) == 0 && strobe_line[i] - prev_start_line(i) - 96 >= 180)
+          overflow_stretch(i);
   end
 
   // watchdog
