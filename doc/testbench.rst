@@ -24,6 +24,15 @@ state the simulator gives, and lasts exactly its minimum length (16 core cycles,
 4 lane cycles). Outputs are judged from the third core edge after ``core_rst_n`` rises, and
 ``ahb_hreadyout`` and ``ahb_hresp`` from the fifth hclk edge.
 
+The case's mid-traffic writes (``writes.hex``) are made by their own process, each after every
+lane has driven its line, and the expected register values follow them. In the ``strobes`` run a
+third process runs core_clk at twice its period for 600 ns in the 320-column gap of the case,
+after the earlier subfields have sent every output. The deskew then reads one column per 7.5 ns
+while every lane sends a word per 4.5 ns, so all four buffers fill and drop words. A slower clock
+or a stopped one is not used, because the buffers assert that the synchronized write pointer
+moves by at most one Gray step per core cycle. Every other part of every run keeps core_clk at
+``+period_ns``.
+
 Strobes go out in file order. Each is sent in a random core cycle after every lane has driven
 its ``send_line`` and before every lane has driven ``send_line`` + 8, and a strobe on the same
 line as the one before goes in the very next cycle. The awv and start inputs carry random values
@@ -59,13 +68,23 @@ configuration               every register written from ``config.hex`` reads bac
                             during traffic return the configuration, ID and, in steady traffic,
                             STATUS with the deskew aligned and all lanes ready
 counters at the end         SUBFIELDS, STROBE_DROPS, REPORT_DROPS, REPORT_TRUNCS, ALIGN_LOSSES and
-                            STATUS (0x3E) against what the run has made since the last core reset
+                            STATUS (0x3E, or 0x3FE after the overflow) against what the run has
+                            made since the last core reset
+mid-traffic writes          every write of ``writes.hex`` is made within 12 lines of its own line,
+                            and all of them are made; the outputs must follow the model, which
+                            applies each from the next subfield
+lane overflow               ``strobes`` run only: 300 core cycles after the slow stretch STATUS
+                            reads 0x3FE (aligned, every lane ready, every overflow flag set) and
+                            ALIGN_LOSSES has grown by 1 to 20; the subfields after the stretch
+                            must still match the model
 ==========================  ======================================================================
 
 The expected counters come from the run itself. SUBFIELDS is the number of reports since the
 last core reset and STROBE_DROPS the number of strobes marked dropped in that time, plus one
 after a core reset (see below). REPORT_DROPS and REPORT_TRUNCS are the counts that the MAC saw.
-ALIGN_LOSSES is one for each lock loss or lane reset.
+ALIGN_LOSSES is one for each lock loss or lane reset. How many times the overflow ends alignment
+depends on the lane phases, so the ``strobes`` run reads ALIGN_LOSSES after the stretch and counts
+on from that value. On seeds 1 to 6 it is always one.
 
 Runs
 ----
@@ -91,7 +110,8 @@ run               case           what it adds
                                  back-pressure and AHB reads
 ``backpressure``  cir            CIR words in every report and two long stalls; at least one
                                  truncated and one dropped report are required
-``strobes``       strobes        late, colliding and pending-full strobes
+``strobes``       strobes        late, colliding and pending-full strobes; core_clk at twice its
+                                 period for 600 ns in a long gap, so that every lane overflows
 ``lockloss``      realign        one lane, chosen by the seed, loses lock for 1 to 40 cycles
                                  20 to 80 lines into the aborted subfield; realignment on the
                                  marker that follows, 200 columns later
@@ -105,8 +125,11 @@ run               case           what it adds
                                  testbench's own
 ``single_path``   single_path    derotation on; consecutive corrections of a track whose delay
                                  stays within one tap keep their phase within 5 degrees, and at
-                                 least one crosses a tap
-``config``        config         non-default configuration with derotation off
+                                 least one crosses a tap; a path near full scale that takes the
+                                 phase CORDIC's x past 32767
+``config``        config         non-default configuration with derotation off, then SIGNS, FOLD,
+                                 TRACK and CTRL written in mid-traffic, a CLEAR, and derotation
+                                 turned on
 ================  =============  ==============================================================
 
 Before each core reset the testbench waits until every output of the earlier subfields has come
@@ -133,37 +156,58 @@ Results
 -------
 
 The runs below are on the RTL of ``rtl/files.f`` with the macro models, built with Verilator
-5.046. The whole set takes about 1.3 s of run time on one core.
+5.046. The whole set takes about 2 s on one core, build excluded. Every run also passes on seeds
+1 to 6.
 
 ================  ======  ==========  ==========================================================
-run               result  figure      first failure
+run               result  figure      note
 ================  ======  ==========  ==========================================================
 workload          pass    1.0000
 saturate          pass    2.0000
 skew              pass
-backpressure      pass                (4 complete, 2 truncated and 2 dropped reports)
-strobes           pass
+backpressure      pass
+strobes           pass                one alignment loss after the overflow, realigned by line
+                                      1585 (next strobe on line 1656)
 lockloss          pass
 lane_reset        pass
 core_reset        pass
-ahb_reset         fail                at 3436.7 ns, SIGNS read in the second hclk cycle after a
-                                      core reset: 0x1E where 0x00 was written in the first cycle
+ahb_reset         pass
 all_resets        pass
 single_path       pass
 config            pass
 ================  ======  ==========  ==========================================================
 
-The core reset runs depend on the phase between hclk and core_clk, so they were also run with
-seeds 1 to 8. ``core_reset`` fails on five of them and ``ahb_reset`` on seven, with two faults:
+The clocks and the first resets are started in an ``initial`` block of their own. With the
+options of the signoff build, Verilator split the longer main sequence into C++ functions between
+the declaration of a fork's join counter and its use, and the testbench did not compile.
 
-- A SIGNS write in the first hclk cycle after a core reset is lost. The register reads back the
-  value written during the reset, at once or a few cycles after reading the new value, and keeps
-  it in traffic. The interface document (Where requests meet) says that the master copy changes at
-  once and the core ends with the last value written.
-- SUBFIELDS reads 0 during a core reset (for example 0 where 5 is expected at 3419.3 ns, seed 3),
-  where the interface document (Registers) says that the counters keep the last snapshot.
+Mutants
+~~~~~~~
 
-``all_resets`` passes on all eight seeds, since its AHB reset resends the configuration anyway.
+Five mutants of the signoff draw survived the earlier testbench. Each was applied by hand to a
+scratch copy of the RTL and the twelve runs were made on seeds 1 to 6. Every seed fails in the run
+below and in no other.
+
+=======================================  ============  ============================================
+mutant                                   failing run   first failure (seed 1)
+=======================================  ============  ============================================
+``combiner.sv`` 67: signs latched on     config        correction 5, the echo of AWV 36 at tap
+every cycle except the start tag                       126: phase 0xb8bb where 0xb8ef is expected
+``core_csr.sv`` 81: CLEAR toggle         config        correction 6, AWV 33 after the SIGNS write
+compared as always different                           is a first update: delay 0x2b00, phase
+                                                       0x89b9 where 0x2afe and 0x8bf7 are expected
+``core_csr.sv`` 70: ``toggle_known_q``   config        correction 16, AWV 35 after the CLEAR keeps
+stuck at 0 (CLEAR never acts)                          its history: delay 0x0c00 where 0x1400 is
+                                                       expected
+``sync_2ff.sv`` 13 in the overflow       strobes       STATUS after the overflow reads 0x3BE where
+synchronizer, bit 0 stuck at 0                         0x3FE is expected
+``cordic_phase.sv`` 68: bit 15 of        single_path   correction 18, the strong path of AWV 12:
+``x + (y >>> step)`` stuck at 0 (step 9)               phase 0x1ee1 where 0x1eeb is expected
+=======================================  ============  ============================================
+
+The combiner mutant shows only on the last taps of block 4. They leave the combiner a few cycles
+after the next subfield has started, when the core already holds the next subfield's SIGNS. This
+is why ``config`` has an echo at tap 126 and flips block 4 with each SIGNS write.
 
 Readings
 --------
