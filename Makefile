@@ -15,7 +15,8 @@ all: flow
 # ---------------------------------------------------------------------------
 
 FILELIST ?= rtl/files.f
-NUM_PATHS ?= 3
+# empty: the RTL's default
+NUM_PATHS ?=
 FLOW_DIR := build/$(DESIGN)
 HASH_DIR := build/hash
 export FLOW_HOME ?= /opt/orfs/flow

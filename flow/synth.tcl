@@ -5,7 +5,6 @@ source flow/settings.tcl
 set out $::env(STAGE_DIR)/synth
 file mkdir $out
 set filelist $::env(FILELIST)
-set num_paths $::env(NUM_PATHS)
 
 set libs [concat [cell_libs SS $synth_vts] $macro_libs]
 set seq_lib [lsearch -inline [cell_libs SS [lindex $synth_vts 0]] *SEQ*]
@@ -16,8 +15,9 @@ foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 foreach lib $libs { read_liberty -lib $lib }
 set blackbox_args {}
 foreach master $macro_masters { lappend blackbox_args --blackboxed-module $master }
-read_slang -D SYNTHESIS --ignore-assertions --top $design -G NUM_PATHS=$num_paths \
-  {*}$blackbox_args -f $filelist
+set parameters {}
+if {$::env(NUM_PATHS) ne ""} { lappend parameters -G NUM_PATHS=$::env(NUM_PATHS) }
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$parameters {*}$blackbox_args -f $filelist
 hierarchy -check -top $design
 
 synth -flatten -top $design -run :fine
