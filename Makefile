@@ -42,7 +42,7 @@ define stage
 	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/$(1).log | tail -n 20; exit 1; }
 endef
 
-.PHONY: flow synth floorplan pdn scan place_global place_detail repair report ci check-sdc check-floorplan test-check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn scan place_global place_detail repair report flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
 flow: report
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -53,8 +53,8 @@ place_detail: $(FLOW_DIR)/6_detail_place.odb
 repair: $(FLOW_DIR)/7_repair.odb
 report: $(FLOW_DIR)/8_report.odb
 
-# the continuous-integration part: through global placement, with its checks
-ci: place_global check-sdc check-floorplan
+# the flow's part of the landing check: through global placement, with its checks
+flow-ci: place_global check-sdc check-floorplan test-check-floorplan
 
 $(HASH_DIR)/%.md5: % FORCE
 	@mkdir -p $(@D)
@@ -121,3 +121,51 @@ clean-flow:
 
 .PHONY: FORCE
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Verification and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_DIR := build/signoff
+LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv rtl/golay_corr.sv \
+  rtl/combiner.sv rtl/history.sv rtl/peak.sv rtl/tracker.sv rtl/cordic_phase.sv rtl/interp_divider.sv \
+  rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
+  macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
+
+.PHONY: model-check bench latency function early ci
+
+# reference model self-test and the case files against a fresh generation
+model-check:
+	python3 -m model.selftest
+	python3 -m model.check_cases
+
+# top-level testbench on the RTL, every run
+bench:
+	tb/run_bench.sh
+
+# subfield latency of the core pipeline for every accepted NUM_PATHS (limit 40 cycles)
+latency:
+	@for paths in 2 3 4; do \
+	  verilator --binary --timing -Wno-fatal -j 4 --top-module core_latency_tb -GNUM_PATHS=$$paths \
+	    -Mdir build/latency$$paths $(LATENCY_SOURCES) > build/latency$$paths.log 2>&1 || { tail -20 build/latency$$paths.log; exit 1; }; \
+	  build/latency$$paths/Vcore_latency_tb | tee build/latency$$paths.txt | grep -E 'latency|FAIL|Error'; \
+	  tail -n 5 build/latency$$paths.txt | grep -q '^PASS' || exit 1; \
+	done
+
+# sign-off's function groups: lock, design, bench and mutants
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_DIR)/function
+
+# constraints and taps in every mode and corner on the placed database
+early: $(FLOW_DIR)/5_global_place.odb
+	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
+
+# the landing check, about 15 minutes
+CI_STEPS := model-check latency function flow-ci early
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -82,5 +82,6 @@ close $out
 
 # layout picture, supply grid hidden
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage_dir/placed.png
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage_dir/placed_small.png
 
 save_checkpoint 8_report.odb
