@@ -148,6 +148,7 @@ bench:
 
 # subfield latency of the core pipeline for every accepted NUM_PATHS (limit 40 cycles)
 latency:
+	@mkdir -p build
 	@for paths in 2 3 4; do \
 	  verilator --binary --timing -Wno-fatal -j 4 --top-module core_latency_tb -GNUM_PATHS=$$paths \
 	    -Mdir build/latency$$paths $(LATENCY_SOURCES) > build/latency$$paths.log 2>&1 || { tail -20 build/latency$$paths.log; exit 1; }; \
