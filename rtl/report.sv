@@ -85,6 +85,7 @@ module report #(
   logic [1:0][2:0]               d_count;
   logic [1:0][N-1:0][PATH_BITS-1:0] d_path;
   logic [15:0]                   serial;
+  logic [N-1:0][PATH_BITS-1:0]   slot_path;
 
   // sender
   logic        active;
@@ -130,6 +131,12 @@ module report #(
     end
   end
 
+  // d_path moves by whole slots: Icarus takes a variable index in the last select only
+  for (genvar j = 0; j < N; j++) begin : g_slot_path
+    assign slot_path[j] = {slot_pow[j], slot_tap[j], slot_new[j], slot_valid[j], slot_phase[j],
+                           slot_delay[j]};
+  end
+
   always_ff @(posedge gclk) begin
     if (sf_begin) begin
       d_awv[sf_buf] <= sf_awv;
@@ -140,9 +147,7 @@ module report #(
     if (sf_complete) begin
       d_seq[newest] <= serial + 16'd1;
       d_count[newest] <= slot_count;
-      for (int j = 0; j < N; j++)
-        d_path[newest][j] <= {slot_pow[j], slot_tap[j], slot_new[j], slot_valid[j], slot_phase[j],
-                              slot_delay[j]};
+      d_path[newest] <= slot_path;
     end
   end
 
@@ -264,13 +269,15 @@ module report #(
   end
 
   // word formats
-  logic [63:0]          word;
-  logic [PATH_BITS-1:0] path;
-  logic [1:0]           path_slot;
-  logic                 push;
+  logic [63:0]                 word;
+  logic [N-1:0][PATH_BITS-1:0] paths;
+  logic [PATH_BITS-1:0]        path;
+  logic [1:0]                  path_slot;
+  logic                        push;
 
   assign path_slot = 2'(s2_index - 7'd1);
-  assign path = d_path[slot][path_slot];
+  assign paths = d_path[slot];
+  assign path = paths[path_slot];
   assign push = s2_valid && !expire;
 
   always_comb begin

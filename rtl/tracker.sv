@@ -357,7 +357,7 @@ module tracker #(
   logic                       step1;
   logic                       step2;
   logic                       step3;
-  logic [N-1:0][N-1:0][N-1:0] nearer;
+  logic [N*N-1:0][N-1:0]      nearer;
   logic [N-1:0][N-1:0]        in_gate;
 
   always_ff @(posedge gclk) begin
@@ -374,7 +374,8 @@ module tracker #(
 
   assign update = step3;
 
-  // nearer[j][k][m]: peak k wins over peak m for slot j, lower position on a tie
+  // nearer[j*N+k][m]: peak k wins over peak m for slot j, lower position on a tie
+  // (flat, and read by rows: Icarus takes a variable index in the last select only)
   for (genvar j = 0; j < N; j++) begin : g_compare
     for (genvar k = 0; k < N; k++) begin : g_peak
       always_ff @(posedge gclk) begin
@@ -382,9 +383,9 @@ module tracker #(
           in_gate[j][k] <= distance[j][k] <= {3'b000, gate, 8'h00};
           for (int m = 0; m < N; m++) begin
             if (k < m)
-              nearer[j][k][m] <= distance[j][k] <= distance[j][m];
+              nearer[j*N+k][m] <= distance[j][k] <= distance[j][m];
             else
-              nearer[j][k][m] <= distance[j][k] < distance[j][m];
+              nearer[j*N+k][m] <= distance[j][k] < distance[j][m];
           end
         end
       end
@@ -401,13 +402,15 @@ module tracker #(
     logic [N-1:0] taken;
     logic [N-1:0] free;
     logic [N-1:0] best;
+    logic [N-1:0] beats;
     logic         placed;
     taken = '0;
     for (int j = 0; j < N; j++) begin
       for (int k = 0; k < N; k++) begin
+        beats = nearer[j*N+k];
         best[k] = present[k] & ~taken[k];
         for (int m = 0; m < N; m++)
-          if (m != k && present[m] && !taken[m] && !nearer[j][k][m])
+          if (m != k && present[m] && !taken[m] && !beats[m])
             best[k] = 1'b0;
       end
       claim_next[j] = live[j] ? best & in_gate[j] : '0;
@@ -421,7 +424,7 @@ module tracker #(
       placed = 1'b0;
       for (int j = 0; j < N; j++) begin
         if (present[k] && !taken[k] && free[j] && !placed) begin
-          start_next[j][k] = 1'b1;
+          start_next[j] = start_next[j] | (N'(1) << k);
           free[j] = 1'b0;
           placed = 1'b1;
         end
