@@ -3,8 +3,8 @@ Tumen-BTP design review
 
 The plan was reviewed twice against "Tumen-BTP requirements" by reading it, before any RTL was
 written. Each finding below was worked through as a concrete case, and the specification was
-fixed where the case held. The table gives the failing case, its severity, the fix, and the test or
-run that shows it closed, with the state of that test at the commit named in the README.
+fixed where the case held. The table gives the failing case, its severity, the fix, the test or run
+that shows it closed, and its state.
 
 Severity: high means a wrong output or a hang in normal use, medium a wrong output or a missed
 target in a corner case, low a cost or margin problem.
@@ -12,52 +12,53 @@ target in a corner case, low a cost or margin problem.
 First review
 ------------
 
-=====  ===========================================================  ========  =================================================  ===========================================
-row    failing case                                                 severity  fix                                                test or run
-=====  ===========================================================  ========  =================================================  ===========================================
-R1     CIR window to sample 894 puts the last correction 92 to      high      CIR from the pairs (1, 2) and (3, 4), last sample  latency assertion in ``core_pipe`` on every
-       105 cycles after sample 767, against 40                                766; latency counted from sample 767              subfield; ``core_latency_tb`` for
-                                                                                                                                 NUM_PATHS = 3 and 4
-R2     a real-weight correlator on pi/2-BPSK gives zero at tap 0    high      derotation by (-j)^n ahead of the correlator,      model self-test (single path);
-       for a single path, so the peak vanishes                                with a register bit to turn it off                 bench run ``test=single_path``
-R3     tracker state read at the strobe loses subfield n's update   high      state read at block 4 start, an in-flight write    bench run ``test=workload`` (same AWV in
-       when n+1 uses the same AWV                                             forwarded                                          consecutive subfields)
-R4     with an even start index each cycle carries taps 2w+1 and    high      one-tap realignment by start parity                bench runs on cases with even and odd
-       2w+2, two words at once                                                                                                   starts (``workload``)
-R5     last pair's taps not written back; a started report could    medium    final taps written back; header with AWV and       bench run ``test=backpressure``
-       not be dropped when its buffer was reused                              start; drop or truncate on expiry, both counted
-R6     after lock loss the other lanes' heads hold ordinary words   high      unaligned deskew discards heads without a start    bench run ``test=lockloss``
-       and the block never realigns                                           flag when any head has one
-R7     a lane reset that clears write pointer 17 changes three      high      no one-sided reset changes a sampled pointer;      ``infra`` elastic buffer unit test; bench
-       Gray bits at once, so the core can read 30                             buffers empty by copying; ready flag readmits      runs ``test=lane_reset``,
-                                                                                                                                 ``test=core_reset``, ``test=all_resets``
-R8     an AHB access waits forever on a core in reset               high      configuration master copy in hclk, every access     bench run ``test=ahb_reset``
-                                                                              completes in hclk, core-in-reset status bit
-R9     ICGs with an enable held at 1 are untimed in OpenSTA         medium    no gate input tied to a constant, run register,    the flow's check for unconstrained
-                                                                              ``scan_en`` free in the flow                       endpoints at placement
-R10    ungated macro clock pins beside gated registers give 133 to  medium    every macro clock pin behind the same clock gate   skew script on the routed database (not
-       330 ps of skew                                                                                                            yet run)
-R11    eight banks of 16.72 um take 134 um, more than half the      medium    rows span the eastern 170 um with 8 um channels    floorplan script's own checks;
-       core                                                                                                                      ``check_floorplan``
-R12    63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count after the first routed
-       to 9,800 buffers                                                       the channels                                       run (not yet run)
-=====  ===========================================================  ========  =================================================  ===========================================
+===  ===========================================================  ========  =================================================  ===========================================  =====
+row  failing case                                                 severity  fix                                                test or run                                  state
+===  ===========================================================  ========  =================================================  ===========================================  =====
+R1   CIR window to sample 894 puts the last correction 92 to      high      CIR from the pairs (1, 2) and (3, 4), last sample  latency assertion in ``core_pipe`` on every  pass
+     105 cycles after sample 767, against 40                                766; latency counted from sample 767               subfield; ``core_latency_tb`` for
+                                                                                                                               NUM_PATHS = 2, 3 and 4
+R2   a real-weight correlator on pi/2-BPSK gives zero at tap 0    high      derotation by (-j)^n ahead of the correlator,      model self-test (single path);               pass
+     for a single path, so the peak vanishes                                with a register bit to turn it off                 bench run ``test=single_path``
+R3   tracker state read at the strobe loses subfield n's update   high      state read at block 4 start, an in-flight write    bench run ``test=workload`` (same AWV in     pass
+     when n+1 uses the same AWV                                             forwarded                                          consecutive subfields)
+R4   with an even start index each cycle carries taps 2w+1 and    high      one-tap realignment by start parity                bench runs on cases with even and odd        pass
+     2w+2, two words at once                                                                                                   starts (``workload``)
+R5   last pair's taps not written back; a started report could    medium    final taps written back; header with AWV and       bench run ``test=backpressure``              pass
+     not be dropped when its buffer was reused                              start; drop or truncate on expiry, both counted
+R6   after lock loss the other lanes' heads hold ordinary words   high      unaligned deskew discards heads without a start    bench run ``test=lockloss``                  pass
+     and the block never realigns                                           flag when any head has one
+R7   a lane reset that clears write pointer 17 changes three      high      no one-sided reset changes a sampled pointer;      ``infra`` elastic buffer unit test; bench    pass
+     Gray bits at once, so the core can read 30                             buffers empty by copying; ready flag readmits      runs ``test=lane_reset``,
+                                                                                                                               ``test=core_reset``, ``test=all_resets``
+R8   an AHB access waits forever on a core in reset               high      configuration master copy in hclk, every access    bench run ``test=ahb_reset``                 pass
+                                                                            completes in hclk, core-in-reset status bit
+R9   ICGs with an enable held at 1 are untimed in OpenSTA         medium    no gate input tied to a constant, run register,    the flow's check for unconstrained           pass
+                                                                            ``scan_en`` free in the flow                       endpoints at placement
+R10  ungated macro clock pins beside gated registers give 133 to  medium    every macro clock pin behind the same clock gate   skew script on the routed database (not      open
+     330 ps of skew                                                                                                            yet run)
+R11  eight banks of 16.72 um take 134 um, more than half the      medium    rows span the eastern 170 um with 8 um channels    floorplan script's own checks;               pass
+     core                                                                                                                      ``check_floorplan``
+R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count after the first routed     open
+     to 9,800 buffers                                                       the channels                                       run (not yet run)
+===  ===========================================================  ========  =================================================  ===========================================  =====
 
 Second review
 -------------
 
-=====  ===========================================================  ========  =================================================  ===========================================
-row    failing case                                                 severity  fix                                                test or run
-=====  ===========================================================  ========  =================================================  ===========================================
-S1     derotation leaves (-j)^d on tap d, so a path whose delay     high      tap d turned back by j^d while derotation is on,   model self-test (delays 20 and 21 give the
-       moves from tap 20 to 21 reads a 90 degree phase step                   before the history fold                            same phase); bench run ``test=single_path``
-S2     a strobe accepted before an alignment loss matches again     high      an alignment loss discards the pending strobe,     bench run ``test=lockloss`` on case
-       when the restarted index reaches it; a subfield cut in                 aborts the active subfield without output, and     ``realign`` (the aborted AWV's next update
-       block 4 leaves a half-updated history                                  marks its AWV so that its next update is a first   is a first update)
-S3     after a core reset alone the deskew waits for a marker that  high      unaligned deskew realigns on the stored word       bench run ``test=core_reset`` on case
-       never comes, because the lanes kept lock                               indices when no head has a start flag              ``reset`` (no marker after the reset)
-S4     a report truncated after 63 CIR words has the normal length  medium    every report ends with a status word that carries  bench run ``test=backpressure``
-       and its mark is a legal tap value                                      ``rpt_last`` and the truncated bit
-=====  ===========================================================  ========  =================================================  ===========================================
+===  ===========================================================  ========  =================================================  ===========================================  =====
+row  failing case                                                 severity  fix                                                test or run                                  state
+===  ===========================================================  ========  =================================================  ===========================================  =====
+S1   derotation leaves (-j)^d on tap d, so a path whose delay     high      tap d turned back by j^d while derotation is on,   model self-test (delays 20 and 21 give the   pass
+     moves from tap 20 to 21 reads a 90 degree phase step                   before the history fold                            same phase); bench run ``test=single_path``
+S2   a strobe accepted before an alignment loss matches again     high      an alignment loss discards the pending strobe,     bench run ``test=lockloss`` on case          pass
+     when the restarted index reaches it; a subfield cut in                 aborts the active subfield without output, and     ``realign`` (the aborted AWV's next update
+     block 4 leaves a half-updated history                                  marks its AWV so that its next update is a first   is a first update)
+S3   after a core reset alone the deskew waits for a marker that  high      unaligned deskew realigns on the stored word       bench run ``test=core_reset`` on case        pass
+     never comes, because the lanes kept lock                               indices when no head has a start flag              ``reset`` (no marker after the reset)
+S4   a report truncated after 63 CIR words has the normal length  medium    every report ends with a status word that carries  bench run ``test=backpressure``              pass
+     and its mark is a legal tap value                                      ``rpt_last`` and the truncated bit
+===  ===========================================================  ========  =================================================  ===========================================  =====
 
-The state of each test is given in the README's table of checks.
+State is the result of the test or run at the commit named in the README: pass, or open where the
+run has not been made yet. R10 and R12 need the clock tree and the routed database.

@@ -13,55 +13,55 @@ on the rising edge.
 
 West, one set per lane k = 0 to 3:
 
-=====================  ====  =====  ==========  =================================================
-port                   dir   width  clock       function
-=====================  ====  =====  ==========  =================================================
-``lane_clk<k>``        in    1      own         clock recovered by the SerDes PHY, 220 MHz
-``lane_rst_n<k>``      in    1      async       lane reset, active low
-``lane_data<k>``       in    32     lane_clk<k> two samples or the alignment marker
-``lane_lock<k>``       in    1      lane_clk<k> the PHY has lock; words are valid while high
-=====================  ====  =====  ==========  =================================================
+=================  ===  =====  ===========  ============================================
+port               dir  width  clock        function
+=================  ===  =====  ===========  ============================================
+``lane_clk<k>``    in   1      own          clock recovered by the SerDes PHY, 220 MHz
+``lane_rst_n<k>``  in   1      async        lane reset, active low
+``lane_data<k>``   in   32     lane_clk<k>  two samples or the alignment marker
+``lane_lock<k>``   in   1      lane_clk<k>  the PHY has lock; words are valid while high
+=================  ===  =====  ===========  ============================================
 
 East, timing port:
 
-=====================  ====  =====  ==========  =================================================
-port                   dir   width  clock       function
-=====================  ====  =====  ==========  =================================================
-``tmg_sf_valid``       in    1      core_clk    subfield strobe, one cycle per subfield
-``tmg_sf_awv``         in    6      core_clk    AWV index of the subfield
-``tmg_sf_start``       in    16     core_clk    sample index of the subfield's first sample
-``tmg_corr_valid``     out   1      core_clk    one correction in this cycle
-``tmg_corr_awv``       out   6      core_clk    AWV of the correction
-``tmg_corr_path``      out   2      core_clk    track slot j
-``tmg_corr_delay``     out   16     core_clk    predicted delay, Q7.8 samples, bit 15 is 0
-``tmg_corr_phase``     out   16     core_clk    predicted phase, 2^-16 turn
-=====================  ====  =====  ==========  =================================================
+==================  ===  =====  ========  ===========================================
+port                dir  width  clock     function
+==================  ===  =====  ========  ===========================================
+``tmg_sf_valid``    in   1      core_clk  subfield strobe, one cycle per subfield
+``tmg_sf_awv``      in   6      core_clk  AWV index of the subfield
+``tmg_sf_start``    in   16     core_clk  sample index of the subfield's first sample
+``tmg_corr_valid``  out  1      core_clk  one correction in this cycle
+``tmg_corr_awv``    out  6      core_clk  AWV of the correction
+``tmg_corr_path``   out  2      core_clk  track slot j
+``tmg_corr_delay``  out  16     core_clk  predicted delay, Q7.8 samples, bit 15 is 0
+``tmg_corr_phase``  out  16     core_clk  predicted phase, 2^-16 turn
+==================  ===  =====  ========  ===========================================
 
 The timing-recovery block applies each correction in the cycle it arrives. The ``tmg_corr_*``
 data outputs hold their last value while ``tmg_corr_valid`` is low.
 
 North, report stream and AHB-Lite:
 
-=====================  ====  =====  ==========  =================================================
-port                   dir   width  clock       function
-=====================  ====  =====  ==========  =================================================
-``rpt_valid``          out   1      core_clk    a report word is offered
-``rpt_ready``          in    1      core_clk    the MAC takes the word
-``rpt_last``           out   1      core_clk    the offered word is the report's status word
-``rpt_data``           out   64     core_clk    report word
-``hclk``               in    1      own         AHB clock, 500 MHz
-``ahb_hresetn``        in    1      async       AHB reset, active low
-``ahb_hsel``           in    1      hclk        AHB-Lite slave select
-``ahb_haddr``          in    12     hclk        byte address
-``ahb_htrans``         in    2      hclk        transfer type
-``ahb_hwrite``         in    1      hclk        write
-``ahb_hsize``          in    3      hclk        transfer size
-``ahb_hwdata``         in    32     hclk        write data
-``ahb_hready``         in    1      hclk        previous transfer complete
-``ahb_hreadyout``      out   1      hclk        always 1, no wait states
-``ahb_hrdata``         out   32     hclk        read data
-``ahb_hresp``          out   1      hclk        always 0 (OKAY)
-=====================  ====  =====  ==========  =================================================
+=================  ===  =====  ========  ============================================
+port               dir  width  clock     function
+=================  ===  =====  ========  ============================================
+``rpt_valid``      out  1      core_clk  a report word is offered
+``rpt_ready``      in   1      core_clk  the MAC takes the word
+``rpt_last``       out  1      core_clk  the offered word is the report's status word
+``rpt_data``       out  64     core_clk  report word
+``hclk``           in   1      own       AHB clock, 500 MHz
+``ahb_hresetn``    in   1      async     AHB reset, active low
+``ahb_hsel``       in   1      hclk      AHB-Lite slave select
+``ahb_haddr``      in   12     hclk      byte address
+``ahb_htrans``     in   2      hclk      transfer type
+``ahb_hwrite``     in   1      hclk      write
+``ahb_hsize``      in   3      hclk      transfer size
+``ahb_hwdata``     in   32     hclk      write data
+``ahb_hready``     in   1      hclk      previous transfer complete
+``ahb_hreadyout``  out  1      hclk      always 1, no wait states
+``ahb_hrdata``     out  32     hclk      read data
+``ahb_hresp``      out  1      hclk      always 0 (OKAY)
+=================  ===  =====  ========  ============================================
 
 The report stream follows the usual valid/ready rules. A word moves in a cycle in which
 ``rpt_valid`` and ``rpt_ready`` are both high. Once offered, a word and ``rpt_last`` stay unchanged
@@ -69,15 +69,15 @@ until they move, and ``rpt_valid`` is not withdrawn.
 
 South:
 
-=====================  ====  =====  ==========  =================================================
-port                   dir   width  clock       function
-=====================  ====  =====  ==========  =================================================
-``core_clk``           in    1      own         core clock, 1.0625 GHz
-``core_rst_n``         in    1      async       core reset, active low
-``scan_en``            in    1      static      scan shift enable, 0 in functional use
-``scan_in``            in    16     scan clock  scan chain inputs
-``scan_out``           out   16     scan clock  scan chain outputs
-=====================  ====  =====  ==========  =================================================
+==============  ===  =====  ==========  ======================================
+port            dir  width  clock       function
+==============  ===  =====  ==========  ======================================
+``core_clk``    in   1      own         core clock, 1.0625 GHz
+``core_rst_n``  in   1      async       core reset, active low
+``scan_en``     in   1      static      scan shift enable, 0 in functional use
+``scan_in``     in   16     scan clock  scan chain inputs
+``scan_out``    out  16     scan clock  scan chain outputs
+==============  ===  =====  ==========  ======================================
 
 Until the scan chains are stitched, ``scan_out`` is tied low and ``scan_in`` is not read.
 
@@ -112,53 +112,53 @@ subfield, and a status word. Only the status word has ``rpt_last`` set.
 
 Header:
 
-==========  ======================================================================
-bits        content
-==========  ======================================================================
-[5:0]       AWV
-[6]         first update: the AWV's history was invalid, so its CIR was written as it is
-[7]         CIR words included
-[10:8]      number of valid track slots after the update
-[15:11]     0
-[31:16]     start sample index of the subfield
-[47:32]     sequence number, the count of subfields completed since the core reset with this one
-            included (1 for the first), mod 2^16
-[55:48]     0
-[63:56]     ``8'hA5``
-==========  ======================================================================
+=======  ====================================================================================
+bits     content
+=======  ====================================================================================
+[5:0]    AWV
+[6]      first update: the AWV's history was invalid, so its CIR was written as it is
+[7]      CIR words included
+[10:8]   number of valid track slots after the update
+[15:11]  0
+[31:16]  start sample index of the subfield
+[47:32]  sequence number, the count of subfields completed since the core reset with this one
+         included (1 for the first), mod 2^16
+[55:48]  0
+[63:56]  ``8'hA5``
+=======  ====================================================================================
 
 Path word, one for each slot j = 0 to NUM_PATHS - 1, valid or not:
 
-==========  ======================================================================
-bits        content
-==========  ======================================================================
-[15:0]      predicted delay, as on ``tmg_corr_delay`` (0 for an invalid slot)
-[31:16]     predicted phase, as on ``tmg_corr_phase`` (0 for an invalid slot)
-[33:32]     slot j
-[34]        valid
-[35]        new track, started by this update
-[42:36]     tap d of the peak that updated or started the track (0 for an invalid slot)
-[47:43]     0
-[63:48]     P(d) >> 14, the upper 16 bits of the peak's 30-bit power (0 for an invalid slot)
-==========  ======================================================================
+=======  ================================================================================
+bits     content
+=======  ================================================================================
+[15:0]   predicted delay, as on ``tmg_corr_delay`` (0 for an invalid slot)
+[31:16]  predicted phase, as on ``tmg_corr_phase`` (0 for an invalid slot)
+[33:32]  slot j
+[34]     valid
+[35]     new track, started by this update
+[42:36]  tap d of the peak that updated or started the track (0 for an invalid slot)
+[47:43]  0
+[63:48]  P(d) >> 14, the upper 16 bits of the peak's 30-bit power (0 for an invalid slot)
+=======  ================================================================================
 
 CIR word w (w = 0 to 63): taps 2w and 2w+1 of the subfield's CIR, in the layout of the
 specification (CIR). These words use all 64 bits.
 
 Status word:
 
-==========  ======================================================================
-bits        content
-==========  ======================================================================
-[0]         truncated: the report expired before all its words were offered
-[1]         CIR words included, as in the header
-[15:2]      0
-[22:16]     number of words sent before this one, header included
-[31:23]     0
-[47:32]     sequence number, as in the header
-[55:48]     0
-[63:56]     ``8'h5A``
-==========  ======================================================================
+=======  ===============================================================
+bits     content
+=======  ===============================================================
+[0]      truncated: the report expired before all its words were offered
+[1]      CIR words included, as in the header
+[15:2]   0
+[22:16]  number of words sent before this one, header included
+[31:23]  0
+[47:32]  sequence number, as in the header
+[55:48]  0
+[63:56]  ``8'h5A``
+=======  ===============================================================
 
 A report that is dropped whole leaves a gap in the sequence numbers. A truncated report is a
 prefix of the full report followed by its status word.
@@ -171,25 +171,25 @@ whatever the state of the core. Registers are 32 bits wide at word addresses. Wr
 ``ahb_hsize`` other than 2 (32 bits) are ignored. Reads of unmapped addresses return 0 and writes
 to them are ignored. Bits not listed read 0.
 
-==========  ================  ====  ===============================================================
-address     name              type  fields (reset value)
-==========  ================  ====  ===============================================================
-0x000       ``ID``            RO    [31:16] ``16'h5442``, [15:8] 1 (version), [2:0] NUM_PATHS
-0x004       ``CTRL``          RW    [0] DEROT, derotation on (1); [1] CIR, CIR words in reports (0);
-                                    [2] CLEAR, write 1 to clear every AWV's history at the next
-                                    subfield start, reads 0
-0x008       ``SIGNS``         RW    [4:1] sign of blocks 1 to 4, 1 when the block is sent negated (0)
-0x00C       ``FOLD``          RW    [2:0] SHIFT, history weight k (3)
-0x010       ``TRACK``         RW    [2:0] KA (2); [6:4] KB (4); [11:8] GATE, in taps (2)
-0x100       ``STATUS``        RO    [0] core in reset; [1] deskew aligned; [5:2] lane ready, as
-                                    the core sees it, lane 0 in bit 2; [9:6] lane overflow, sticky
-                                    until that lane's reset
-0x104       ``SUBFIELDS``     RO    [15:0] subfields completed
-0x108       ``STROBE_DROPS``  RO    [15:0] strobes dropped
-0x10C       ``REPORT_DROPS``  RO    [15:0] reports dropped whole
-0x110       ``REPORT_TRUNCS`` RO    [15:0] reports truncated
-0x114       ``ALIGN_LOSSES``  RO    [15:0] alignment losses
-==========  ================  ====  ===============================================================
+=======  =================  ====  =================================================================
+address  name               type  fields (reset value)
+=======  =================  ====  =================================================================
+0x000    ``ID``             RO    [31:16] ``16'h5442``, [15:8] 1 (version), [2:0] NUM_PATHS
+0x004    ``CTRL``           RW    [0] DEROT, derotation on (1); [1] CIR, CIR words in reports (0);
+                                  [2] CLEAR, write 1 to clear every AWV's history at the next
+                                  subfield start, reads 0
+0x008    ``SIGNS``          RW    [4:1] sign of blocks 1 to 4, 1 when the block is sent negated (0)
+0x00C    ``FOLD``           RW    [2:0] SHIFT, history weight k (3)
+0x010    ``TRACK``          RW    [2:0] KA (2); [6:4] KB (4); [11:8] GATE, in taps (2)
+0x100    ``STATUS``         RO    [0] core in reset; [1] deskew aligned; [5:2] lane ready, as
+                                  the core sees it, lane 0 in bit 2; [9:6] lane overflow, sticky
+                                  until that lane's reset
+0x104    ``SUBFIELDS``      RO    [15:0] subfields completed
+0x108    ``STROBE_DROPS``   RO    [15:0] strobes dropped
+0x10C    ``REPORT_DROPS``   RO    [15:0] reports dropped whole
+0x110    ``REPORT_TRUNCS``  RO    [15:0] reports truncated
+0x114    ``ALIGN_LOSSES``   RO    [15:0] alignment losses
+=======  =================  ====  =================================================================
 
 The counters saturate at 0xFFFF and are cleared by the core reset only.
 
@@ -230,28 +230,28 @@ of its clock after the port falls, and it ends two rising edges after the port r
 sampled at the first or second rising edge after the port rises is ignored, and one sampled at the
 third edge is taken. Every register has a synchronous reset or none.
 
-=================  ======================  =====================================================
-reset              minimum length          effect of this reset alone
-=================  ======================  =====================================================
-``core_rst_n``     16 core_clk cycles      Clears the core pipeline, the configuration copy (to
-                   (core_clk running; no   reset values until the hclk side resends it), the
-                   lane clock needed)      history flags, the counters and the report stream
-                                           (``rpt_valid`` low). Each buffer is emptied by copying
-                                           its synchronized write pointer. The deskew becomes
-                                           unaligned, the active subfield and any pending strobe
-                                           are lost without a count. Strobes are ignored during
-                                           the reset. The lanes keep running, and the deskew
-                                           realigns on the word indices without a marker.
-``lane_rst_n<k>``  4 lane_clk<k> cycles    Lane k stops writing and drops its ready flag, so the
-                                           core empties that buffer, loses alignment (counted)
-                                           and aborts the subfield in progress. The write pointer
-                                           holds. The lane needs 16 cycles of lock and a marker
-                                           before it writes again.
-``ahb_hresetn``    4 hclk cycles           Returns the master copy to its reset values, which are
-                                           then sent to the core, and restarts both crossings.
-                                           Processing goes on. Transfers are ignored during the
-                                           reset (``ahb_hreadyout`` stays 1, read data 0).
-=================  ======================  =====================================================
+=================  =====================  ======================================================
+reset              minimum length         effect of this reset alone
+=================  =====================  ======================================================
+``core_rst_n``     16 core_clk cycles     Clears the core pipeline, the configuration copy (to
+                   (core_clk running; no  reset values until the hclk side resends it), the
+                   lane clock needed)     history flags, the counters and the report stream
+                                          (``rpt_valid`` low). Each buffer is emptied by copying
+                                          its synchronized write pointer. The deskew becomes
+                                          unaligned, the active subfield and any pending strobe
+                                          are lost without a count. Strobes are ignored during
+                                          the reset. The lanes keep running, and the deskew
+                                          realigns on the word indices without a marker.
+``lane_rst_n<k>``  4 lane_clk<k> cycles   Lane k stops writing and drops its ready flag, so the
+                                          core empties that buffer, loses alignment (counted)
+                                          and aborts the subfield in progress. The write pointer
+                                          holds. The lane needs 16 cycles of lock and a marker
+                                          before it writes again.
+``ahb_hresetn``    4 hclk cycles          Returns the master copy to its reset values, which are
+                                          then sent to the core, and restarts both crossings.
+                                          Processing goes on. Transfers are ignored during the
+                                          reset (``ahb_hreadyout`` stays 1, read data 0).
+=================  =====================  ======================================================
 
 The minimum lengths cover the synchronizers, the clearing of every pipeline, and the hclk side's
 detection of the core reset, which needs the core reset to last at least three hclk cycles.

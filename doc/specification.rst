@@ -229,7 +229,7 @@ d mod 4    CIR(d)
 3          (Q, -I)
 =========  ==================
 
-With ``CTRL.DEROT`` clear, CIR(d) = S(d). Because |S| is at most 16384, the negation cannot
+With ``CTRL.DEROT`` clear, CIR(d) = S(d). Because abs(S) is at most 16384, the negation cannot
 overflow.
 
 The combiner keeps the partial sums in one fakeregfile_64x64 of the ping-pong pair, two taps per
@@ -301,10 +301,10 @@ Delay interpolation
 ~~~~~~~~~~~~~~~~~~~
 
 With a = P(d-1), b = P(d) and c = P(d+1), the parabola through the three powers has its vertex at
-d + (c - a) / (2(2b - a - c)). For a local peak 2b - a - c > 0 and |c - a| is at most 2b - a - c,
+d + (c - a) / (2(2b - a - c)). For a local peak 2b - a - c > 0 and abs(c - a) is at most 2b - a - c,
 so the offset lies within half a tap. It is computed to 1/256 of a sample:
 
-   q = floor(|c - a| * 128 / (2b - a - c))       (0 to 128)
+   q = floor(abs(c - a) * 128 / (2b - a - c))       (0 to 128)
 
    delta = q when c > a, -q otherwise
 
@@ -354,7 +354,7 @@ For each valid slot j the prediction is xp = sat15(x + v) and pp = (p + r) mod 2
 G = 256 * ``TRACK.GATE`` (in Q7.8).
 
 1. For j = 0 to NUM_PATHS - 1, for each valid slot: among the peaks not yet claimed, find the one
-   with the smallest |measured delay - xp|, the lower list position on a tie. If that distance is
+   with the smallest abs(measured delay - xp), the lower list position on a tie. If that distance is
    at most G, the peak is claimed by slot j. Otherwise slot j becomes invalid.
 2. Each unclaimed peak, in list order, starts a new track in the lowest-numbered invalid slot:
    x = measured delay, v = 0, p = measured phase, r = 0.

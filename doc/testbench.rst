@@ -46,38 +46,38 @@ which truncates report n and drops report n + 1.
 Checks
 ------
 
-==========================  ======================================================================
-check                       rule
-==========================  ======================================================================
-corrections                 each correction equals the next line of ``corr.hex``, bit for bit; an
-                            extra one fails, a missing one fails at the end of the run; the
-                            corrections of one subfield come on consecutive cycles
-correction hold             ``tmg_corr_*`` keep their value while ``tmg_corr_valid`` is low
-report words                each word taken equals the next word of ``report.hex``, ``rpt_last``
-                            included
-report handshake            an offered word is not withdrawn or changed until it is taken
-truncation and drop         back-pressure run only: a truncated report is a prefix of the expected
-                            one and a status word with bit 0 set and the count of words sent; a
-                            dropped report is a whole report missing, found by its header
-reset quiet                 ``tmg_corr_valid`` and ``rpt_valid`` are low while the core reset acts
-AHB                         ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle
-registers after reset       ID, reset values, STATUS 0 and counters 0; unmapped addresses read 0
-                            and ignore writes; writes with ``ahb_hsize`` other than 2 and writes to
-                            read-only registers are ignored; unused bits read 0 and CLEAR reads 0
-configuration               every register written from ``config.hex`` reads back, and random reads
-                            during traffic return the configuration, ID and, in steady traffic,
-                            STATUS with the deskew aligned and all lanes ready
-counters at the end         SUBFIELDS, STROBE_DROPS, REPORT_DROPS, REPORT_TRUNCS, ALIGN_LOSSES and
-                            STATUS (0x3E, or 0x3FE after the overflow) against what the run has
-                            made since the last core reset
-mid-traffic writes          every write of ``writes.hex`` is made within 12 lines of its own line,
-                            and all of them are made; the outputs must follow the model, which
-                            applies each from the next subfield
-lane overflow               ``strobes`` run only: 300 core cycles after the slow stretch STATUS
-                            reads 0x3FE (aligned, every lane ready, every overflow flag set) and
-                            ALIGN_LOSSES has grown by 1 to 20; the subfields after the stretch
-                            must still match the model
-==========================  ======================================================================
+=====================  =======================================================================
+check                  rule
+=====================  =======================================================================
+corrections            each correction equals the next line of ``corr.hex``, bit for bit; an
+                       extra one fails, a missing one fails at the end of the run; the
+                       corrections of one subfield come on consecutive cycles
+correction hold        ``tmg_corr_*`` keep their value while ``tmg_corr_valid`` is low
+report words           each word taken equals the next word of ``report.hex``, ``rpt_last``
+                       included
+report handshake       an offered word is not withdrawn or changed until it is taken
+truncation and drop    back-pressure run only: a truncated report is a prefix of the expected
+                       one and a status word with bit 0 set and the count of words sent; a
+                       dropped report is a whole report missing, found by its header
+reset quiet            ``tmg_corr_valid`` and ``rpt_valid`` are low while the core reset acts
+AHB                    ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle
+registers after reset  ID, reset values, STATUS 0 and counters 0; unmapped addresses read 0
+                       and ignore writes; writes with ``ahb_hsize`` other than 2 and writes to
+                       read-only registers are ignored; unused bits read 0 and CLEAR reads 0
+configuration          every register written from ``config.hex`` reads back, and random reads
+                       during traffic return the configuration, ID and, in steady traffic,
+                       STATUS with the deskew aligned and all lanes ready
+counters at the end    SUBFIELDS, STROBE_DROPS, REPORT_DROPS, REPORT_TRUNCS, ALIGN_LOSSES and
+                       STATUS (0x3E, or 0x3FE after the overflow) against what the run has
+                       made since the last core reset
+mid-traffic writes     every write of ``writes.hex`` is made within 12 lines of its own line,
+                       and all of them are made; the outputs must follow the model, which
+                       applies each from the next subfield
+lane overflow          ``strobes`` run only: 300 core cycles after the slow stretch STATUS
+                       reads 0x3FE (aligned, every lane ready, every overflow flag set) and
+                       ALIGN_LOSSES has grown by 1 to 20; the subfields after the stretch
+                       must still match the model
+=====================  =======================================================================
 
 The expected counters come from the run itself. SUBFIELDS is the number of reports since the
 last core reset and STROBE_DROPS the number of strobes marked dropped in that time, plus one
@@ -94,43 +94,43 @@ with its own seed. It prints one line per run with its time and figure, and ends
 "N passed, M failed". Every run ends with BENCH PASS or stops at its first BENCH FAIL, and a
 watchdog stops a run that has not finished about 40 us after its last case line.
 
-================  =============  ==============================================================
-run               case           what it adds
-================  =============  ==============================================================
-``workload``      workload       back-to-back subfields over eight AWVs with repeats, MAC always
-                                 ready; prints ``FIGURE updates_per_subfield``, the subfields
-                                 with a report over the strobes sent that were not marked
-                                 dropped or aborted
-``saturate``      saturate       lane clocks at exactly four core periods with different phases;
-                                 prints ``FIGURE samples_per_cycle``, 768 samples per subfield
-                                 over the cycles between the first corrections of the first and
-                                 last subfield of the longest back-to-back chain (1.98 to 2.02
-                                 required)
-``skew``          workload       one lane 8 words late, one on time, lanes at +-200 ppm, random
-                                 back-pressure and AHB reads
-``backpressure``  cir            CIR words in every report and two long stalls; at least one
-                                 truncated and one dropped report are required
-``strobes``       strobes        late, colliding and pending-full strobes; core_clk at twice its
-                                 period for 600 ns in a long gap, so that every lane overflows
-``lockloss``      realign        one lane, chosen by the seed, loses lock for 1 to 40 cycles
-                                 20 to 80 lines into the aborted subfield; realignment on the
-                                 marker that follows, 200 columns later
-``lane_reset``    realign        as ``lockloss`` with a lane reset of minimum length on one lane
-``core_reset``    reset          core reset of minimum length in the gap and during the aborted
-                                 subfield, see below
-``ahb_reset``     reset          as ``core_reset``, and an AHB reset in mid-traffic with reads and
-                                 writes while it acts and in the three hclk cycles after it
-``all_resets``    reset          core and AHB resets together at both reset points; at the end
-                                 every reset at once, then a marker and one subfield of the
-                                 testbench's own
-``single_path``   single_path    derotation on; consecutive corrections of a track whose delay
-                                 stays within one tap keep their phase within 5 degrees, and at
-                                 least one crosses a tap; a path near full scale that takes the
-                                 phase CORDIC's x past 32767
-``config``        config         non-default configuration with derotation off, then SIGNS, FOLD,
-                                 TRACK and CTRL written in mid-traffic, a CLEAR, and derotation
-                                 turned on
-================  =============  ==============================================================
+================  ===========  =================================================================
+run               case         what it adds
+================  ===========  =================================================================
+``workload``      workload     back-to-back subfields over eight AWVs with repeats, MAC always
+                               ready; prints ``FIGURE updates_per_subfield``, the subfields
+                               with a report over the strobes sent that were not marked
+                               dropped or aborted
+``saturate``      saturate     lane clocks at exactly four core periods with different phases;
+                               prints ``FIGURE samples_per_cycle``, 768 samples per subfield
+                               over the cycles between the first corrections of the first and
+                               last subfield of the longest back-to-back chain (1.98 to 2.02
+                               required)
+``skew``          workload     one lane 8 words late, one on time, lanes at +-200 ppm, random
+                               back-pressure and AHB reads
+``backpressure``  cir          CIR words in every report and two long stalls; at least one
+                               truncated and one dropped report are required
+``strobes``       strobes      late, colliding and pending-full strobes; core_clk at twice its
+                               period for 600 ns in a long gap, so that every lane overflows
+``lockloss``      realign      one lane, chosen by the seed, loses lock for 1 to 40 cycles
+                               20 to 80 lines into the aborted subfield; realignment on the
+                               marker that follows, 200 columns later
+``lane_reset``    realign      as ``lockloss`` with a lane reset of minimum length on one lane
+``core_reset``    reset        core reset of minimum length in the gap and during the aborted
+                               subfield, see below
+``ahb_reset``     reset        as ``core_reset``, and an AHB reset in mid-traffic with reads and
+                               writes while it acts and in the three hclk cycles after it
+``all_resets``    reset        core and AHB resets together at both reset points; at the end
+                               every reset at once, then a marker and one subfield of the
+                               testbench's own
+``single_path``   single_path  derotation on; consecutive corrections of a track whose delay
+                               stays within one tap keep their phase within 5 degrees, and at
+                               least one crosses a tap; a path near full scale that takes the
+                               phase CORDIC's x past 32767
+``config``        config       non-default configuration with derotation off, then SIGNS, FOLD,
+                               TRACK and CTRL written in mid-traffic, a CLEAR, and derotation
+                               turned on
+================  ===========  =================================================================
 
 Before each core reset the testbench waits until every output of the earlier subfields has come
 out and 150 ns more, so that the status snapshot is current. During the reset it writes a wrong
@@ -159,23 +159,23 @@ The runs below are on the RTL of ``rtl/files.f`` with the macro models, built wi
 5.046. The whole set takes about 2 s on one core, build excluded. Every run also passes on seeds
 1 to 6.
 
-================  ======  ==========  ==========================================================
-run               result  figure      note
-================  ======  ==========  ==========================================================
-workload          pass    1.0000
-saturate          pass    2.0000
-skew              pass
-backpressure      pass
-strobes           pass                one alignment loss after the overflow, realigned by line
-                                      1585 (next strobe on line 1656)
-lockloss          pass
-lane_reset        pass
-core_reset        pass
-ahb_reset         pass
-all_resets        pass
-single_path       pass
-config            pass
-================  ======  ==========  ==========================================================
+============  ======  ======  ========================================================
+run           result  figure  note
+============  ======  ======  ========================================================
+workload      pass    1.0000
+saturate      pass    2.0000
+skew          pass
+backpressure  pass
+strobes       pass            one alignment loss after the overflow, realigned by line
+                              1585 (next strobe on line 1656)
+lockloss      pass
+lane_reset    pass
+core_reset    pass
+ahb_reset     pass
+all_resets    pass
+single_path   pass
+config        pass
+============  ======  ======  ========================================================
 
 The clocks and the first resets are started in an ``initial`` block of their own. With the
 options of the signoff build, Verilator split the longer main sequence into C++ functions between
@@ -188,22 +188,22 @@ Five mutants of the signoff draw survived the earlier testbench. Each was applie
 scratch copy of the RTL and the twelve runs were made on seeds 1 to 6. Every seed fails in the run
 below and in no other.
 
-=======================================  ============  ============================================
-mutant                                   failing run   first failure (seed 1)
-=======================================  ============  ============================================
-``combiner.sv`` 67: signs latched on     config        correction 5, the echo of AWV 36 at tap
+========================================  ===========  ===========================================
+mutant                                    failing run  first failure (seed 1)
+========================================  ===========  ===========================================
+``combiner.sv`` 67: signs latched on      config       correction 5, the echo of AWV 36 at tap
 every cycle except the start tag                       126: phase 0xb8bb where 0xb8ef is expected
-``core_csr.sv`` 81: CLEAR toggle         config        correction 6, AWV 33 after the SIGNS write
+``core_csr.sv`` 81: CLEAR toggle          config       correction 6, AWV 33 after the SIGNS write
 compared as always different                           is a first update: delay 0x2b00, phase
                                                        0x89b9 where 0x2afe and 0x8bf7 are expected
-``core_csr.sv`` 70: ``toggle_known_q``   config        correction 16, AWV 35 after the CLEAR keeps
+``core_csr.sv`` 70: ``toggle_known_q``    config       correction 16, AWV 35 after the CLEAR keeps
 stuck at 0 (CLEAR never acts)                          its history: delay 0x0c00 where 0x1400 is
                                                        expected
-``sync_2ff.sv`` 13 in the overflow       strobes       STATUS after the overflow reads 0x3BE where
+``sync_2ff.sv`` 13 in the overflow        strobes      STATUS after the overflow reads 0x3BE where
 synchronizer, bit 0 stuck at 0                         0x3FE is expected
-``cordic_phase.sv`` 68: bit 15 of        single_path   correction 18, the strong path of AWV 12:
+``cordic_phase.sv`` 68: bit 15 of         single_path  correction 18, the strong path of AWV 12:
 ``x + (y >>> step)`` stuck at 0 (step 9)               phase 0x1ee1 where 0x1eeb is expected
-=======================================  ============  ============================================
+========================================  ===========  ===========================================
 
 The combiner mutant shows only on the last taps of block 4. They leave the combiner a few cycles
 after the next subfield has started, when the core already holds the next subfield's SIGNS. This

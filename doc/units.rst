@@ -8,26 +8,26 @@ document. One module per file, in ``rtl/``, with the file named after the module
 Hierarchy
 ---------
 
-==================  =====================  ==========================================================
-instance            module                 contents
-==================  =====================  ==========================================================
-``u_rst_core``      ``reset_sync``         core reset synchronizer (ungated)
-``u_rst_hclk``      ``reset_sync``         AHB reset synchronizer
-``u_rst_lane<k>``   ``reset_sync``         lane reset synchronizers, k = 0..3
-``u_lane<k>``       ``lane_rx``            lane receiver, lane_clk<k>
-``u_eb<k>``         ``elastic_buffer``     fakeregfile_32x46 (``u_mem``), Gray pointers, both sides
-``u_deskew``        ``deskew``             lane ready and overflow synchronizers, alignment, release
-``u_core``          ``core_pipe``          the core pipeline below
-``u_core/u_ctrl``   ``core_ctrl``          strobes, subfield state, configuration per subfield
-``u_core/u_golay``  ``golay_corr``         derotation and two-phase Golay correlator
-``u_core/u_comb``   ``combiner``           realignment, CIR sums, ping-pong fakeregfile_64x64 x2
-``u_core/u_hist``   ``history``            sixteen fakeram_256x64 banks, fold, read mux, AWV flags
-``u_core/u_peak``   ``peak``               powers, local peaks, running list
-``u_core/u_track``  ``tracker``            interpolation, CORDIC, association, filter, state RAM
-``u_core/u_report`` ``report``             report words, expiry, output queue
-``u_csr``           ``core_csr``           core side of the configuration and status crossings
-``u_ahb``           ``ahb_regs``           AHB-Lite slave, master configuration, hclk side
-==================  =====================  ==========================================================
+===================  ==================  =========================================================
+instance             module              contents
+===================  ==================  =========================================================
+``u_rst_core``       ``reset_sync``      core reset synchronizer (ungated)
+``u_rst_hclk``       ``reset_sync``      AHB reset synchronizer
+``u_rst_lane<k>``    ``reset_sync``      lane reset synchronizers, k = 0..3
+``u_lane<k>``        ``lane_rx``         lane receiver, lane_clk<k>
+``u_eb<k>``          ``elastic_buffer``  fakeregfile_32x46 (``u_mem``), Gray pointers, both sides
+``u_deskew``         ``deskew``          lane ready and overflow synchronizers, alignment, release
+``u_core``           ``core_pipe``       the core pipeline below
+``u_core/u_ctrl``    ``core_ctrl``       strobes, subfield state, configuration per subfield
+``u_core/u_golay``   ``golay_corr``      derotation and two-phase Golay correlator
+``u_core/u_comb``    ``combiner``        realignment, CIR sums, ping-pong fakeregfile_64x64 x2
+``u_core/u_hist``    ``history``         sixteen fakeram_256x64 banks, fold, read mux, AWV flags
+``u_core/u_peak``    ``peak``            powers, local peaks, running list
+``u_core/u_track``   ``tracker``         interpolation, CORDIC, association, filter, state RAM
+``u_core/u_report``  ``report``          report words, expiry, output queue
+``u_csr``            ``core_csr``        core side of the configuration and status crossings
+``u_ahb``            ``ahb_regs``        AHB-Lite slave, master configuration, hclk side
+===================  ==================  =========================================================
 
 Wrappers: ``clock_gate`` (one ICG cell), ``sync_2ff`` (two-flop synchronizer, first stage
 ``stage1_q``), ``reset_sync``, ``sram_256x64`` (fakeram_256x64, instance ``u_macro``),
@@ -60,30 +60,30 @@ Interfaces inside the core
 
 Deskew to core (``smp_*``), one pair per cycle at most:
 
-==================  =====  ==============================================================
-signal              width  meaning
-==================  =====  ==============================================================
-``smp_valid``       1      a pair is released in this cycle
-``smp_data``        32     two samples in the lane word layout, earlier sample in [15:0]
-``smp_index``       16     sample index of the earlier sample (even)
-``aligned``         1      deskew aligned
-``align_loss``      1      one-cycle pulse when alignment ends
-==================  =====  ==============================================================
+==============  =====  =============================================================
+signal          width  meaning
+==============  =====  =============================================================
+``smp_valid``   1      a pair is released in this cycle
+``smp_data``    32     two samples in the lane word layout, earlier sample in [15:0]
+``smp_index``   16     sample index of the earlier sample (even)
+``aligned``     1      deskew aligned
+``align_loss``  1      one-cycle pulse when alignment ends
+==============  =====  =============================================================
 
 Configuration to the core (``cfg[19:0]``, held by ``core_csr``):
 
-==========  ====================
-bits        field
-==========  ====================
-[0]         DEROT
-[1]         CIR
-[2]         CLEAR toggle
-[6:3]       SIGNS blocks 1..4
-[9:7]       FOLD.SHIFT
-[12:10]     TRACK.KA
-[15:13]     TRACK.KB
-[19:16]     TRACK.GATE
-==========  ====================
+=======  =================
+bits     field
+=======  =================
+[0]      DEROT
+[1]      CIR
+[2]      CLEAR toggle
+[6:3]    SIGNS blocks 1..4
+[9:7]    FOLD.SHIFT
+[12:10]  TRACK.KA
+[15:13]  TRACK.KB
+[19:16]  TRACK.GATE
+=======  =================
 
 Status from the core to ``core_csr``: ``aligned``, ``lane_ready[3:0]``, ``lane_overflow[3:0]``
 and the 16-bit counters ``subfields``, ``strobe_drops``, ``report_drops``, ``report_truncs`` and
@@ -91,14 +91,14 @@ and the 16-bit counters ``subfields``, ``strobe_drops``, ``report_drops``, ``rep
 
 History to peak:
 
-==================  =====  ==============================================================
-signal              width  meaning
-==================  =====  ==============================================================
-``tap_valid``       1      one word of two new history taps
-``tap_index``       6      word w (taps 2w and 2w+1), 0 to 63 in order within a subfield
-``tap_word``        64     the new history word, CIR word layout
-``sf_abort``        1      pulse: the subfield in progress is aborted, forget it
-==================  =====  ==============================================================
+=============  =====  =============================================================
+signal         width  meaning
+=============  =====  =============================================================
+``tap_valid``  1      one word of two new history taps
+``tap_index``  6      word w (taps 2w and 2w+1), 0 to 63 in order within a subfield
+``tap_word``   64     the new history word, CIR word layout
+``sf_abort``   1      pulse: the subfield in progress is aborted, forget it
+=============  =====  =============================================================
 
 Block 4 start, from ``core_ctrl`` to tracker and report (``sf_begin`` is a one-cycle pulse and the
 rest is valid with it): ``sf_awv[5:0]``, ``sf_start[15:0]``, ``sf_cir``, ``sf_buf`` (ping-pong
