@@ -3,7 +3,6 @@ source scripts/timing_session.tcl
 
 set limit_insertion [expr {[info exists ::env(LIMIT_INSERTION)] ? $::env(LIMIT_INSERTION) : 350.0}]
 set limit_skew [expr {[info exists ::env(LIMIT_SKEW)] ? $::env(LIMIT_SKEW) : 80.0}]
-set clocks {core_clk hclk lane_clk0 lane_clk1 lane_clk2 lane_clk3}
 
 puts "Clock trees on $database"
 puts "parasitics: $parasitics"
@@ -16,12 +15,9 @@ proc failure {message} {
 }
 
 # Without a tree the figures below are those of the bare clock nets, so the check fails.
-foreach port $clocks {
-  set buffered 0
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[regexp {^(BUF|INV|CLKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-  }
-  if {!$buffered} { failure "no clock tree on $port in this database" }
+foreach port $clock_ports {
+  set buffers [clock_buffers $port]
+  if {$buffers < 2} { failure "no clock tree on $port in this database ($buffers buffers)" }
 }
 set_propagated_clock [all_clocks]
 
@@ -76,7 +72,7 @@ foreach corner {ss ff} {
   puts ""
   puts "corner $corner"
   puts [format "%-10s %7s %12s %12s %9s  %s" clock leaves "latency min" "latency max" skew "latest leaf"]
-  foreach clock $clocks {
+  foreach clock $clock_ports {
     if {![dict exists $arrivals "$corner $clock"]} { failure "$clock reaches no leaf at $corner"; continue }
     set sorted [lsort -real -index 0 [dict get $arrivals "$corner $clock"]]
     lassign [lindex $sorted 0] earliest

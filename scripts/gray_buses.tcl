@@ -74,7 +74,7 @@ foreach corner {ss ff} {
           ![regexp {"data_arrival_time": ([-+.0-9eE]+)} $report -> data_arrival]} {
         fail "$bus bit $bit at $corner: no timed path to the synchronizer, or a report that can't be read"
       }
-      set arrival_values [regexp -all -inputs {"arrival": ([-+.0-9eE]+)} $source_path]
+      set arrival_values [regexp -all -inline {"arrival": ([-+.0-9eE]+)} $source_path]
       if {![llength $arrival_values]} { fail "$bus bit $bit at $corner: no arrival in the report" }
       # data_arrival_time leaves out the launching clock's latency, as -ignore_clock_latency does
       set delay [expr {$data_arrival * 1e12}]

@@ -19,14 +19,31 @@ read_db $database
 set block [ord::get_db_block]
 puts "database: $database"
 
-# A tree is built once the clock ports drive buffers or inverters rather than the leaves.
-set clock_tree_found 0
-foreach port {core_clk hclk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
-  set bterm [$block findBTerm $port]
+# Buffers and inverters in the fanout of a clock port. A port buffer alone is no tree.
+proc clock_buffers {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "clock port $port missing" }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[regexp {^(BUF|INV|CLKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set clock_tree_found 1 }
+  set nets [list [$bterm getNet]]
+  set count 0
+  while {[llength $nets] && $count < 1000} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CLKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        incr count
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
   }
+  return $count
+}
+set clock_ports {core_clk hclk lane_clk0 lane_clk1 lane_clk2 lane_clk3}
+set clock_tree_found 1
+foreach port $clock_ports {
+  if {[clock_buffers $port] < 2} { set clock_tree_found 0 }
 }
 set ::clock_tree_built $clock_tree_found
 
