@@ -9,7 +9,7 @@ if {[info exists ::env(DB)]} {
   set database $::env(DB)
 } else {
   set database ""
-  foreach candidate [list $final_dir/$design.odb $stage_dir/8_report.odb] {
+  foreach candidate [list $final_dir/$design.odb $stage_dir/12_detail_route.odb $stage_dir/10_cts.odb $stage_dir/8_report.odb] {
     if {[file exists $candidate]} { set database $candidate; break }
   }
 }
