@@ -7,7 +7,7 @@ DESIGN := tumen_btp
 all: flow
 
 # ---------------------------------------------------------------------------
-# Flow: synthesis through placement and its report
+# Flow: synthesis, placement, scan chains, clock trees, routing, GDS and hand-off views
 #
 # Every stage writes a checkpoint under build/tumen_btp. A stage reruns when the
 # content of one of its inputs changes: rules depend on content stamps
@@ -42,8 +42,8 @@ define stage
 	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/$(1).log | tail -n 20; exit 1; }
 endef
 
-.PHONY: flow synth floorplan pdn scan place_global place_detail repair report flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
-flow: report
+.PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts route_global route_detail final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
+flow: gds
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -52,6 +52,12 @@ place_global: $(FLOW_DIR)/5_global_place.odb
 place_detail: $(FLOW_DIR)/6_detail_place.odb
 repair: $(FLOW_DIR)/7_repair.odb
 report: $(FLOW_DIR)/8_report.odb
+stitch: $(FLOW_DIR)/9_stitch.odb
+cts: $(FLOW_DIR)/10_cts.odb
+route_global: $(FLOW_DIR)/11_global_route.odb
+route_detail: $(FLOW_DIR)/12_detail_route.odb
+final: $(FLOW_DIR)/final/$(DESIGN).odb
+gds: $(FLOW_DIR)/final/$(DESIGN).gds
 
 # the flow's part of the landing check: through global placement, with its checks
 flow-ci: place_global check-sdc check-floorplan test-check-floorplan
@@ -97,6 +103,65 @@ $(FLOW_DIR)/8_report.odb: $(call stamp,$(FLOW_DIR)/7_repair.odb flow/report.tcl 
 	@cat $(FLOW_DIR)/report.txt
 	@grep -H 'stage time' $(FLOW_DIR)/logs/*.log | sed 's|.*/||'
 
+$(FLOW_DIR)/9_stitch.odb: $(call stamp,$(FLOW_DIR)/7_repair.odb flow/stitch.tcl $(flow_common) $(func_sdc))
+	$(call stage,stitch,$(OPENROAD))
+	@cat $(FLOW_DIR)/scan_chains.txt
+
+$(FLOW_DIR)/10_cts.odb: $(call stamp,$(FLOW_DIR)/9_stitch.odb flow/cts.tcl $(flow_common) $(func_sdc))
+	$(call stage,cts,$(OPENROAD))
+
+$(FLOW_DIR)/11_global_route.odb: $(call stamp,$(FLOW_DIR)/10_cts.odb flow/route_global.tcl $(flow_common) $(func_sdc))
+	$(call stage,route_global,$(OPENROAD))
+	@grep -E 'Total|overflow' $(FLOW_DIR)/logs/route_global.log | tail -n 3
+
+$(FLOW_DIR)/12_detail_route.odb: $(call stamp,$(FLOW_DIR)/11_global_route.odb flow/route_detail.tcl $(flow_common))
+	$(call stage,route_detail,$(OPENROAD))
+
+$(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/12_detail_route.odb flow/final.tcl $(flow_common) $(func_sdc))
+	$(call stage,final,$(OPENROAD))
+	@cat $(FLOW_DIR)/final_report.txt
+
+# GDS from the final DEF: cells streamed from the kit's GDS, macros left as black boxes
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final/$(DESIGN).odb
+	@mkdir -p $(FLOW_DIR)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/final/klayout.lyt --reference-dir $(FLOW_DIR)/final \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(FLOW_DIR)/final/$(DESIGN).def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { grep -E 'ERROR|rror' $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep -E 'WARNING|ERROR' $(FLOW_DIR)/logs/gds.log || true
+
+# hand-off views, one session for each corner and each mode
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+handoff: $(HANDOFF)
+	@ls -l $(HANDOFF_DIR)
+
+define view
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "views $(1): log in $(FLOW_DIR)/logs/views_$(1).log"
+	@STAGE_DIR=$(FLOW_DIR) VIEW=$(1) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 || \
+	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN)%: $(FLOW_DIR)/final/$(DESIGN)%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/final/$(DESIGN).odb flow/views.tcl $(flow_common) $(func_sdc)
+	$(call view,$*)
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_ss.lib
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/final/$(DESIGN).odb flow/views.tcl $(flow_common) $(func_sdc) $(shift_sdc)
+	$(call view,$*)
+
 # shift-mode constraints on the scan netlist: every query matches, every endpoint is timed
 check-sdc: $(FLOW_DIR)/shift_sdc.ok
 $(FLOW_DIR)/shift_sdc.ok: $(call stamp,$(FLOW_DIR)/4_scan.odb flow/check_sdc.tcl $(flow_common) $(shift_sdc))
@@ -135,7 +200,7 @@ LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv 
   rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
   macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: model-check bench latency function early ci
+.PHONY: model-check bench latency function early signoff ci
 
 # reference model self-test and the case files against a fresh generation
 model-check:
@@ -163,6 +228,11 @@ function:
 # constraints and taps in every mode and corner on the placed database
 early: $(FLOW_DIR)/5_global_place.odb
 	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
+
+# The whole flow to GDS, then every sign-off check in both modes. In a clean checkout it
+# rebuilds everything from the RTL, which takes hours.
+signoff: gds
+	$(SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
 
 # the landing check, about 15 minutes
 CI_STEPS := model-check latency function flow-ci early

@@ -30,10 +30,10 @@ proc load_checkpoint {name} {
   read_db $stage_dir/$name
 }
 
-# The flow leaves scan_en free, so clock gates and shift paths stay timed.
-# A query in the SDC that finds nothing stops the stage.
-proc read_constraints {{mode func}} {
-  set ::scan_en_free 1
+# The flow leaves scan_en free, so clock gates and shift paths stay timed; the hand-off
+# views hold it as sign-off does. A query in the SDC that finds nothing stops the stage.
+proc read_constraints {{mode func} {scan_en_free 1}} {
+  if {$scan_en_free} { set ::scan_en_free 1 }
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::unchecked_$query
@@ -54,9 +54,34 @@ proc read_constraints {{mode func}} {
 proc set_parasitics {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
-  # The platform's clock wire estimate (51 ohm/um) is far above M5's.
-  set_wire_rc -clock -layer M5
+  # The platform's clock wire estimate (51 ohm/um) is far above that of M4 and M5, which
+  # carry most of the tree.
+  set_wire_rc -clock -layers {M4 M5}
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Clock port behind a net, through clock gates and buffers, and whether a gate was passed
+proc clock_source {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [list [[lindex $bterms 0] getName] $gated] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    } else {
+      set gated 1
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [list "" $gated]
 }
 
 proc fail {message} {
@@ -123,6 +148,56 @@ proc check_macros {} {
     lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   if {$bad} { fail "$bad macro placement errors" }
+}
+
+proc lookup {values key} { expr {[dict exists $values $key] ? [dict get $values $key] : 0} }
+
+# Worst and total negative slack for each capturing clock, corner and check
+proc slack_table {} {
+  set lines [list [format "%-10s %-6s %-5s %10s %12s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing]]
+  foreach corner {ss ff} {
+    foreach check {max min} {
+      set worst {}
+      set total {}
+      set failing {}
+      foreach end [find_timing_paths -path_delay $check -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
+        if {$slack < 0} {
+          dict incr failing $clock
+          dict set total $clock [expr {[lookup $total $clock] + $slack}]
+        }
+      }
+      foreach clock [lsort [dict keys $worst]] {
+        lappend lines [format "%-10s %-6s %-5s %10.1f %12.1f %9d" $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+          [dict get $worst $clock] [lookup $total $clock] [lookup $failing $clock]]
+      }
+    }
+  }
+  join $lines \n
+}
+
+# Clock arrival spread at every register and macro clock pin, per clock: late (SS) with
+# max, early (FF) with min
+proc clock_spread {side} {
+  set corner [expr {$side eq "max" ? "ss" : "ff"}]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      set arrival [get_property $pin arrival_${side}_rise]
+      dict lappend arrivals [get_name $clock] $arrival
+    }
+  }
+  set lines [list [format "%-10s %-6s %7s %9s %9s %9s %9s" clock corner sinks "min (ps)" "mean" "max" "spread"]]
+  dict for {clock values} $arrivals {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+  join $lines \n
 }
 
 proc save_checkpoint {name} {

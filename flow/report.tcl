@@ -8,31 +8,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set out [open $stage_dir/report.txt w]
 proc line {text} { puts $text; puts $::out $text }
-proc lookup {values key} { expr {[dict exists $values $key] ? [dict get $values $key] : 0} }
 
-# worst and total negative slack for each capturing clock
-line [format "%-10s %-6s %-5s %10s %12s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing]
-foreach corner {ss ff} {
-  foreach check {max min} {
-    set worst {}
-    set total {}
-    set failing {}
-    foreach end [find_timing_paths -path_delay $check -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
-      set clock [get_property $end endpoint_clock]
-      set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
-      set slack [get_property $end slack]
-      if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
-      if {$slack < 0} {
-        dict incr failing $clock
-        dict set total $clock [expr {[lookup $total $clock] + $slack}]
-      }
-    }
-    foreach clock [lsort [dict keys $worst]] {
-      line [format "%-10s %-6s %-5s %10.1f %12.1f %9d" $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] \
-        [dict get $worst $clock] [lookup $total $clock] [lookup $failing $clock]]
-    }
-  }
-}
+line [slack_table]
 
 # area and utilization, taps and macros included
 set core [$block getCoreArea]

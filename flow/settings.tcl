@@ -56,16 +56,34 @@ set tap_distance 25
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set core_chains 11
+set scan_strip 10.0
 
 # placement
 set place_density 0.62
 set cell_padding 1
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set macro_clock_gate_cell ICGx5_ASAP7_75t_SL
+# delay cell and its rough delay at SS (ps), coarse first; the last one drives the pins
+set clock_delay_cells {HB4xp67_ASAP7_75t_L 60 BUFx4_ASAP7_75t_SL 15}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
 
 # timing repair (ps)
 # margin for the legalization that follows repair
 set setup_margin 15
 set hold_margin 10
 set max_repair_utilization 70
+
+# routing: global router capacity left free per layer
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # OpenROAD and other tools share the machine
 set threads 8

@@ -1,0 +1,11 @@
+# Detailed routing
+source flow/common.tcl
+load_checkpoint 11_global_route.odb
+
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $stage_dir/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {$violations} { fail "$violations routing violations, see route_drc.rpt" }
+
+save_checkpoint 12_detail_route.odb
