@@ -1,0 +1,190 @@
+Tumen-BTP own checks
+====================
+
+The sign-off command judges timing, layout, crossings and the bench, but a few targets of the
+specification are outside its reach: the Gray pointer buses, the clock trees against their own
+limits, the SLVT share and starting utilization, the scan chains and the four-state behaviour of
+the RTL after reset. We measure these with our own scripts. Each one prints its figures and a
+verdict, writes them to ``build/checks/<name>.txt`` and exits non-zero on a miss. A missing file,
+an empty report or a line that a script can't read also fails it, never passes it.
+
+=============  ===========================================  ===============================  ==================
+make target    measures                                     limit                            script
+=============  ===========================================  ===============================  ==================
+``gray``       delay and arrival spread of the 8 Gray       940 ps per bit, 400 ps spread    scripts/gray_buses.tcl
+               pointer buses, SS and FF
+``clock-tree`` insertion delay and skew of the six clocks,  350 ps insertion, 80 ps skew     scripts/clock_trees.tcl
+               SS and FF
+``slvt``       SLVT share of the standard cells, starting   25% SLVT, 53% +/- 1 point        scripts/cell_mix.tcl
+               utilization
+``scan-shift`` a pattern through every scan chain of the    no mismatch                      scripts/scan_shift.py
+               stitched netlist
+``four-state`` control outputs after reset, RTL in Icarus   never X or Z                     scripts/four_state.sh
+=============  ===========================================  ===============================  ==================
+
+``make own-checks`` runs all five and lists the ones that failed. ``make test-own-checks`` runs
+every check on its bad input in ``tests/cases/`` and fails if any check passes it. The timing
+checks need OpenROAD and take about a minute each, the scan shift about two minutes in Icarus, and
+the four-state runs a few seconds.
+
+Databases
+---------
+
+The timing scripts share ``scripts/timing_session.tcl``. It reads both corners (SS and FF, the
+macros at their typical view), the functional constraints with the flow's own procedures, and the
+database given as ``DB=...``. Without ``DB`` it takes the newest one of
+``build/tumen_btp/final/tumen_btp.odb``, ``12_detail_route.odb``, ``10_cts.odb`` and
+``8_report.odb``. Parasitics come from ``SPEF=...``, or from the SPEF that the flow writes next
+to the final database. A routed database without a SPEF is extracted with OpenRCX and the platform
+rules, and a placed one gets estimates from placement, which the output states in a ``note:``
+line. Clocks are propagated once every clock port drives a tree, taken as at least two buffers or
+inverters behind the port, so that a port buffer alone doesn't count as one.
+
+Gray pointer buses
+------------------
+
+The eight buses are the write pointer (``u_eb<k>/wr_gray_q`` into ``u_eb<k>/u_wr_sync/stage1_q``)
+and the read pointer (``u_eb<k>/rd_gray_q`` into ``u_eb<k>/u_rd_sync/stage1_q``) of each lane. The
+script finds the six flops at each end by name, pairs them by bit and fails if a bit is missing.
+For every bit and corner it reads the worst (late) path from the source flop's clock pin to the
+synchronizer's D pin as an OpenSTA JSON report. The bit delay is the report's data arrival time,
+which leaves out the launching clock's latency as ``set_max_delay -ignore_clock_latency`` does. The
+arrival is the time at the D pin with that latency included, and the spread is the latest minus
+the earliest arrival over the bus's six bits at one corner. All bits of a bus share the late derate,
+so the spread holds no OCV term. With ideal clocks the two figures are the same.
+
+::
+
+    make gray
+    make gray DB=build/tumen_btp/10_cts.odb
+    make gray LIMIT_DELAY=100
+
+Clock trees
+-----------
+
+The leaves are every register clock pin and every macro clock pin (29 of them, since the two-port
+register files have one on each side). Clock gates belong to the tree and are no leaves. For each
+leaf the script takes the late arrival of the rising clock edge at each corner and sorts the leaves
+by the clock that reaches them. The insertion delay of a clock is its latest leaf, and its skew is
+its latest leaf minus its earliest one, both from the port. A leaf that no clock reaches fails the
+check, and so does a clock port without a tree, since the figures of bare clock nets mean nothing.
+
+The constraints set no ``set_max_transition -clock_path`` today, so clock pin slew is not
+measured, and the output says so. Once such a limit is in ``constraints/func.sdc`` or
+``constraints/common.sdc``, the script checks the slew at every leaf of the limited clocks.
+
+::
+
+    make clock-tree
+    make clock-tree DB=build/tumen_btp/final/tumen_btp.odb
+
+SLVT share and starting utilization
+-----------------------------------
+
+The SLVT share counts standard cells by the flavor suffix of their master (``_SL`` against ``_L``,
+``_R`` and ``_SRAM``), on the newest database. Taps, fill and decap cells count as no cells, and a
+master without a known flavor fails the check. The starting utilization is read from the first
+placement, ``5_global_place.odb`` (or ``START_DB``), as the specification defines it: cells and
+macros over the core area. The tap cells are printed apart, and the figure with them is shown as
+well.
+
+Scan shift
+----------
+
+The bench ``tb/sim/scan_shift_tb.sv`` holds ``scan_en`` high and drives one 100 MHz clock on all
+six clock ports, as in mode ``shift``. It drives 160 bits into every chain (16 zeros, 16 ones, then
+an LFSR sequence for each chain) and compares what comes out of ``scan_out[k]`` after exactly the
+chain's length, inverted when the chain's inversion count is odd. Length and inversions come from
+``build/tumen_btp/scan_chains.txt``, and chain k uses ``scan_in[k]`` and ``scan_out[k]``. Initial
+flop contents are unknown, and an unknown bit at a compared position is a mismatch.
+
+``scripts/scan_shift.py`` reads the chain list strictly (its header, then one line per chain), checks
+that each chain's first and last flop are scan flops of the netlist, and builds the cell models.
+The kit's SS Liberty goes through Yosys ``read_liberty`` for each threshold flavor in the netlist.
+``read_liberty`` leaves out the clock gates, so the script writes an ICG model of its own for each
+gate master (the enable latch is open while the clock is low). The macros use the models in
+``macros/``, and tap, fill and decap cells become empty modules. Any other cell without a model
+fails the check. The netlist is ``build/tumen_btp/final/tumen_btp.v``, or else one written from the
+newest stitched database (``final/tumen_btp.odb`` or ``9_stitch.odb``) by
+``scripts/write_netlist.tcl``.
+
+::
+
+    make scan-shift
+    make scan-shift SCAN_NETLIST=my.v SCAN_CHAINS=my_chains.txt
+
+Four-state simulation
+---------------------
+
+The bench ``tb/sim/four_state_tb.sv`` runs the RTL in Icarus (``iverilog -g2012``) with the macro
+models and ``tb/models/ICGx2_ASAP7_75t_L.v``. Every reset is asserted from power-up with every
+register unknown, and every clock runs at its own rate and phase. After 24 core cycles, longer
+than any reset's minimum length, it checks these outputs at every falling core_clk edge:
+``tmg_corr_valid``, ``rpt_valid``, ``rpt_last``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_out``. The resets are released at unrelated moments after 120 core cycles, lanes first,
+and the checks go on for 400 more core cycles, or 1,600 with traffic. The script runs it three
+times:
+
+=========================  ==========================================================================
+run                        stimulus
+=========================  ==========================================================================
+``quiet``                  no lane traffic, AHB idle
+``traffic``                lanes locked and playing ``tests/cases/workload/lanes.hex``, two AHB reads and a
+                           subfield strobe
+``traffic_zero_pointers``  the same, with the buffer pointers set to zero at power-up
+=========================  ==========================================================================
+
+The buffer pointers have no reset (specification, Elastic buffers), so in four-state simulation
+they stay unknown and the deskew never aligns. The ``traffic`` run therefore shows that unknown
+pointers don't reach the control outputs, and the third run gives the pointers a start value, as
+silicon would, so that samples reach the core and corrections and report words come out.
+
+Bad inputs
+----------
+
+Each check was seen to fail on its bad input with ``make test-own-checks``. The databases are
+scratch copies under ``build/checks/cases/``.
+
+==============  ===========================================  ================================================
+check           bad input                                    seen
+==============  ===========================================  ================================================
+gray            ``gray_moved_flop.tcl``: synchronizer of     lane2 write bit 3 at 1373.0 ps (SS), spread
+                lane 2 write bit 3 moved to the east edge    1296.8 ps (SS) and 706.1 ps (FF)
+                behind twelve hold buffers
+clock-tree      ``clock_tree_late_leaf.tcl``: one lane 1     lane_clk1 insertion 831.9 ps and skew 710.8 ps
+                flop clocked through eight hold buffers      (SS), on the placed database
+slvt            ``slvt_swapped_cells.tcl``: every third      SLVT 33.33%, starting utilization 54.94%
+                cell SLVT, scan flops at x4
+scan-shift      ``scan_shift_broken_chain/``: a three-chain  chain 1: 94 of 160 bits wrong
+                netlist whose chain 1 skips a flop
+four-state      ``four_state_unreset_valid.sed``: no reset   ``rpt_valid`` unknown in all three runs
+                on the report queue's valid bit
+==============  ===========================================  ================================================
+
+Last results
+------------
+
+Run of ``make own-checks`` at commit ``8565ab4``, on the databases that the flow had built by then.
+None of these is the final routed database, so every timing figure rests on wires estimated from
+placement.
+
+==============  =============================  ============================================================
+check           database                       result
+==============  =============================  ============================================================
+gray            ``10_cts.odb``, estimated      PASS. Worst bit 117.6 ps at SS (lane0 write), widest spread
+                wires, propagated clocks       18.4 ps at SS (lane3 write)
+clock-tree      ``10_cts.odb``, estimated      FAIL. core_clk at SS: insertion 376.6 ps, skew 92.9 ps.
+                wires                          At FF 264.3 ps and 63.9 ps. hclk and the lanes are within
+                                               both limits at both corners (worst 127.2 ps, 28.9 ps)
+slvt            ``8_report.odb``, first        PASS. SLVT 116 of 58,186 cells (0.20%), starting
+                placement ``5_global_place``   utilization 52.65% (53.11% with taps)
+scan-shift      netlist from ``9_stitch.odb``  PASS. 16 chains (4 x 132, 156, 9 x 879, 2 x 880 flops),
+                                               160 bits each, no mismatch
+four-state      RTL                            FAIL. ``rpt_last`` is unknown from reset onwards in every
+                                               run, until the first report word
+==============  =============================  ============================================================
+
+The four-state failure is in the RTL. ``rpt_last`` is bit 64 of the report queue's head entry
+``q0`` in ``rtl/report.sv``, which has no reset and is first written by the first report word. The
+other five outputs are known from the moment the resets act, with and without traffic. In the
+third run the block gave 2 corrections and 4 report words.
