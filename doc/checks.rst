@@ -142,18 +142,20 @@ silicon would, so that samples reach the core and corrections and report words c
 Bad inputs
 ----------
 
-Each check was seen to fail on its bad input with ``make test-own-checks``. The databases are
-scratch copies under ``build/checks/cases/``.
+Each check was seen to fail on its bad input with ``make test-own-checks``, run on
+``10_cts.odb`` (the first placement for slvt). The databases are scratch copies under
+``build/checks/cases/``, timed with wires estimated from placement (``PARASITICS=estimated``),
+because an edited copy no longer fits the SPEF or the routing of its original.
 
 ==============  ===========================================  ================================================
 check           bad input                                    seen
 ==============  ===========================================  ================================================
-gray            ``gray_moved_flop.tcl``: synchronizer of     lane2 write bit 3 at 1373.0 ps (SS), spread
-                lane 2 write bit 3 moved to the east edge    1296.8 ps (SS) and 706.1 ps (FF)
+gray            ``gray_moved_flop.tcl``: synchronizer of     lane2 write bit 3 at 1379.0 ps (SS), spread
+                lane 2 write bit 3 moved to the east edge    1296.3 ps (SS) and 707.8 ps (FF)
                 behind twelve hold buffers
-clock-tree      ``clock_tree_late_leaf.tcl``: one lane 1     lane_clk1 insertion 831.9 ps and skew 710.8 ps
-                flop clocked through eight hold buffers      (SS), on the placed database
-slvt            ``slvt_swapped_cells.tcl``: every third      SLVT 33.33%, starting utilization 54.94%
+clock-tree      ``clock_tree_late_leaf.tcl``: one lane 1     lane_clk1 insertion 635.5 ps and skew 534.4 ps
+                flop clocked through eight hold buffers      (SS), 369.5 ps and 304.1 ps (FF)
+slvt            ``slvt_swapped_cells.tcl``: every third      SLVT 33.33%, starting utilization 54.93%
                 cell SLVT, scan flops at x4
 scan-shift      ``scan_shift_broken_chain/``: a three-chain  chain 1: 94 of 160 bits wrong
                 netlist whose chain 1 skips a flop

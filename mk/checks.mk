@@ -55,9 +55,9 @@ four-state:
 
 # Every check must reject its bad input in tests/cases.
 CASES_DIR := $(CHECKS_DIR)/cases
-CASE_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/8_report.odb))
+CASE_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/8_report.odb))
 CASE_START_DB ?= $(FLOW_DIR)/5_global_place.odb
-expect_fail = if $(1) > $(CASES_DIR)/$(2).log 2>&1; then \
+expect_fail = if PARASITICS=estimated $(1) > $(CASES_DIR)/$(2).log 2>&1; then \
 	  echo "$(2): passed its bad input"; exit 1; \
 	else \
 	  grep -E 'FAIL' $(CASES_DIR)/$(2).log | grep -v 'no clock tree' | head -n 6; echo "$(2): rejected its bad input, as expected"; \

@@ -60,8 +60,13 @@ if {[info exists ::env(SPEF)]} {
 } elseif {[file normalize $database] eq [file normalize $final_dir/$design.odb]} {
   set spef_files [lsort [glob -nocomplain $final_dir/*.spef]]
 }
+# PARASITICS=estimated forces estimates, for scratch copies whose wires no longer fit their nets
 set_parasitics
-if {[llength $spef_files]} {
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimated"} {
+  estimate_parasitics -placement
+  puts "parasitics: ESTIMATED from placement (asked for)"
+  set parasitics estimated
+} elseif {[llength $spef_files]} {
   foreach corner {ss ff} {
     set file [lsearch -inline -regexp $spef_files "(^|\[^a-z\])$corner\[^a-z\]"]
     if {$file eq ""} {
