@@ -8,21 +8,52 @@ from its surroundings. Ports, registers and reset behaviour are in the interface
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/tumen_btp/handoff/``:
+``make handoff`` builds the views into ``build/tumen_btp/handoff/``, from the final database
+that ``make gds`` leaves in ``build/tumen_btp/final/``. Every step runs from the checkout, so a
+clean checkout builds them from the RTL.
 
-=================  ===============================================================
-view               content
-=================  ===============================================================
-GDS                the routed block with the SRAM macros as black boxes
-LEF                abstract with pins on their edges, obstructions up to M7
-Liberty            one timing view per corner (SS and FF), each written in a session
-                   with only that corner loaded, from an SDC without driving cells
-netlist            the final Verilog netlist with scan chains
-SPEF               parasitics for each corner
-SDC                ``func`` and ``shift``, as used for sign-off
-=================  ===============================================================
+=========================  ==========================================================================
+file                       content
+=========================  ==========================================================================
+``tumen_btp.gds``          the routed block, standard cells streamed from the kit's GDS, the 23 SRAM
+                           macros as empty cells (the kit has no layout for them)
+``tumen_btp.lef``          abstract with pins on their edges and obstructions on the layers in use,
+                           up to M7
+``tumen_btp_ss.lib``       timing view at SS, written in a session with only the SS Liberty loaded
+``tumen_btp_ff.lib``       timing view at FF, likewise with only FF loaded
+``tumen_btp.v``            the final netlist, scan chains, clock trees and repair buffers included
+``tumen_btp_ss.spef``      parasitics extracted from the routed database
+``tumen_btp_ff.spef``      the same extraction, since the kit has one rule set for every corner
+``tumen_btp_func.sdc``     mode ``func`` with ``scan_en`` held low, as sign-off reads it
+``tumen_btp_shift.sdc``    mode ``shift``
+=========================  ==========================================================================
 
-Which of these exist at a given commit is stated in the README.
+The timing views come from mode ``func`` without driving cells on the ports, because
+``write_timing_model`` would otherwise add the port's driver to every arc and hide up to 25 ps of
+hold at the chip level. Both SDC files are written by OpenSTA after the clock tree is built, so
+the port delays that the project's constraints count from the mean clock arrival at the
+registers appear as plain numbers with their reference pins. Every figure through a macro rests
+on the macros' typical-only views and is an estimate.
+
+Scan chains
+-----------
+
+The block has sixteen scan chains, each inside one clock domain and ordered by location.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+=========  ===========  ============================================================
+chains      clock        flops
+=========  ===========  ============================================================
+0 to 3     lane_clk0..3  lane receiver and write side of elastic buffer k (132 each)
+4          hclk          AHB-Lite slave and its side of the crossings (156)
+5 to 15    core_clk      the rest, cut into eleven chains of 879 or 880
+=========  ===========  ============================================================
+
+Every ASAP7 scan flop has only an inverted output, so each flop inverts the shifted data and a
+chain of odd length delivers ``scan_in`` inverted. ``build/tumen_btp/scan_chains.txt`` lists each
+chain's clock, length, number of inversions and first and last flop, as the stitch stage built
+them. No chain ends on the first stage of a synchronizer or on a reset synchronizer, so
+``scan_out`` never loads one.
 
 Placement at the chip level
 ---------------------------

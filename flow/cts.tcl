@@ -42,7 +42,60 @@ foreach clock [all_clocks] {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [clock_spread max]
 
+# The tree builder balances the gated branches only roughly: the deepest ones (up to 2,050
+# registers behind one gate) start about 90 ps before the latest macro pins. A buffer goes in
+# front of each gate whose earliest register is more than the skew budget ahead of the
+# latest sink, as long as its latest one stays behind that sink.
+proc gate_sinks {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate ""
+    while {$gate eq ""} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} { set gate $inst; break }
+      set net [[$inst findITerm A] getNet]
+    }
+    dict lappend groups $gate $pin
+  }
+  return $groups
+}
+
+proc late_range {pins} {
+  set arrivals {}
+  foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+set groups [gate_sinks]
+lassign [late_range [concat {*}[dict values $groups]]] earliest latest
+set limit [expr {$latest - $clock_skew_budget}]
+set delayed 0
+dict for {gate pins} $groups {
+  if {$gate eq ""} continue
+  lassign [late_range $pins] low high
+  set step 0.0
+  while {$low < $limit && $high + $step < $latest} {
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $clock_delay_cell \
+      -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
+    incr delayed
+    estimate_parasitics -placement
+    lassign [late_range $pins] next high
+    set step [expr {$next - $low}]
+    set low $next
+  }
+}
+puts "clock gates delayed: $delayed buffers, late limit [format %.1f $limit] ps"
+puts [clock_spread max]
 report_clock_skew -setup -scenes ss
 
 # Port budgets now count from the trees' mean arrival, so the constraints are read again.

@@ -1,9 +1,9 @@
 # Detailed routing
 source flow/common.tcl
 load_checkpoint 11_global_route.odb
+set_parasitics
 
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $stage_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 if {$violations} { fail "$violations routing violations, see route_drc.rpt" }

@@ -68,10 +68,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set macro_clock_gate_cell ICGx5_ASAP7_75t_SL
-# delay cell and its rough delay at SS (ps), coarse first; the last one drives the pins
-set clock_delay_cells {HB4xp67_ASAP7_75t_L 60 BUFx4_ASAP7_75t_SL 15}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# core_clk sinks within this of the latest at SS, before routing (ps)
+set clock_skew_budget 65
+set clock_delay_cell BUFx4_ASAP7_75t_SL
 
 # timing repair (ps)
 # margin for the legalization that follows repair
@@ -79,8 +80,9 @@ set setup_margin 15
 set hold_margin 10
 set max_repair_utilization 70
 
-# routing: global router capacity left free per layer
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global router capacity left free per layer. M2 and M3 keep more room for pin access,
+# since they carry most of the short nets (32% and 24% demand at 0.25).
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
