@@ -17,8 +17,11 @@ write_verilog $final/$design.v
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
+# The kit has one extraction rule set. Extraction annotates only the first corner of a
+# session, so the SPEF is read back into each.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/$design.spef
+foreach corner {ss ff} { read_spef -corner $corner $final/$design.spef }
 
 set out [open $stage_dir/final_report.txt w]
 puts $out [slack_table]

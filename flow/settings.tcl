@@ -77,15 +77,16 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 # timing repair (ps)
 # margin for the legalization that follows repair
 set setup_margin 15
-set hold_margin 10
+# Routing moved a few hold paths by 20 ps against their estimate at global route.
+set hold_margin 20
 set max_repair_utilization 70
 
 # Global router capacity left free per layer. M2 and M3 keep more room for pin access,
 # since they carry most of the short nets (32% and 24% demand at 0.25).
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# fill
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill, in both flavours: the filler placer matches each gap's implant
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # OpenROAD and other tools share the machine
 set threads 8
