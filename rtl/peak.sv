@@ -206,7 +206,7 @@ module peak #(
   logic [29:0] cand_a_pp;
   logic [31:0] cand_a_iq;
   logic        cand_b_valid;
-  logic [6:0]  cand_b_tap;
+  logic        cand_b_odd;
   logic [29:0] cand_b_pm;
   logic [29:0] cand_b_p0;
   logic [29:0] cand_b_pp;
@@ -249,13 +249,13 @@ module peak #(
         cand_a_iq <= prev_word[63:32];
       end
       if (peak_next_even) begin
-        cand_b_tap <= 7'd126;
+        cand_b_odd <= 1'b0;
         cand_b_pm <= prev_power[1];
         cand_b_p0 <= s3_power[0];
         cand_b_pp <= s3_power[1];
         cand_b_iq <= s3_word[31:0];
       end else begin
-        cand_b_tap <= 7'd127;
+        cand_b_odd <= 1'b1;
         cand_b_pm <= s3_power[0];
         cand_b_p0 <= s3_power[1];
         cand_b_pp <= 30'd0;
@@ -301,7 +301,7 @@ module peak #(
   logic [129:0]                item_b;
 
   assign item_a = {1'b1, cand_a_tap, cand_a_pm, cand_a_p0, cand_a_pp, cand_a_iq[15:0], cand_a_iq[31:16]};
-  assign item_b = {1'b1, cand_b_tap, cand_b_pm, cand_b_p0, cand_b_pp, cand_b_iq[15:0], cand_b_iq[31:16]};
+  assign item_b = {1'b1, 6'd63, cand_b_odd, cand_b_pm, cand_b_p0, cand_b_pp, cand_b_iq[15:0], cand_b_iq[31:16]};
 
   for (genvar r = 0; r < NUM_PATHS; r++) begin : g_slot
     logic         take_a;
