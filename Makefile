@@ -221,9 +221,9 @@ latency:
 	  tail -n 5 build/latency$$paths.txt | grep -q '^PASS' || exit 1; \
 	done
 
-# sign-off's function groups: lock, design, bench and mutants
+# sign-off's function groups: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_DIR)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_DIR)/function
 
 # constraints and taps in every mode and corner on the placed database
 early: $(FLOW_DIR)/5_global_place.odb

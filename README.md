@@ -12,6 +12,9 @@ one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 The block is **not signed off**. The RTL, testbench and flow reach a placed database that meets
 timing with ideal clocks. The clock tree, routing and the full sign-off run are still to come.
 
+**RTL freeze** is declared at commit `8282968`. A later change to `rtl/` needs a reason from a report,
+a review or a failing test, and the run or test that shows it is recorded in `runs/`.
+
 ## Targets and results
 
 Figures are from commit `d634fa4` (RTL as of `b5bf883`) unless the run says otherwise. Every timing figure through a
@@ -42,7 +45,8 @@ clocks and estimated wires.
 |---|---|---|
 | sign-off lock, design, bench | `make function` | pass |
 | mutants (sign-off draw) | `make function` | pass, 30 of 30 and 20 of 20 control mutants caught |
-| coverage, gate-level simulation | `signoff run` | not yet run |
+| coverage (90% of lines and branches) | `make function` | pass, 98.6% of lines, 97.9% of branches |
+| gate-level simulation | `signoff run` | not yet run |
 | equivalence, crossings, structure | `signoff run` | not yet run |
 | timing, layout, DRC, LVS, power, IR | `signoff run` | not yet run (no routed database) |
 | early sign-off on the placed database | `make early` | PARTIAL, every judged check passes |
@@ -53,7 +57,7 @@ clocks and estimated wires.
 ## Using it
 
 The test command is `make ci`. It runs the model checks, the latency testbench for 2, 3 and 4
-paths, sign-off's function groups with mutants, the flow through global placement with its checks,
+paths, sign-off's function groups with coverage and mutants, the flow through global placement with its checks,
 and early sign-off on the placed database, in about 15 minutes. `make flow` runs the flow through
 placement and its report, and `make bench` runs the top-level testbench alone.
 
