@@ -142,8 +142,8 @@ silicon would, so that samples reach the core and corrections and report words c
 Bad inputs
 ----------
 
-Each check was seen to fail on its bad input with ``make test-own-checks``, run on
-``10_cts.odb`` (the first placement for slvt). The databases are scratch copies under
+Each check was seen to fail on its bad input with ``make test-own-checks``, run on the final
+routed database (the first placement for slvt). The databases are scratch copies under
 ``build/checks/cases/``, timed with wires estimated from placement (``PARASITICS=estimated``),
 because an edited copy no longer fits the SPEF or the routing of its original.
 
@@ -166,27 +166,53 @@ four-state      ``four_state_unreset_valid.sed``: no reset   ``rpt_valid`` unkno
 Last results
 ------------
 
-Run of ``make own-checks`` at commit ``8565ab4``, on the databases that the flow had built by then.
-None of these is the final routed database, so every timing figure rests on wires estimated from
-placement.
+Run of the five checks at commit ``d79c901`` on the first final database of the flow
+(``build/tumen_btp/final/``: routed, filled, with the SPEF that the flow extracts), the scan chain
+list of the same stitching, and ``5_global_place.odb`` for the starting utilization. The flow
+extracts one SPEF, so both corners read the same parasitics and differ only in their cell
+libraries.
 
 ==============  =============================  ============================================================
-check           database                       result
+check           input                          result
 ==============  =============================  ============================================================
-gray            ``10_cts.odb``, estimated      PASS. Worst bit 117.6 ps at SS (lane0 write), widest spread
-                wires, propagated clocks       18.4 ps at SS (lane3 write)
-clock-tree      ``10_cts.odb``, estimated      FAIL. core_clk at SS: insertion 376.6 ps, skew 92.9 ps.
-                wires                          At FF 264.3 ps and 63.9 ps. hclk and the lanes are within
-                                               both limits at both corners (worst 127.2 ps, 28.9 ps)
-slvt            ``8_report.odb``, first        PASS. SLVT 116 of 58,186 cells (0.20%), starting
-                placement ``5_global_place``   utilization 52.65% (53.11% with taps)
-scan-shift      netlist from ``9_stitch.odb``  PASS. 16 chains (4 x 132, 156, 9 x 879, 2 x 880 flops),
-                                               160 bits each, no mismatch
-four-state      RTL                            FAIL. ``rpt_last`` is unknown from reset onwards in every
+gray            final database and SPEF,       PASS. Worst bit 121.1 ps at SS (lane3 write), 73.5 ps at FF.
+                propagated clocks              Widest spread 35.6 ps at SS (lane0 read)
+clock-tree      final database and SPEF        FAIL. core_clk skew 84.9 ps at SS (251.5 to 336.4 ps),
+                                               59.3 ps at FF. Insertion within 350 ps on every clock.
+                                               hclk and lanes: at most 120.5 ps and 32.7 ps
+slvt            final database, first          PASS. SLVT 1,472 of 62,593 cells (2.35%), starting
+                placement ``5_global_place``   utilization 52.65% (53.10% with taps)
+scan-shift      final netlist                  PASS. 16 chains (4 x 132, 156, 9 x 879, 2 x 880 flops),
+                                               160 bits each, no mismatch, in 49 s
+four-state      RTL at ``8282968``             FAIL. ``rpt_last`` is unknown from reset onwards in every
                                                run, until the first report word
 ==============  =============================  ============================================================
+
+Gray buses at SS on the final database, in ps:
+
+============  =========  =========  ===========  ===========  ======
+bus           delay min  delay max  arrival min  arrival max  spread
+============  =========  =========  ===========  ===========  ======
+lane0 write   104.4      117.3      222.8        237.0        14.2
+lane0 read    109.1      144.8      426.4        462.0        35.6
+lane1 write   96.3       109.4      204.6        218.8        14.2
+lane1 read    100.1      109.1      397.2        407.1        9.9
+lane2 write   82.0       99.5       183.4        200.1        16.7
+lane2 read    84.8       92.9       371.6        379.1        7.5
+lane3 write   109.0      121.1      201.8        226.1        24.3
+lane3 read    100.7      118.0      395.8        415.2        19.4
+============  =========  =========  ===========  ===========  ======
+
+The core_clk skew at SS runs from the golay registers
+(``u_core.u_golay.stage[5].line.phase[0].component[0].taps_q[35]``, 251.5 ps) to the tracker
+register ``u_core.u_track.first`` (336.4 ps). The clock tree database with estimated wires gave
+92.9 ps and 376.6 ps of insertion, so extraction took the insertion delay under its limit but not
+the skew.
 
 The four-state failure is in the RTL. ``rpt_last`` is bit 64 of the report queue's head entry
 ``q0`` in ``rtl/report.sv``, which has no reset and is first written by the first report word. The
 other five outputs are known from the moment the resets act, with and without traffic. In the
 third run the block gave 2 corrections and 4 report words.
+
+Clock pin slew was not measured, because the constraints set no ``set_max_transition
+-clock_path``.

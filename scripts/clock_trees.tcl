@@ -75,12 +75,12 @@ foreach corner {ss ff} {
   foreach clock $clock_ports {
     if {![dict exists $arrivals "$corner $clock"]} { failure "$clock reaches no leaf at $corner"; continue }
     set sorted [lsort -real -index 0 [dict get $arrivals "$corner $clock"]]
-    lassign [lindex $sorted 0] earliest
+    lassign [lindex $sorted 0] earliest earliest_leaf
     lassign [lindex $sorted end] latest latest_leaf
     set skew [expr {$latest - $earliest}]
     puts [format "%-10s %7d %12.1f %12.1f %9.1f  %s" $clock [llength $sorted] $earliest $latest $skew $latest_leaf]
     if {$latest > $limit_insertion} { failure [format "%s at %s: insertion delay %.1f ps" $clock $corner $latest] }
-    if {$skew > $limit_skew} { failure [format "%s at %s: skew %.1f ps" $clock $corner $skew] }
+    if {$skew > $limit_skew} { failure [format "%s at %s: skew %.1f ps, earliest leaf %s" $clock $corner $skew $earliest_leaf] }
   }
 }
 
