@@ -166,7 +166,7 @@ four-state      ``four_state_unreset_valid.sed``: no reset   ``rpt_valid`` unkno
 Last results
 ------------
 
-Run of the five checks at commit ``d79c901`` on the first final database of the flow
+Run of the five checks with the scripts of commit ``37ed4f5``, on the first final database of the flow
 (``build/tumen_btp/final/``: routed, filled, with the SPEF that the flow extracts), the scan chain
 list of the same stitching, and ``5_global_place.odb`` for the starting utilization. The flow
 extracts one SPEF, so both corners read the same parasitics and differ only in their cell
