@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run of the physical flow. Slack is the worst over all clocks at the slow corner
-(setup) and the fast corner (hold), in ps, with ideal clocks before the clock tree, so every
-figure here is an estimate. Area is standard-cell area without macros and taps. Runs that decided
+(setup) and the fast corner (hold), in ps. It is taken with ideal clocks and estimated wires
+before the clock tree, with propagated clocks and estimated wires after it, and from the extracted
+routing once the block is routed. Every figure through a macro rests on its typical-only view and
+is an estimate. Area is standard-cell area without macros, taps and fill. Runs that decided
 something have a record below the table.
 
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
@@ -13,11 +15,16 @@ r01  2, 3, 4    synthesis  n/a        n/a  n/a    n/a       n/a  6,969 / 7,711 /
                                                                  8,622
 r02  3          placement  +11.6      0    +10.2  n/a       n/a  8,586            ``r02_first_placement``
 r03  2          placement  +12.1      0    +10.5  n/a       n/a  8,044            ``r02_first_placement``
+r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800            ``r04_clock_tree``
+r05  2          routed     +22.0      0    -13.0  0         0    8,830            ``r05_first_route``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
 
-Overflow and DRC come with global and detailed routing, which these runs did not reach.
+Overflow is the global router's total after repair at that stage, and DRC the detailed
+router's violation count. r05 was not taken to sign-off.
 
 Records:
 
 - ``r01_trial_synthesis.rst``: cell counts for two to four paths, and the choice of two
 - ``r02_first_placement.rst``: the first placed runs, r02 and r03
+- ``r04_clock_tree.rst``: scan chains, the first clock trees and how their skew was brought down
+- ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction

@@ -1,10 +1,10 @@
-r04 and r05: scan chains and the clock trees
-============================================
+r04: scan chains and the clock trees
+====================================
 
-These were the first runs past placement, on the r03 placement (``NUM_PATHS = 2``): scan
-stitching and port buffers (``flow/stitch.tcl``), then the clock trees and repair with propagated
-clocks (``flow/cts.tcl``). Figures are at placement with estimated wires, and every figure through
-a macro rests on its typical-only view.
+These were the first runs past placement, on the r03 placement (``NUM_PATHS = 2``): scan stitching
+and port buffers (``flow/stitch.tcl``), then the clock trees and repair with propagated clocks
+(``flow/cts.tcl``). The fixes below went into r05 and r06. Figures are at placement with estimated
+wires, and every figure through a macro rests on its typical-only view.
 
 Scan chains
 -----------
@@ -36,24 +36,24 @@ core_clk (282 ps) is from the clock gating checks, which are captured at the gat
 of the registers. The spread of arrivals at the registers and macros is the figure that matters
 here.
 
-Fixes (r05)
------------
+Fixes
+-----
 
-- Clock buffers and clock gates in SLVT (about 20% faster), and ICGx5 on the 25 macro gates.
-- Root buffers moved next to their ports after the tree is built.
-- A buffer in front of each clock gate whose earliest register is more than 65 ps ahead of the
+- r05: clock buffers and clock gates in SLVT (about 20% faster), and ICGx5 on the 25 macro gates.
+- r05: root buffers moved next to their ports after the tree is built.
+- r06: a buffer in front of each clock gate whose earliest register is more than 65 ps ahead of the
   latest core sink, measured again after each buffer, and only while that gate's latest register
   stays behind that sink. The trees of the big gates (up to 2,050 registers) are deeper than the
   rest and start up to 90 ps early.
 
 =====================================  ==============  ==============  ==============
-core_clk at SS, before repair           r04             r05, no gate    r05
-                                                        buffers
+core_clk at SS, estimated wires        r04             r05             r06
 =====================================  ==============  ==============  ==============
 registers (ps)                          360 to 447      268 to 343      292 to 343
 macro clock pins (ps)                   395 to 473      304 to 356      304 to 356
 spread, every sink (ps)                 113             87              64
 =====================================  ==============  ==============  ==============
 
-Seven buffers went in front of gates. The lane and hclk trees have 5 to 25 ps of spread and
-insertion delays of 70 to 130 ps at SS.
+In r06 seven buffers went in front of gates, and hold repair after the tree added 1,784 buffers
+with a 20 ps margin, against 2,700 with 10 ps in r05. The lane and hclk trees have 5 to 25 ps of
+spread and insertion delays of 70 to 130 ps at SS.
