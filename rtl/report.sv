@@ -315,8 +315,11 @@ module report #(
     end
   end
 
+  // The last flag of q0 is reset so that rpt_last is known from reset on; the data needs none.
   always_ff @(posedge gclk) begin
-    if (pop) begin
+    if (rst) begin
+      q0[64] <= 1'b0;
+    end else if (pop) begin
       if (q1_valid)
         q0 <= q1;
       else if (push)

@@ -26,5 +26,6 @@ Records:
 
 - ``r01_trial_synthesis.rst``: cell counts for two to four paths, and the choice of two
 - ``r02_first_placement.rst``: the first placed runs, r02 and r03
+- ``r06_four_state.rst``: ``rpt_last`` unknown after reset, found by the four-state simulation
 - ``r04_clock_tree.rst``: scan chains, the first clock trees and how their skew was brought down
 - ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction
