@@ -13,7 +13,8 @@ The block is **not signed off**. The RTL, testbench and flow reach a placed data
 timing with ideal clocks. The clock tree, routing and the full sign-off run are still to come.
 
 **RTL freeze** is declared at commit `8282968`. A later change to `rtl/` needs a reason from a report,
-a review or a failing test, and the run or test that shows it is recorded in `runs/`.
+a review or a failing test, and the run or test that shows it is recorded in `runs/`. One change
+followed, a reset on the report queue's last flag found by the four-state simulation (`runs/r06_four_state.rst`).
 
 ## Targets and results
 
