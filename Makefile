@@ -43,7 +43,7 @@ define stage
 endef
 
 .PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts route_global route_detail final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
-flow: gds
+flow: report gds
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb

@@ -69,7 +69,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set macro_clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaf nets of 40 um reached 61 ps of slew at TT after routing (limit 60), most of it in the wire.
+set clock_cluster_diameter 25
 # core_clk sinks within this of the latest at SS, before routing (ps)
 set clock_skew_budget 65
 set clock_delay_cell BUFx4_ASAP7_75t_SL
