@@ -42,7 +42,7 @@ define stage
 	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/$(1).log | tail -n 20; exit 1; }
 endef
 
-.PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts route_global route_detail final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts shift_hold route_global route_detail final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
 flow: report gds
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -54,8 +54,9 @@ repair: $(FLOW_DIR)/7_repair.odb
 report: $(FLOW_DIR)/8_report.odb
 stitch: $(FLOW_DIR)/9_stitch.odb
 cts: $(FLOW_DIR)/10_cts.odb
-route_global: $(FLOW_DIR)/11_global_route.odb
-route_detail: $(FLOW_DIR)/12_detail_route.odb
+shift_hold: $(FLOW_DIR)/11_shift_hold.odb
+route_global: $(FLOW_DIR)/12_global_route.odb
+route_detail: $(FLOW_DIR)/13_detail_route.odb
 final: $(FLOW_DIR)/final/$(DESIGN).odb
 gds: $(FLOW_DIR)/final/$(DESIGN).gds
 
@@ -110,14 +111,17 @@ $(FLOW_DIR)/9_stitch.odb: $(call stamp,$(FLOW_DIR)/7_repair.odb flow/stitch.tcl 
 $(FLOW_DIR)/10_cts.odb: $(call stamp,$(FLOW_DIR)/9_stitch.odb flow/cts.tcl $(flow_common) $(func_sdc))
 	$(call stage,cts,$(OPENROAD))
 
-$(FLOW_DIR)/11_global_route.odb: $(call stamp,$(FLOW_DIR)/10_cts.odb flow/route_global.tcl $(flow_common) $(func_sdc))
+$(FLOW_DIR)/11_shift_hold.odb: $(call stamp,$(FLOW_DIR)/10_cts.odb flow/shift_hold.tcl $(flow_common) $(shift_sdc))
+	$(call stage,shift_hold,$(OPENROAD))
+
+$(FLOW_DIR)/12_global_route.odb: $(call stamp,$(FLOW_DIR)/11_shift_hold.odb flow/route_global.tcl $(flow_common) $(func_sdc))
 	$(call stage,route_global,$(OPENROAD))
 	@grep -E 'Total|overflow' $(FLOW_DIR)/logs/route_global.log | tail -n 3
 
-$(FLOW_DIR)/12_detail_route.odb: $(call stamp,$(FLOW_DIR)/11_global_route.odb flow/route_detail.tcl $(flow_common))
+$(FLOW_DIR)/13_detail_route.odb: $(call stamp,$(FLOW_DIR)/12_global_route.odb flow/route_detail.tcl $(flow_common))
 	$(call stage,route_detail,$(OPENROAD))
 
-$(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/12_detail_route.odb flow/final.tcl $(flow_common) $(func_sdc))
+$(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/13_detail_route.odb flow/final.tcl $(flow_common) $(func_sdc))
 	$(call stage,final,$(OPENROAD))
 	@cat $(FLOW_DIR)/final_report.txt
 

@@ -55,10 +55,21 @@ set_output_delay {*}$core -max 376 [get_ports {rpt_valid rpt_last rpt_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rpt_valid rpt_last rpt_data[*]}]
 
 # south: scan ports, idle in this mode, at 20% of the period
-set_input_delay {*}$core -max 188.24 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 188.24 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 188.24 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Each chain's scan_in and scan_out count from the clock of its own chain (chains 0 to 3 on
+# the lane clocks, 4 on hclk, 5 to 15 on core_clk), so that no port path leaves its domain.
+set scan_chain_clocks {lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [expr {$chain < 5 ? [lindex $scan_chain_clocks $chain] : "core_clk"}]
+  set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
+  set chain_clock [at_mean_arrival $clock]
+  set_input_delay {*}$chain_clock -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_clock -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # north: AHB-Lite
 set ahb [at_mean_arrival hclk]

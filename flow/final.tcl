@@ -1,6 +1,6 @@
 # Fill, final database and netlist, extracted timing, layout picture
 source flow/common.tcl
-load_checkpoint 12_detail_route.odb
+load_checkpoint 13_detail_route.odb
 
 filler_placement $filler_cells
 check_placement -verbose

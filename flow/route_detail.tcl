@@ -1,6 +1,6 @@
 # Detailed routing
 source flow/common.tcl
-load_checkpoint 11_global_route.odb
+load_checkpoint 12_global_route.odb
 set_parasitics
 
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
@@ -8,4 +8,4 @@ set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 if {$violations} { fail "$violations routing violations, see route_drc.rpt" }
 
-save_checkpoint 12_detail_route.odb
+save_checkpoint 13_detail_route.odb

@@ -1,6 +1,6 @@
 # Global routing and antenna check
 source flow/common.tcl
-load_checkpoint 10_cts.odb
+load_checkpoint 11_shift_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -13,8 +13,9 @@ global_route -congestion_iterations 100 -congestion_report_file $stage_dir/conge
 # Repair with the routes' parasitics, then route again what legalization moved
 estimate_parasitics -global_routing
 puts [slack_table]
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $max_repair_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
@@ -32,4 +33,4 @@ puts [clock_spread min]
 check_antennas -report_file $stage_dir/antenna.rpt
 if {[ant::antenna_violation_count] > 0} { fail "antenna violations, see antenna.rpt" }
 
-save_checkpoint 11_global_route.odb
+save_checkpoint 12_global_route.odb

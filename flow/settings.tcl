@@ -78,8 +78,9 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 # timing repair (ps)
 # margin for the legalization that follows repair
 set setup_margin 15
+set hold_margin 10
 # Routing moved a few hold paths by 20 ps against their estimate at global route.
-set hold_margin 20
+set tree_hold_margin 20
 set max_repair_utilization 70
 
 # Global router capacity left free per layer. M2 and M3 keep more room for pin access,

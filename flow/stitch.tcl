@@ -120,6 +120,11 @@ foreach net [lsort -unique $tied] {
   }
 }
 
+# One tie cell for each load, next to it. Synthesis left a single tie low whose net
+# crossed the die once the chains took scan_out from it.
+repair_tie_fanout [join $tie_lo /]
+repair_tie_fanout [join $tie_hi /]
+
 # a buffer at every port, lane port buffers in their lane region
 read_constraints
 set_parasitics
