@@ -17,10 +17,12 @@ r02  3          placement  +11.6      0    +10.2  n/a       n/a  8,586          
 r03  2          placement  +12.1      0    +10.5  n/a       n/a  8,044            ``r02_first_placement``
 r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800            ``r04_clock_tree``
 r05  2          routed     +22.0      0    -13.0  0         0    8,830            ``r05_first_route``
+r07  2          signed     +6.5       0    -147.8 0         0    10,083           ``r07_signoff_database``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
-router's violation count. r05 was not taken to sign-off.
+router's violation count. r05 was not taken to sign-off. r07's figures are sign-off's own, and its
+hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
@@ -29,3 +31,5 @@ Records:
 - ``r06_four_state.rst``: ``rpt_last`` unknown after reset, found by the four-state simulation
 - ``r04_clock_tree.rst``: scan chains, the first clock trees and how their skew was brought down
 - ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction
+- ``r07_signoff_database.rst``: the first database built by ``make gds`` in one pass, and its
+  sign-off run

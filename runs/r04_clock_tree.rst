@@ -3,7 +3,7 @@ r04: scan chains and the clock trees
 
 These were the first runs past placement, on the r03 placement (``NUM_PATHS = 2``): scan stitching
 and port buffers (``flow/stitch.tcl``), then the clock trees and repair with propagated clocks
-(``flow/cts.tcl``). The fixes below went into r05 and r06. Figures are at placement with estimated
+(``flow/cts.tcl``). The fixes below went into r05 and r07. Figures are at placement with estimated
 wires, and every figure through a macro rests on its typical-only view.
 
 Scan chains
@@ -41,19 +41,21 @@ Fixes
 
 - r05: clock buffers and clock gates in SLVT (about 20% faster), and ICGx5 on the 25 macro gates.
 - r05: root buffers moved next to their ports after the tree is built.
-- r06: a buffer in front of each clock gate whose earliest register is more than 65 ps ahead of the
+- r07: a buffer in front of each clock gate whose earliest register is more than 65 ps ahead of the
   latest core sink, measured again after each buffer, and only while that gate's latest register
   stays behind that sink. The trees of the big gates (up to 2,050 registers) are deeper than the
   rest and start up to 90 ps early.
 
 =====================================  ==============  ==============  ==============
-core_clk at SS, estimated wires        r04             r05             r06
+core_clk at SS, estimated wires        r04             r05             r07
 =====================================  ==============  ==============  ==============
-registers (ps)                          360 to 447      268 to 343      292 to 343
-macro clock pins (ps)                   395 to 473      304 to 356      304 to 356
-spread, every sink (ps)                 113             87              64
+earliest sink (ps)                     360             268             283
+latest sink (ps)                       473             356             347
+spread (ps)                            113             87              64
 =====================================  ==============  ==============  ==============
 
-In r06 seven buffers went in front of gates, and hold repair after the tree added 1,784 buffers
-with a 20 ps margin, against 2,700 with 10 ps in r05. The lane and hclk trees have 5 to 25 ps of
-spread and insertion delays of 70 to 130 ps at SS.
+r07 also has leaf clusters of 25 um (``r07_signoff_database``), which left 106 ps of spread before
+the gate buffers and 64 ps after six of them. A trial with the gate buffers and 40 um clusters,
+stopped before routing, needed 1,784 hold buffers after the tree at a 20 ps margin, against 2,700
+at 10 ps in r05. The lane and hclk trees have 5 to 25 ps of spread and insertion delays of 70 to
+130 ps at SS.

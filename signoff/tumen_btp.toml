@@ -3,10 +3,14 @@ include = "signoff/tumen_btp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; a trial run of the flow elsewhere is judged with -D flow=...
+[vars]
+flow = "build/tumen_btp"
+
 [files]
-synth = "build/tumen_btp/synth/tumen_btp.v"
-odb = "build/tumen_btp/final/tumen_btp.odb"
-gds = "build/tumen_btp/final/tumen_btp.gds"
+synth = "$flow/synth/tumen_btp.v"
+odb = "$flow/final/tumen_btp.odb"
+gds = "$flow/final/tumen_btp.gds"
 
 [[mode]]
 name = "func"
