@@ -152,11 +152,15 @@ def main():
         with contextlib.redirect_stdout(io.StringIO()):
             gen_cases.write_cases(scratch)
         differences = compare(arguments.cases, scratch)
+        generated = sorted(name for name in os.listdir(scratch) if os.path.isdir(os.path.join(scratch, name)))
 
+    # Other checks keep their bad inputs in tests/cases too, so only the generated cases are replayed.
     peak_x = 0
-    for name in sorted(os.listdir(arguments.cases)):
+    for name in generated:
         folder = os.path.join(arguments.cases, name)
-        if os.path.isdir(folder):
+        if not os.path.isdir(folder):
+            differences.append(f"{name}: missing from {arguments.cases}")
+        else:
             try:
                 problems, case_peak_x = replay(folder)
                 differences += [f"{name}: {problem}" for problem in problems]
