@@ -33,4 +33,4 @@ Records:
 - ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction
 - ``r07_signoff_database.rst``: the first database built by ``make gds`` in one pass, and its
   sign-off run
-- ``r08_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes
+- ``r09_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes

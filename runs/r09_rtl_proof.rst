@@ -1,4 +1,4 @@
-r08: netlist against RTL
+r09: netlist against RTL
 ========================
 
 Sign-off's ``rtl`` check proves the final netlist register by register against the RTL. On the r07
