@@ -103,7 +103,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $max_repair_utilization
 

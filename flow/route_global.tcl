@@ -13,7 +13,7 @@ global_route -congestion_iterations 100 -congestion_report_file $stage_dir/conge
 # Repair with the routes' parasitics, then route again what legalization moved
 estimate_parasitics -global_routing
 puts [slack_table]
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $max_repair_utilization
 global_route -start_incremental

@@ -82,6 +82,9 @@ set hold_margin 10
 # Routing moved a few hold paths by 20 ps against their estimate at global route.
 set tree_hold_margin 20
 set max_repair_utilization 70
+# Slew came out up to 35% over its global-route estimate after detailed routing (431 ps
+# against the 320 ps limit at SS), so design repair after the tree aims that much lower (%).
+set slew_margin 35
 
 # Global router capacity left free per layer. M2 and M3 keep more room for pin access,
 # since they carry most of the short nets (32% and 24% demand at 0.25).

@@ -18,11 +18,12 @@ r03  2          placement  +12.1      0    +10.5  n/a       n/a  8,044          
 r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800            ``r04_clock_tree``
 r05  2          routed     +22.0      0    -13.0  0         0    8,830            ``r05_first_route``
 r07  2          signed     +6.5       0    -147.8 0         0    10,083           ``r07_signoff_database``
+r08  2          signed     +4.1       0    +0.4   0         0    9,518            ``r08_shift_hold``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
-router's violation count. r05 was not taken to sign-off. r07's figures are sign-off's own, and its
-hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
+router's violation count. r05 was not taken to sign-off. The figures of r07 and r08 are sign-off's own, over both
+modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
@@ -33,4 +34,6 @@ Records:
 - ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction
 - ``r07_signoff_database.rst``: the first database built by ``make gds`` in one pass, and its
   sign-off run
+- ``r08_shift_hold.rst``: hold repaired in mode ``shift``, tie cells split, scan ports on their
+  chain's clock, and the second sign-off run
 - ``r09_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes

@@ -87,6 +87,7 @@ fixes for r08:
   tie cell, and repair at global routing starts with ``repair_design`` for the rest (up to 377 ps).
 - crossings: the func constraints timed every ``scan_out`` against core_clk, so the lane and hclk
   chains ended in crossings. Each scan port now counts from its own chain's clock.
-- rtl: 105 registers of the report unit differ from the RTL, which changed after this synthesis.
-  r08 is built from the current RTL.
+- rtl: 105 registers of the report unit have no partner in the RTL, and 10 CORDIC registers of
+  the RTL none in the netlist. r08, synthesized again from the current RTL, fails the same way, so
+  it is not a stale netlist. It is left to the RTL.
 - record: no committed ``runs/signoff.csv`` yet.
