@@ -9,8 +9,8 @@ all: flow
 # ---------------------------------------------------------------------------
 # Flow: synthesis, placement, scan chains, clock trees, routing, GDS and hand-off views
 #
-# Every stage writes a checkpoint under build/tumen_btp. A stage reruns when the
-# content of one of its inputs changes: rules depend on content stamps
+# Every stage writes a checkpoint under build/tumen_btp (FLOW_DIR=... on make's command
+# line for a trial elsewhere). A stage reruns when the content of one of its inputs changes: rules depend on content stamps
 # (build/hash/<file>.md5), which are rewritten only when a file's hash changes.
 # ---------------------------------------------------------------------------
 
@@ -236,7 +236,7 @@ early: $(FLOW_DIR)/5_global_place.odb
 # The whole flow to GDS, then every sign-off check in both modes. In a clean checkout it
 # rebuilds everything from the RTL, which takes hours.
 signoff: gds
-	$(SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
 
 # the landing check, about 15 minutes
 CI_STEPS := model-check latency function flow-ci early
