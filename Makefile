@@ -10,8 +10,9 @@ all: flow
 # Flow: synthesis, placement, scan chains, clock trees, routing, GDS and hand-off views
 #
 # Every stage writes a checkpoint under build/tumen_btp (FLOW_DIR=... on make's command
-# line for a trial elsewhere). A stage reruns when the content of one of its inputs changes: rules depend on content stamps
-# (build/hash/<file>.md5), which are rewritten only when a file's hash changes.
+# line for a trial elsewhere). A stage reruns when the content of one of its inputs
+# changes: rules depend on content stamps (build/hash/<file>.md5), which are rewritten
+# only when a file's hash changes.
 # ---------------------------------------------------------------------------
 
 FILELIST ?= rtl/files.f
