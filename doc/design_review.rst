@@ -35,12 +35,12 @@ R8   an AHB access waits forever on a core in reset               high      conf
                                                                             completes in hclk, core-in-reset status bit
 R9   ICGs with an enable held at 1 are untimed in OpenSTA         medium    no gate input tied to a constant, run register,    the flow's check for unconstrained           pass
                                                                             ``scan_en`` free in the flow                       endpoints at placement
-R10  ungated macro clock pins beside gated registers give 133 to  medium    every macro clock pin behind the same clock gate   skew script on the routed database (not      open
-     330 ps of skew                                                                                                            yet run)
+R10  ungated macro clock pins beside gated registers give 133 to  medium    every macro clock pin behind the same clock gate   ``make clock-tree`` on the routed database   pass
+     330 ps of skew
 R11  eight banks of 16.72 um take 134 um, more than half the      medium    rows span the eastern 170 um with 8 um channels    floorplan script's own checks;               pass
      core                                                                                                                      ``check_floorplan``
-R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count after the first routed     open
-     to 9,800 buffers                                                       the channels                                       run (not yet run)
+R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count of the first routed runs   pass
+     to 9,800 buffers                                                       the channels
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
 Second review
@@ -60,5 +60,7 @@ S4   a report truncated after 63 CIR words has the normal length  medium    ever
      and its mark is a legal tap value                                      ``rpt_last`` and the truncated bit
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
-State is the result of the test or run at the commit named in the README: pass, or open where the
-run has not been made yet. R10 and R12 need the clock tree and the routed database.
+State is the result of the test or run at the commit named in the README. For R10 the routed r08
+database has 64.7 ps of skew on core_clk at SS, with every macro clock pin behind its gate. For R12
+the routed runs needed 9,644 hold buffers in all (runs r07 and r08), most of them on the Golay
+delay lines rather than at the macros, and HB delay cells were allowed.
