@@ -56,6 +56,7 @@ macro rests on the macros' typical-only views and is an estimate.
 | corners, parasitics, slack, clocks, SDC, constrained, exceptions | `make signoff` | pass (r08) |
 | electrical | `make signoff` | open, pending: slew at SS |
 | record | `make signoff` | `runs/signoff.csv` written from r08 |
+| hand-off views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes) | `make handoff` | built once, from the r07 database; not rebuilt for r08 |
 | Gray buses, clock trees, SLVT and utilization, scan shift through all 16 chains, four-state RTL | `make own-checks` | pass (r08 database) |
 | each own check fails on its bad input | `make test-own-checks` | pass |
 | early sign-off on the placed database | `make early` (in CI) | PARTIAL, every judged check passes |
