@@ -19,11 +19,12 @@ r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800          
 r05  2          routed     +22.0      0    -13.0  0         0    8,830            ``r05_first_route``
 r07  2          signed     +6.5       0    -147.8 0         0    10,083           ``r07_signoff_database``
 r08  2          signed     +4.1       0    +0.4   0         0    9,518            ``r08_shift_hold``
+r10  2          signed     +28.3      0    -0.8   0         0    9,531            ``r10_slew_margin``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
-router's violation count. r05 was not taken to sign-off. The figures of r07 and r08 are sign-off's own, over both
-modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
+router's violation count. r05 was not taken to sign-off. The figures of r07, r08 and r10 are
+sign-off's own, over both modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
@@ -37,3 +38,5 @@ Records:
 - ``r08_shift_hold.rst``: hold repaired in mode ``shift``, tie cells split, scan ports on their
   chain's clock, and the second sign-off run
 - ``r09_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes
+- ``r10_slew_margin.rst``: the database that ``make signoff`` built and judged, with every slew
+  within its limit
