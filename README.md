@@ -9,11 +9,13 @@ one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 
 ![Routed layout, run r08](runs/routed.png)
 
-The block is **not signed off**. The last full sign-off run (r08, `signoff run
-signoff/tumen_btp.toml -D flow=build/r07`) ends in SIGNOFF FAIL with every check passing but two,
-both listed in `signoff/pending`: the netlist-to-RTL proof (ten register bits that always hold 1
-are removed by synthesis, `runs/r09_rtl_proof.rst`) and 27 routed pins over the Liberty slew limit
-at SS. With those rows the same run reads OPEN. Every own check passes on the r08 database.
+The block is **not signed off**. The last full sign-off run (r10, `make signoff`) passes 25
+checks. Its misses are listed in `signoff/pending`: the netlist-to-RTL proof (ten register bits that
+always hold 1 are removed by synthesis, `runs/r09_rtl_proof.rst`), one hold miss of 0.8 ps in mode
+`shift` at FF at the core reset synchronizer's input, and the record file, which was filled from
+r10's report and not yet compared. Every slew is within its limit in r10. The table below still
+gives r08's figures, the run on which the own checks were made; r10 has setup +28.3 ps on core_clk
+at SS and hold +9.7 ps at FF (`runs/r10_slew_margin.rst`), and the own checks were not rerun on it.
 
 **RTL freeze** is declared at commit `8282968`. A later change to `rtl/` needs a reason from a report,
 a review or a failing test, and the run or test that shows it is recorded in `runs/`. One change
@@ -37,7 +39,7 @@ macro rests on the macros' typical-only views and is an estimate.
 | signal layers | M1 to M7 | M2 to M7 used, none above | sign-off routing, r08 | met |
 | static IR drop per rail | 3% | 1.04% (supplies fed at the M6 pins; estimate) | sign-off ir, r08 | met |
 | SLVT share of cells | 25% | 2.10% | `make slvt` | met |
-| slew, capacitance | Liberty and SDC limits | 27 pins over 320 ps at SS, worst 431 ps | sign-off electrical, r08 | open |
+| slew, capacitance | Liberty and SDC limits | 27 pins over 320 ps at SS in r08; none over in r10 | sign-off electrical, r08 and r10 | met in r10 |
 | cells | 100,000 | 56,892 after synthesis, 69,548 placed | sign-off size, placement | met |
 | subfield-to-correction latency | 40 cycles | 27 cycles (NUM_PATHS = 2) | `make latency` | met |
 | throughput | 2 samples per core cycle | 2.0 | `test=saturate` | met |
@@ -53,9 +55,9 @@ macro rests on the macros' typical-only views and is an estimate.
 | gate-level simulation, size, equivalence, structure, crossings | `make signoff` | pass (r08) |
 | netlist against RTL (`rtl`) | `make signoff` | open, pending (r09) |
 | placement, macros, grid, routing, power, IR, DRC, LVS | `make signoff` | pass (r08); antenna N/A (no ASAP7 rules) |
-| corners, parasitics, slack, clocks, SDC, constrained, exceptions | `make signoff` | pass (r08) |
-| electrical | `make signoff` | open, pending: slew at SS |
-| record | `make signoff` | `runs/signoff.csv` written from r08 |
+| corners, parasitics, slack, clocks, SDC, constrained, exceptions | `make signoff` | pass (r08); slack open in r10 on one 0.8 ps shift-mode hold miss |
+| electrical | `make signoff` | pass (r10); failed in r08 on 27 slews at SS |
+| record | `make signoff` | open: `runs/signoff.csv` holds r10's figures, not yet compared |
 | hand-off views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes) | `make handoff` | built once, from the r07 database; not rebuilt for r08 |
 | Gray buses, clock trees, SLVT and utilization, scan shift through all 16 chains, four-state RTL | `make own-checks` | pass (r08 database) |
 | each own check fails on its bad input | `make test-own-checks` | pass |
