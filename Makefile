@@ -176,15 +176,19 @@ $(FLOW_DIR)/shift_sdc.ok: $(call stamp,$(FLOW_DIR)/4_scan.odb flow/check_sdc.tcl
 check-floorplan: $(FLOW_DIR)/5_global_place.odb
 	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must reject a misplaced floorplan (tests/cases/misplaced_floorplan.tcl)
+# the check must reject a misplaced floorplan and a die that is not 3:2 (tests/cases)
+FLOORPLAN_CASES := misplaced_floorplan wide_die
 test-check-floorplan: $(FLOW_DIR)/5_global_place.odb
 	@mkdir -p build/tests
-	IN=$< OUT=build/tests/misplaced_floorplan.odb $(OPENROAD) tests/cases/misplaced_floorplan.tcl
-	@if DB=build/tests/misplaced_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > build/tests/misplaced_floorplan.log 2>&1; then \
-	  echo "check_floorplan passed a misplaced floorplan"; exit 1; \
-	else \
-	  grep FAIL build/tests/misplaced_floorplan.log; echo "check_floorplan rejected the misplaced floorplan, as expected"; \
-	fi
+	@for case in $(FLOORPLAN_CASES); do \
+	  IN=$< OUT=build/tests/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > build/tests/$$case.make.log 2>&1 || \
+	    { tail -n 5 build/tests/$$case.make.log; exit 1; }; \
+	  if DB=build/tests/$$case.odb $(OPENROAD) scripts/check_floorplan.tcl > build/tests/$$case.log 2>&1; then \
+	    echo "check_floorplan passed its bad input $$case"; exit 1; \
+	  else \
+	    grep FAIL build/tests/$$case.log; echo "check_floorplan rejected $$case, as expected"; \
+	  fi; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(HASH_DIR)

@@ -1,6 +1,6 @@
 # Shared setup of the OpenROAD stages
 source flow/settings.tcl
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
 set stage_dir $::env(STAGE_DIR)
 set stage_start [clock seconds]

@@ -34,16 +34,24 @@ set tap_density [expr {[um [$tap getWidth]] / $tap_distance}]
 set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_density)}]
 set site_width 0.054
 set row_height 0.27
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
-set x0 $core_margin
-set y0 $core_margin
+# The die, not the core, is 3:2, since the LEF outline that integration sees is the die. The
+# core keeps the margin on every side, so its own ratio comes out slightly over 1.5.
+set margin $core_margin
+set die_height [expr {(5 * $margin + sqrt(25 * $margin ** 2 - 6 * (4 * $margin ** 2 - $core_area))) / 3}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {round(($die_height * $aspect_ratio - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.3f x %.3f um (%.4f)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+set x0 $margin
+set y0 $margin
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $x0 $y0 $x1 $y1]
 source $platform_dir/openRoad/make_tracks.tcl
 set_parasitics

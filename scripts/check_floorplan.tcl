@@ -5,6 +5,8 @@
 set spec_utilization 0.53
 set spec_tolerance 0.01
 set spec_aspect 1.5
+set spec_aspect_tolerance 0.003
+set spec_die_area 41403.0
 set spec_keepout 1.0
 set spec_channel {7.5 8.5}
 set spec_layers {M2 M7}
@@ -39,8 +41,16 @@ if {[$block getMinRoutingLayer] != $lowest || [$block getMaxRoutingLayer] != $hi
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-if {abs($core_width / $core_height - $spec_aspect) > 0.01} {
-  failure [format "core %.2f x %.2f um is not 3:2, wider than tall" $core_width $core_height]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_ratio [expr {$die_width / $die_height}]
+puts [format "die %.3f x %.3f um, ratio %.4f, area %.0f um2" $die_width $die_height $die_ratio [expr {$die_width * $die_height}]]
+if {abs($die_ratio - $spec_aspect) > $spec_aspect_tolerance} {
+  failure [format "die %.3f x %.3f um is not 3:2 (ratio %.4f)" $die_width $die_height $die_ratio]
+}
+if {$die_width * $die_height > $spec_die_area} {
+  failure [format "die area %.0f um2, over %.0f" [expr {$die_width * $die_height}] $spec_die_area]
 }
 set used 0.0
 set macros {}

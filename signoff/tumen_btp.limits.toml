@@ -101,3 +101,14 @@ min = 2.0
 [[goal]]
 figure = "bench_updates_per_subfield"
 min = 1.0
+
+# outline, fixed at RTL freeze: a 3:2 die at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41403.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.497
+max = 1.503
