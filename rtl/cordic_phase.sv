@@ -85,10 +85,43 @@ module cordic_phase #(
     angle_pair = first + second;
   endfunction
 
+  // sum of the angles of steps 0 to last
+  function automatic logic [15:0] angle_sum(input int last);
+    angle_sum = '0;
+    for (int i = 0; i <= last; i++)
+      angle_sum = angle_sum + angle(i);
+  endfunction
+
+  // Turning a step the other way changes the angle by twice that step's angle, so the low bits
+  // below the lowest set bit of these doubled angles come out the same for every input (bit 0
+  // always does). The registers keep only the bits above them, because synthesis removes constant
+  // register bits and the netlist-to-RTL proof then finds no partner for them.
+  function automatic int fixed_bits(input int last);
+    logic [15:0] used;
+    used = '0;
+    for (int i = 0; i <= last; i++)
+      used = used | angle(i);
+    fixed_bits = 15;
+    for (int b = 14; b >= 0; b--)
+      if (used[b])
+        fixed_bits = b + 1;
+  endfunction
+
+  localparam int          C1_FIXED = fixed_bits(0);
+  localparam logic [15:0] C1_SUM = angle_sum(0);
+  localparam int          C2_FIXED = fixed_bits(1);
+  localparam logic [15:0] C2_SUM = angle_sum(1);
+  localparam int          PHASE_FIXED = fixed_bits(11);
+  localparam logic [15:0] PHASE_SUM = angle_sum(11);
+
   // half turn and step 0
   logic signed [16:0] c1_x;
   logic signed [16:0] c1_y;
+  logic [15:C1_FIXED] c1_z_high;
   logic [15:0]        c1_z;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]        c1_z_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [16:0] wide_i;
   logic signed [16:0] wide_q;
   logic signed [16:0] sum;
@@ -110,6 +143,8 @@ module cordic_phase #(
   assign q_negative = in_q[15];
   assign q_zero = in_q == 16'd0;
   assign y0_up = i_negative ? (q_negative | q_zero) : ~q_negative;
+  assign c1_z_next = {i_negative, 15'd0} + (y0_up ? angle(0) : -angle(0));
+  assign c1_z = {c1_z_high, C1_SUM[C1_FIXED-1:0]};
 
   always_ff @(posedge gclk) begin
     if (in_valid) begin
@@ -131,27 +166,33 @@ module cordic_phase #(
           c1_y <= neg_sum;
         end
       endcase
-      c1_z <= {i_negative, 15'd0} + (y0_up ? angle(0) : -angle(0));
+      c1_z_high <= c1_z_next[15:C1_FIXED];
     end
   end
 
   // steps 1 and 2
   logic signed [16:0] c2_x;
   logic signed [16:0] c2_y;
+  logic [15:C2_FIXED] c2_z_high;
   logic [15:0]        c2_z;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]        c2_z_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               c2_up;
   logic [33:0]        c2_step1;
   logic [33:0]        c2_step2;
 
   assign c2_step1 = rotate(c1_x, c1_y, 1);
   assign c2_step2 = rotate(c2_step1[33:17], c2_step1[16:0], 2);
+  assign c2_z_next = c1_z + (c1_y[16] ? -angle(1) : angle(1));
+  assign c2_z = {c2_z_high, C2_SUM[C2_FIXED-1:0]};
 
   always_ff @(posedge gclk) begin
     if (stage_valid[1]) begin
       c2_x <= c2_step2[33:17];
       c2_y <= c2_step2[16:0];
       c2_up <= ~c2_step1[16];
-      c2_z <= c1_z + (c1_y[16] ? -angle(1) : angle(1));
+      c2_z_high <= c2_z_next[15:C2_FIXED];
     end
   end
 
@@ -165,12 +206,19 @@ module cordic_phase #(
   logic [4:1]              mid_up;
 
   for (genvar s = 1; s < 5; s++) begin : g_stage
+    localparam int          FIXED = fixed_bits(2*s+1);
+    localparam logic [15:0] SUM = angle_sum(2*s+1);
+
     logic signed [16:0] x;
     logic signed [16:0] y;
     logic [15:0]        z;
     logic               up;
     logic [33:0]        first;
     logic [33:0]        second;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0]        z_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:FIXED]    z_high;
 
     if (s == 1) begin : g_from_first
       assign x = c2_x;
@@ -186,25 +234,29 @@ module cordic_phase #(
 
     assign first = rotate(x, y, 2*s+1);
     assign second = rotate(first[33:17], first[16:0], 2*s+2);
+    assign z_next = z + angle_pair(up, ~y[16], 2*s);
+    assign mid_z[s] = {z_high, SUM[FIXED-1:0]};
 
     always_ff @(posedge gclk) begin
       if (stage_valid[s+1]) begin
         mid_x[s] <= second[33:17];
         mid_y[s] <= second[16:0];
         mid_up[s] <= ~first[16];
-        mid_z[s] <= z + angle_pair(up, ~y[16], 2*s);
+        z_high <= z_next[15:FIXED];
       end
     end
   end
 
   // last angles and the error against every offset
-  logic [15:0] phase;
+  logic [15:0]           phase;
+  logic [15:PHASE_FIXED] phase_high;
 
   assign phase = mid_z[4] + angle_pair(mid_up[4], ~mid_y[4][16], 10);
+  assign out_phase = {phase_high, PHASE_SUM[PHASE_FIXED-1:0]};
 
   always_ff @(posedge gclk) begin
     if (stage_valid[6]) begin
-      out_phase <= phase;
+      phase_high <= phase[15:PHASE_FIXED];
       for (int n = 0; n < NUM_OFFSETS; n++)
         out_diff[n] <= phase - offset[n];
     end

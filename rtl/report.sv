@@ -31,11 +31,16 @@ module report #(
   input  logic                        sf_complete,
   input  logic [NUM_PATHS-1:0]        slot_valid,
   input  logic [NUM_PATHS-1:0]        slot_new,
+  // the delay's bit 15 and the count's bits above NUM_PATHS are always 0 and not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_PATHS-1:0][15:0]  slot_delay,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_PATHS-1:0][15:0]  slot_phase,
   input  logic [NUM_PATHS-1:0][6:0]   slot_tap,
   input  logic [NUM_PATHS-1:0][15:0]  slot_pow,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]                  slot_count,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // combiner
   input  logic                        buf_reuse,
@@ -56,8 +61,10 @@ module report #(
 );
 
   localparam int N = NUM_PATHS;
-  localparam int PATH_BITS = 57;
+  localparam int PATH_BITS = 56;
+  localparam int COUNT_BITS = $clog2(N + 1);
   localparam logic [6:0] BASE_WORDS = 7'(1 + N);
+  localparam logic [6:0] CIR_WORDS = BASE_WORDS + 7'd64;
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_PATH = 2'd1;
@@ -82,7 +89,7 @@ module report #(
   logic [1:0]                    d_cir;
   logic [1:0][15:0]              d_start;
   logic [1:0][15:0]              d_seq;
-  logic [1:0][2:0]               d_count;
+  logic [1:0][COUNT_BITS-1:0]    d_count;
   logic [1:0][N-1:0][PATH_BITS-1:0] d_path;
   logic [15:0]                   serial;
   logic [N-1:0][PATH_BITS-1:0]   slot_path;
@@ -102,6 +109,8 @@ module report #(
   logic        expire;
   logic        expire_other;
 
+  // the report length follows from the CIR flag, so only the flag is stored
+  assign total = cir ? CIR_WORDS : BASE_WORDS;
   assign expire = buf_reuse && active && buf_reuse_idx == slot && !closing && !status_issued;
   assign expire_other = buf_reuse && ready[buf_reuse_idx];
 
@@ -134,7 +143,7 @@ module report #(
   // d_path moves by whole slots: Icarus takes a variable index in the last select only
   for (genvar j = 0; j < N; j++) begin : g_slot_path
     assign slot_path[j] = {slot_pow[j], slot_tap[j], slot_new[j], slot_valid[j], slot_phase[j],
-                           slot_delay[j]};
+                           slot_delay[j][14:0]};
   end
 
   always_ff @(posedge gclk) begin
@@ -146,7 +155,7 @@ module report #(
     end
     if (sf_complete) begin
       d_seq[newest] <= serial + 16'd1;
-      d_count[newest] <= slot_count;
+      d_count[newest] <= slot_count[COUNT_BITS-1:0];
       d_path[newest] <= slot_path;
     end
   end
@@ -231,7 +240,6 @@ module report #(
       slot <= next_slot;
       cir <= d_cir[next_slot];
       seq <= d_seq[next_slot];
-      total <= BASE_WORDS + (d_cir[next_slot] ? 7'd64 : 7'd0);
       issued <= 7'd0;
       pushed <= 7'd0;
     end else begin
@@ -283,9 +291,11 @@ module report #(
   always_comb begin
     case (s2_kind)
       KIND_HEADER:
-        word = {8'hA5, 8'h00, seq, d_start[slot], 5'd0, d_count[slot], cir, d_first[slot], d_awv[slot]};
+        word = {8'hA5, 8'h00, seq, d_start[slot], 5'd0, 3'(d_count[slot]), cir, d_first[slot],
+                d_awv[slot]};
       KIND_PATH:
-        word = {path[56:41], 5'd0, path[40:34], path[33], path[32], path_slot, path[31:0]};
+        word = {path[55:40], 5'd0, path[39:33], path[32], path[31], path_slot, path[30:15], 1'b0,
+                path[14:0]};
       KIND_CIR:
         word = cir_rd_data;
       default:

@@ -56,6 +56,7 @@ module tracker #(
 
   localparam int N = NUM_PATHS;
   localparam logic [1:0] LAST = 2'(N - 1);
+  localparam int SLOT_BITS = $clog2(N);
 
   logic gclk;
 
@@ -310,7 +311,7 @@ module tracker #(
   logic [1:0]                 delay_slot;
   logic [1:0]                 phase_slot;
   logic [N-1:0][14:0]         meas_delay;
-  logic [N-1:0][15:0]         meas_phase;
+  logic [N-1:0][15:1]         meas_phase;
   logic [N-1:0][N-1:0][15:0]  error;
   logic [N-1:0][N-1:0][14:0]  distance;
   logic [N-1:0][N-1:0][15:0]  phase_error;
@@ -346,11 +347,13 @@ module tracker #(
     end
   end
 
+  // Bit 0 of a CORDIC phase is the same for every input, so we keep bits 15:1 and take bit 0
+  // from the CORDIC's output when a track starts.
   always_ff @(posedge gclk) begin
     if (delay_valid)
       meas_delay[delay_slot] <= delay;
     if (phase_valid)
-      meas_phase[phase_slot] <= phase;
+      meas_phase[phase_slot] <= phase[15:1];
   end
 
   // step 1: compares
@@ -470,7 +473,7 @@ module tracker #(
         end
         if (start[j][k]) begin
           new_delay = new_delay | meas_delay[k];
-          new_phase = new_phase | meas_phase[k];
+          new_phase = new_phase | {meas_phase[k], phase[0]};
         end
         if (claim[j][k] | start[j][k]) begin
           tap = tap | ent_tap[k];
@@ -563,14 +566,21 @@ module tracker #(
     end
   end
 
+  // port bits above the 15-bit delay and above the slot number are always 0 and not stored
+  logic [SLOT_BITS-1:0] corr_path;
+  logic [14:0]          corr_delay;
+
   always_ff @(posedge gclk) begin
     if (sending && |pending) begin
       tmg_corr_awv <= awv;
-      tmg_corr_path <= lowest_slot;
-      tmg_corr_delay <= {1'b0, next_x[lowest_slot]};
+      corr_path <= lowest_slot[SLOT_BITS-1:0];
+      corr_delay <= next_x[lowest_slot];
       tmg_corr_phase <= next_p[lowest_slot];
     end
   end
+
+  assign tmg_corr_path = 2'(corr_path);
+  assign tmg_corr_delay = {1'b0, corr_delay};
 
   // slot results for the report
   assign slot_valid = st_valid;
