@@ -255,3 +255,54 @@ reset              minimum length         effect of this reset alone
 
 The minimum lengths cover the synchronizers, the clearing of every pipeline, and the hclk side's
 detection of the core reset, which needs the core reset to last at least three hclk cycles.
+
+Resets during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset can start in any cycle of a configuration transfer, a status snapshot or a lane's
+readmission (its ready flag rising and the first Gray pointer steps after the marker). The
+outcomes below hold whatever that cycle is.
+
+====================================  ===========================================================
+reset, and the transfer it meets      outcome
+====================================  ===========================================================
+core reset, configuration             The core takes a transfer whole or not at all. Once the
+                                      core leaves reset, the hclk side sends the whole master
+                                      copy again, so the core ends with the last value written,
+                                      even when the reset cut that value's own transfer short.
+                                      Until then the core holds the reset values.
+AHB reset, configuration              The master copy returns to its reset values and is sent
+                                      whole once the reset ends. Every write accepted before the
+                                      reset is lost, whether the core had taken it or not, and a
+                                      transfer that the reset cut short is taken whole or not at
+                                      all.
+core and AHB resets, configuration    The core ends with the reset values.
+core reset, status snapshot           The status registers keep the last snapshot, with
+                                      STATUS[0] at 1, until the first snapshot after the reset,
+                                      whose counters are 0.
+AHB reset, status snapshot            The core's snapshot request waits through the reset, so the
+                                      status registers show a current snapshot again from the
+                                      first transfer that the slave takes after the reset.
+core and AHB resets, status snapshot  The status registers read 0, apart from STATUS[0], which
+                                      follows the core reset, until the core's first snapshot
+                                      after its own reset.
+lane reset, lane readmission          The lane starts over with 16 cycles of lock and the next
+                                      marker. A marker that reaches the lane while it is in reset
+                                      or not ready is ignored. ALIGN_LOSSES counts the reset only
+                                      when the deskew was aligned as the core saw the lane's ready
+                                      flag fall. If that happens within a few cycles of the deskew
+                                      aligning on the marker, either count may be seen.
+core reset, lane readmission          The buffers are emptied as for any core reset, and the
+                                      deskew realigns without a new marker, on the marker's start
+                                      words or on the word indices. If the reset emptied the
+                                      start words of some buffers only, the deskew first waits
+                                      until rule 4 has discarded the others, which can take up to
+                                      40 lane cycles. Nothing is counted in ALIGN_LOSSES.
+AHB reset, lane readmission           None on the lanes or the core.
+lane reset, configuration or status   None on either transfer.
+====================================  ===========================================================
+
+A CLEAR written shortly before an AHB reset applies at the next subfield start if the core took
+it before the reset, and is lost otherwise, so the order is free there. A CLEAR that is still on
+its way to the core when a core reset acts is lost, which changes nothing because the reset
+clears every history flag itself.
