@@ -81,7 +81,7 @@ def replay(folder):
     model = tm.TumenModel()
     for entry in files["config"]:
         model.write(entry >> 32, entry & 0xFFFFFFFF)
-    if meta[5] & 1 != int(model.config.cir):
+    if meta[5] & 1 != int(model.config.cir) and not meta[5] & 2:
         problems.append("meta flags disagree with CTRL.CIR")
 
     # mid-traffic writes: line, address, data
@@ -89,15 +89,21 @@ def replay(folder):
     if writes != sorted(writes, key=lambda w: w[0]):
         problems.append("writes.hex is not in line order")
     start_lines = []
+    step_lines = []
     for entry in files["strobes"]:
         send_line, start = (entry >> 24) & 0xFFFF, entry & 0xFFFF
         if not entry >> 40 & 1:
             first = max(first for first, _, _ in epochs if first < send_line)
             start_lines.append(first + 1 + start // 8)
+            if entry >> 40 & gen_cases.FLAG_STEPS:
+                step_lines.append(first + 1 + start // 8)
     start_lines.sort()
     for line, address, _ in writes:
         before = [s for s in start_lines if s <= line]
         after = [s for s in start_lines if s > line]
+        # a reset step makes the writes of its gap itself
+        if after and after[0] in step_lines:
+            continue
         if not before or not gen_cases.WRITE_AFTER_START <= line - before[-1] <= gen_cases.SUBFIELD_COLUMNS \
                 or (after and after[0] - line < gen_cases.WRITE_BEFORE_NEXT):
             problems.append(f"write of 0x{address:03x} on line {line} is not well inside a subfield")
@@ -119,7 +125,10 @@ def replay(folder):
         while pending and pending[0][0] < start_line:
             model.write(pending[0][1], pending[0][2])
             pending.pop(0)
-        if not (start_line - send_line >= 32 and send_line >= previous_line.get(epoch, send_line - 20) + 20):
+        if flags & gen_cases.FLAG_AHB_RESET:
+            model.ahb_reset()
+        lead = gen_cases.STEP_SEND_AHEAD if flags & gen_cases.FLAG_STEPS else 32
+        if not (start_line - send_line >= lead and send_line >= previous_line.get(epoch, send_line - 20) + 20):
             problems.append(f"strobe for {start} on line {send_line} breaks the send window")
         previous_line[epoch] = start_line
         if flags & 2:

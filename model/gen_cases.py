@@ -21,6 +21,10 @@ MARKER_LINE = "80808080" * 4
 FLAG_DROPPED = 1
 FLAG_ABORTED = 2
 FLAG_CORE_RESET = 4
+FLAG_AHB_RESET = 8
+FLAG_STEP_TRANSFER = 16
+FLAG_STEP_LANE = 32
+FLAG_STEPS = FLAG_STEP_TRANSFER | FLAG_STEP_LANE
 
 WRITE_AFTER_START = 20
 WRITE_BEFORE_NEXT = 40
@@ -78,8 +82,9 @@ class Epoch:
 class CaseBuilder:
     """Collects the subfields and strobes of one case and renders its files."""
 
-    def __init__(self, name, seed, writes, noise=2.0):
+    def __init__(self, name, seed, writes, noise=2.0, send_ahead=SEND_AHEAD):
         self.name = name
+        self.send_ahead = send_ahead
         self.rng = random.Random(seed)
         self.writes = writes
         self.noise = noise
@@ -105,7 +110,7 @@ class CaseBuilder:
         starts = [s["start"] for s in self.epoch.subfields if s["transmit"]]
         return starts[-1] if starts else None
 
-    def subfield(self, awv, start=None, gap=0, flags=0, paths=None):
+    def subfield(self, awv, start=None, gap=0, flags=0, paths=None, send_line=None):
         """Add a transmitted subfield and its strobe; start defaults to back-to-back plus gap."""
         if start is None:
             previous = self.last_start()
@@ -115,7 +120,7 @@ class CaseBuilder:
         channel = Channel(self.rng, paths) if paths is not None else self.channels[awv]
         self.epoch.subfields.append({"start": start, "awv": awv, "channel": channel, "transmit": True,
                                      "config": replace(self.config)})
-        self.strobe(awv, start, self.line(start) - SEND_AHEAD, flags)
+        self.strobe(awv, start, self.line(start) - SEND_AHEAD if send_line is None else send_line, flags)
         self.epoch.columns = max(self.epoch.columns, (start + tm.SUBFIELD_SAMPLES) // COLUMN + 1)
         return start
 
@@ -129,9 +134,17 @@ class CaseBuilder:
 
         It applies from the next subfield on, in the stimulus as in the model.
         """
-        self.traffic_writes.append({"line": self.line(start) + columns, "address": address, "data": data,
-                                    "epoch": len(self.epochs) - 1})
+        self.write_at(self.line(start) + columns, address, data)
+
+    def write_at(self, line, address, data, step=False):
+        """AHB write after every lane has driven line; a step write belongs to the reset step that follows."""
+        self.traffic_writes.append({"line": line, "address": address, "data": data,
+                                    "epoch": len(self.epochs) - 1, "step": step})
         self.config.write(address, data)
+
+    def ahb_reset(self):
+        """The configuration returns to its reset values, as after an AHB reset."""
+        self.config = tm.Config()
 
     def gap(self, columns):
         """Extend the current epoch by columns of noise."""
@@ -140,6 +153,11 @@ class CaseBuilder:
     def marker(self):
         """Close the epoch and start a new one with a marker column."""
         self.epochs.append(Epoch(self.epoch.marker_line + 1 + self.epoch.columns))
+
+    def marker_at(self, line):
+        """Start a new epoch with a marker column on this line."""
+        self.epoch.columns = line - self.epoch.marker_line - 1
+        self.marker()
 
     # rendering
 
@@ -186,9 +204,9 @@ class CaseBuilder:
             previous = active_line.get(strobe["epoch"])
             if strobe["flags"] & FLAG_DROPPED:
                 continue
-            if start_line - strobe["send_line"] < 32:
+            if start_line - strobe["send_line"] < min(32, self.send_ahead):
                 raise ValueError(f"{self.name}: strobe for {strobe['start']} is sent too late")
-            if strobe["send_line"] < epoch.marker_line + SEND_AHEAD:
+            if strobe["send_line"] < epoch.marker_line + self.send_ahead:
                 raise ValueError(f"{self.name}: strobe for {strobe['start']} is sent too close to the marker")
             if previous is not None:
                 if strobe["send_line"] < previous[0] + 20:
@@ -202,6 +220,8 @@ class CaseBuilder:
         starts = sorted(self.epochs[s["epoch"]].marker_line + 1 + s["start"] // COLUMN
                         for s in order if not s["flags"] & FLAG_DROPPED)
         for write in self.traffic_writes:
+            if write["step"]:
+                continue
             before = [line for line in starts if line <= write["line"]]
             after = [line for line in starts if line > write["line"]]
             if not before or write["line"] - before[-1] < WRITE_AFTER_START \
@@ -252,6 +272,8 @@ class CaseBuilder:
             while pending and pending[0]["line"] < start_line:
                 model.write(pending[0]["address"], pending[0]["data"])
                 pending.pop(0)
+            if flags & FLAG_AHB_RESET:
+                model.ahb_reset()
             if flags & FLAG_ABORTED:
                 model.abort(strobe["awv"])
                 summary.append((strobe, "aborted"))
@@ -274,8 +296,13 @@ class CaseBuilder:
         }
         if writes:
             files["writes.hex"] = [f"{w['line']:04x}{w['address']:03x}{w['data']:08x}" for w in writes]
+        initial = tm.Config()
+        for address, data in self.writes:
+            initial.write(address, data)
+        mixed = any(sub["config"].cir != initial.cir for epoch in self.epochs for sub in epoch.subfields)
         meta = [len(files["lanes.hex"]), len(files["strobes.hex"]), len(files["corr.hex"]),
-                len(files["report.hex"]), len(files["config.hex"]), int(self.config.cir), len(writes), 0]
+                len(files["report.hex"]), len(files["config.hex"]), int(initial.cir) | int(mixed) << 1,
+                len(writes), 0]
         files["meta.hex"] = [f"{value:08x}" for value in meta]
         return files, summary, peak_x
 
@@ -423,8 +450,114 @@ def case_saturate():
     return case
 
 
+# Reset steps. The bench steps one reset over every cycle of a window, one step before each
+# subfield flagged here, so the counts of steps below must match its windows. A transfer window
+# (FLAG_STEP_TRANSFER) holds a configuration transfer and a whole status snapshot loop, and a
+# readmission window (FLAG_STEP_LANE) a lane's ready rise and its first Gray pointer steps after
+# a marker. A lane reset steps over both at once.
+STEP_WINDOWS = {"core": (23, 24), "ahb": (12, 12), "both": (23, 24), "lane": (0, 36)}
+STEP_SEND_AHEAD = 16
+
+# Gap layout in lines after the previous subfield's last line. Its outputs take up to 14 lines,
+# or 46 with the CIR words, which leave at one word in two cycles.
+STEP_OUTPUTS = 14
+STEP_OUTPUTS_CIR = 46
+STEP_WRITE_AFTER_OUTPUTS = 14
+STEP_TRANSFER_START = 48
+STEP_MARKER_LINE = 38
+STEP_MARKER_AFTER_OUTPUTS = 24
+STEP_RANDOM_WRITE_LINE = 4
+STEP_SECOND_MARKER = 34
+STEP_INSIDE_WRITE = 30
+
+
+def differing(rng, value, bits):
+    """A random value of bits width other than value."""
+    return rng.choice([v for v in range(1 << bits) if v != value])
+
+
+def step_config(rng, away=None):
+    """Writes of all four registers, random, or with every field unlike the reset values."""
+    if away is None:
+        derot, cir = rng.randint(0, 1), rng.randint(0, 1)
+        signs, fold = rng.randrange(16), rng.randrange(8)
+        ka, kb, gate = rng.randrange(8), rng.randrange(8), rng.randrange(16)
+    else:
+        derot, cir = int(not away.derot), int(not away.cir)
+        signs, fold = differing(rng, away.signs, 4), differing(rng, away.fold_shift, 3)
+        ka, kb, gate = differing(rng, away.ka, 3), differing(rng, away.kb, 3), differing(rng, away.gate, 4)
+    return [(CTRL, derot | cir << 1), (SIGNS, signs << 1), (FOLD, fold), (TRACK, ka | kb << 4 | gate << 8)]
+
+
+def case_steps(kind, seed):
+    """Subfields between resets stepped over the configuration, status and lane crossings."""
+    case = CaseBuilder(f"steps_{kind}", seed, [(CTRL, 0x1)], send_ahead=STEP_SEND_AHEAD)
+    rng = case.rng
+    reset_flags = {"core": FLAG_CORE_RESET, "ahb": FLAG_AHB_RESET, "both": FLAG_CORE_RESET | FLAG_AHB_RESET,
+                   "lane": 0}[kind]
+    kept = rng.sample(range(64), 3)
+
+    # AHB and lane resets leave the history, so their subfields share three AWVs
+    def add(start, flags):
+        awv = rng.choice(kept) if kind in ("ahb", "lane") else rng.randrange(64)
+        return case.subfield(awv, start=start, flags=flags, send_line=case.line(start) - STEP_SEND_AHEAD)
+
+    def add_on_line(start_line, flags):
+        return add(8 * (start_line - case.epoch.marker_line - 1) + rng.randrange(8), flags)
+
+    def add_after(previous, flags):
+        return add(previous + tm.SUBFIELD_SAMPLES + rng.randrange(8), flags)
+
+    last = case.subfield(rng.choice(kept), start=8 * 56 + rng.randrange(8))
+    last = case.subfield(rng.choice(kept), start=last + tm.SUBFIELD_SAMPLES + rng.randrange(8))
+
+    transfers, readmissions = STEP_WINDOWS[kind]
+    if kind == "lane":
+        order = ["combined"] * readmissions
+    else:
+        order = ["transfer"] * transfers + ["readmission"] * readmissions
+        rng.shuffle(order)
+    for step in order:
+        end = case.line(last + tm.SUBFIELD_SAMPLES - 1) + 1
+        outputs = STEP_OUTPUTS_CIR if case.epoch.subfields[-1]["config"].cir else STEP_OUTPUTS
+        marker = end + max(STEP_MARKER_LINE, outputs + STEP_MARKER_AFTER_OUTPUTS)
+        if step == "transfer" and kind == "ahb":
+            # inside the previous subfield, which an AHB reset does not disturb
+            for address, data in step_config(rng, tm.Config()):
+                case.write_at(case.line(last) + STEP_INSIDE_WRITE, address, data, step=True)
+            case.ahb_reset()
+            last = add_after(last, FLAG_STEP_TRANSFER | reset_flags)
+        elif step == "transfer":
+            write = end + outputs + STEP_WRITE_AFTER_OUTPUTS
+            for address, data in step_config(rng, tm.Config()):
+                case.write_at(write, address, data, step=True)
+            if reset_flags & FLAG_AHB_RESET:
+                case.ahb_reset()
+            last = add_on_line(write + STEP_TRANSFER_START, FLAG_STEP_TRANSFER | reset_flags)
+        elif step == "readmission":
+            for address, data in step_config(rng):
+                case.write_at(end + STEP_RANDOM_WRITE_LINE, address, data, step=True)
+            if reset_flags & FLAG_AHB_RESET:
+                case.ahb_reset()
+            case.marker_at(marker)
+            # After a core reset that emptied the start words of some buffers only, the deskew waits
+            # for rule 4 to discard the others before it realigns, up to about 35 lines.
+            send = marker + (STEP_SEND_AHEAD if kind == "ahb" else 3 * STEP_SEND_AHEAD)
+            last = add_on_line(send + STEP_SEND_AHEAD, FLAG_STEP_LANE | reset_flags)
+        else:
+            # the reset lane needs a second marker once it has its lock count again
+            for address, data in step_config(rng, tm.Config()):
+                case.write_at(marker - 8, address, data, step=True)
+            case.marker_at(marker)
+            case.marker_at(marker + STEP_SECOND_MARKER)
+            last = add_on_line(marker + STEP_SECOND_MARKER + 2 * STEP_SEND_AHEAD, FLAG_STEPS)
+    return case
+
+
 CASES = [case_workload, case_cir, case_strobes, case_realign, case_reset, case_single_path,
-         case_config, case_saturate]
+         case_config, case_saturate,
+         lambda: case_steps("core", 901), lambda: case_steps("ahb", 902), lambda: case_steps("both", 903),
+         lambda: case_steps("lane", 904)]
 
 
 def write_cases(directory, verbose=False):

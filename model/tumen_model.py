@@ -492,6 +492,10 @@ class TumenModel:
         self.sequence = 0
         self.clear_armed = False
 
+    def ahb_reset(self):
+        """AHB reset: the master copy returns to its reset values, which the core then takes."""
+        self.config = Config()
+
     def abort(self, awv):
         """A subfield of this AWV was aborted: its history becomes invalid."""
         self.flags[awv] = False
