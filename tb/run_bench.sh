@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench once with Verilator and runs every run of it.
 # Usage: tb/run_bench.sh [run ...]   (default: all twelve; names as in +test=)
-# RTL_FILES may name other sources in place of rtl/files.f and the macro models.
+# RTL_FILES may name other sources in place of rtl/files.f and the macro models, and BUILD
+# another build folder.
 set -u
 cd "$(dirname "$0")/.."
 
 period_ns=0.941176
-build=build/tb/bench
+build=${BUILD:-build/tb/bench}
 mkdir -p "$build"
 
 if [ -n "${RTL_FILES:-}" ]; then

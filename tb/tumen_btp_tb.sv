@@ -173,6 +173,7 @@ module tumen_btp_tb;
   int num_config;
   int num_writes;
   bit case_cir;
+  bit case_cir_mixed;
 
   // derived from the case
   int  line_index   [MAX_LINES];
@@ -247,6 +248,16 @@ module tumen_btp_tb;
   localparam int DISTURB_CORE_RST  = 3;
   localparam int DISTURB_ALL_RST   = 4;
 
+  // reset steps after the case, one kind per run
+  int    step_kind;
+  bit    steps_on;
+  real   watchdog_at;
+  localparam int STEP_NONE = 0;
+  localparam int STEP_CORE = 1;
+  localparam int STEP_AHB  = 2;
+  localparam int STEP_BOTH = 3;
+  localparam int STEP_LANE = 4;
+
   // lanes
   int  lane_skew      [4];
   real lane_ppm       [4];
@@ -262,7 +273,11 @@ module tumen_btp_tb;
   int  lock_low_from  [4];
   int  lock_low_to    [4];
   int  reset_at_line  [4];
+  real lane_drive_at  [4];
   int  tail_marker_line;
+
+  // lanes.hex line 0 goes out on this stream line, so that a second case can follow the first
+  int  line_base;
 
   function automatic int min_done();
     int m;
@@ -281,8 +296,8 @@ module tumen_btp_tb;
   endfunction
 
   function automatic logic [31:0] line_word(input int line, input int k);
-    if (line < num_lines)
-      return lanes_mem[line][32*k +: 32];
+    if (line >= line_base && line - line_base < num_lines)
+      return lanes_mem[line - line_base][32*k +: 32];
     if (line == tail_marker_line)
       return MARKER;
     return noise_word();
@@ -321,6 +336,7 @@ module tumen_btp_tb;
     lane_data[k] = lock ? line_word(line, k) : noise_word();
     lane_next[k] = line + 1;
     lane_done[k] = line + 1;
+    lane_drive_at[k] = $realtime;
   endtask
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -381,6 +397,16 @@ module tumen_btp_tb;
   int     free_words;
   logic [64:0] free_word [80];
 
+  // the reset step that came before each subfield of the steps case
+  string after_step [int];
+
+  function automatic string step_context(input int r);
+    int i;
+    i = report_strobe[r];
+    if (!steps_on || !after_step.exists(i)) return "";
+    return {", the subfield after the ", after_step[i]};
+  endfunction
+
   function automatic string corr_text(input logic [39:0] c);
     return $sformatf("awv %0d path %0d delay 0x%04h phase 0x%04h", c[39:34], c[33:32], c[31:16], c[15:0]);
   endfunction
@@ -401,7 +427,8 @@ module tumen_btp_tb;
       fail($sformatf("extra correction %s after all %0d expected ones", corr_text(seen), num_corrs));
     expect_corr = {corr_mem[corr_seen][45:40], corr_mem[corr_seen][33:32], corr_mem[corr_seen][31:0]};
     if (seen !== expect_corr)
-      fail($sformatf("correction %0d: expected %s, seen %s", corr_seen, corr_text(expect_corr), corr_text(seen)));
+      fail($sformatf("correction %0d: expected %s, seen %s%s", corr_seen, corr_text(expect_corr), corr_text(seen),
+                     step_context(corr_report[corr_seen])));
     r = corr_report[corr_seen];
     if (corr_leads[corr_seen])
       report_first_cycle[r] = cycle;
@@ -445,7 +472,8 @@ module tumen_btp_tb;
           if (report_mem[report_first[r]][64:0] === seen && report_epoch[r] == report_epoch[rpt_index])
             found = r;
       if (found < 0)
-        fail($sformatf("report %0d word 0: expected %s, seen %s", rpt_index, word_text(expect_word), word_text(seen)));
+        fail($sformatf("report %0d word 0: expected %s, seen %s%s", rpt_index, word_text(expect_word), word_text(seen),
+                       step_context(rpt_index)));
       reports_dropped += found - rpt_index;
       epoch_dropped += found - rpt_index;
       rpt_index = found;
@@ -467,7 +495,8 @@ module tumen_btp_tb;
       rpt_index++;
       rpt_pos = 0;
     end else begin
-      fail($sformatf("report %0d word %0d: expected %s, seen %s", rpt_index, rpt_pos, word_text(expect_word), word_text(seen)));
+      fail($sformatf("report %0d word %0d: expected %s, seen %s%s", rpt_index, rpt_pos, word_text(expect_word), word_text(seen),
+                     step_context(rpt_index)));
     end
   endtask
 
@@ -785,7 +814,7 @@ module tumen_btp_tb;
     logic [31:0] status_expect;
     forever begin
       repeat (rand_range(40, 160)) @(negedge hclk);
-      if (passed || failed) return;
+      if (passed || failed || steps_on) return;
       ahb_lock();
       @(negedge hclk);
       op_clear();
@@ -1003,6 +1032,7 @@ module tumen_btp_tb;
 
   `include "tumen_btp_tb_case.svh"
   `include "tumen_btp_tb_tail.svh"
+  `include "tumen_btp_tb_steps.svh"
 
   // Case files, clocks and the first resets are handled in a block of their own. Verilator splits
   // the long main sequence into C++ functions, and a fork that straddles a split does not compile.
@@ -1106,6 +1136,8 @@ module tumen_btp_tb;
     overflow_done = 0;
     writes_done = 0;
     tail_marker_line = -1;
+    line_base = 0;
+    steps_on = 0;
     for (int k = 0; k < 4; k++) begin
       lane_started[k] = 0;
       lane_next[k] = 0;
@@ -1184,6 +1216,8 @@ module tumen_btp_tb;
 
     if (disturbance == DISTURB_ALL_RST)
       final_resets();
+    if (step_kind != STEP_NONE)
+      run_steps();
 
     passed = 1;
     $display("FIGURE cycles %0d", cycle);
@@ -1207,11 +1241,13 @@ module tumen_btp_tb;
           overflow_stretch(i);
   end
 
-  // watchdog
+  // watchdog, moved on when the reset steps load their own case
   initial begin : watchdog
     #1.0;
     wait (stream_go);
-    #((num_lines + 2500) * 4.6 + 40000.0);
+    watchdog_at = $realtime + (num_lines + 2500) * 4.6 + 40000.0;
+    while ($realtime < watchdog_at)
+      #(watchdog_at - $realtime);
     fail($sformatf("watchdog: %0d of %0d corrections and %0d of %0d reports seen, line %0d",
                    corr_seen, num_corrs, rpt_index, num_reports, min_done()));
   end

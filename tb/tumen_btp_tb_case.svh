@@ -38,6 +38,7 @@ task automatic choose_run();
   saturate       = 0;
   overflow_run   = 0;
   disturbance    = DISTURB_NONE;
+  step_kind      = STEP_NONE;
   case (test_name)
     "workload":    begin case_name = "workload"; ready_always = 1; background_ahb = 0; end
     "saturate":    begin case_name = "saturate"; ready_always = 1; background_ahb = 0; saturate = 1; end
@@ -45,10 +46,10 @@ task automatic choose_run();
     "backpressure": begin case_name = "cir"; backpressure = 1; end
     "strobes":     begin case_name = "strobes"; overflow_run = 1; end
     "lockloss":    begin case_name = "realign"; disturbance = DISTURB_LOCK; end
-    "lane_reset":  begin case_name = "realign"; disturbance = DISTURB_LANE_RST; end
-    "core_reset":  begin case_name = "reset"; disturbance = DISTURB_CORE_RST; end
-    "ahb_reset":   begin case_name = "reset"; disturbance = DISTURB_CORE_RST; end
-    "all_resets":  begin case_name = "reset"; disturbance = DISTURB_ALL_RST; end
+    "lane_reset":  begin case_name = "realign"; disturbance = DISTURB_LANE_RST; step_kind = STEP_LANE; end
+    "core_reset":  begin case_name = "reset"; disturbance = DISTURB_CORE_RST; step_kind = STEP_CORE; end
+    "ahb_reset":   begin case_name = "reset"; disturbance = DISTURB_CORE_RST; step_kind = STEP_AHB; end
+    "all_resets":  begin case_name = "reset"; disturbance = DISTURB_ALL_RST; step_kind = STEP_BOTH; end
     "single_path": case_name = "single_path";
     "config":      case_name = "config";
     default: fail({"unknown test ", test_name});
@@ -70,6 +71,7 @@ task automatic load_case();
   num_words   = int'(meta_mem[3]);
   num_config  = int'(meta_mem[4]);
   case_cir    = meta_mem[5][0];
+  case_cir_mixed = meta_mem[5][1];
   num_writes  = int'(meta_mem[6]);
   if (num_lines < 2 || num_lines > MAX_LINES - 4096 || num_strobes > MAX_STROBES || num_corrs > MAX_CORRS ||
       num_words > MAX_WORDS || num_config > MAX_CONFIG || num_writes > MAX_WRITES)
@@ -94,6 +96,7 @@ task automatic derive_case();
   int accepted;
   int e;
   int best;
+  bit cir_words;
 
   // word index of every line, restarted by marker columns
   next_index = -1;
@@ -120,9 +123,10 @@ task automatic derive_case();
     if (w >= num_words) fail("case: report.hex ends inside a report");
     report_len[r] = w - report_first[r] + 1;
     report_slots[r] = int'(report_mem[report_first[r]][10:8]);
-    if (report_mem[report_first[r]][7] !== case_cir) fail($sformatf("case: report %0d CIR flag differs from meta.hex", r));
-    if (num_paths == 0) num_paths = report_len[r] - 2 - (case_cir ? 64 : 0);
-    else if (num_paths != report_len[r] - 2 - (case_cir ? 64 : 0))
+    cir_words = report_mem[report_first[r]][7];
+    if (cir_words !== case_cir && !case_cir_mixed) fail($sformatf("case: report %0d CIR flag differs from meta.hex", r));
+    if (num_paths == 0) num_paths = report_len[r] - 2 - (cir_words ? 64 : 0);
+    else if (num_paths != report_len[r] - 2 - (cir_words ? 64 : 0))
       fail($sformatf("case: report %0d has %0d words", r, report_len[r]));
     w++;
     r++;
