@@ -43,7 +43,7 @@ define stage
 	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/$(1).log | tail -n 20; exit 1; }
 endef
 
-.PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts shift_hold route_global route_detail final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts shift_hold route_global route_detail eco final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
 flow: report gds
 synth: $(FLOW_DIR)/synth/$(DESIGN).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -58,6 +58,7 @@ cts: $(FLOW_DIR)/10_cts.odb
 shift_hold: $(FLOW_DIR)/11_shift_hold.odb
 route_global: $(FLOW_DIR)/12_global_route.odb
 route_detail: $(FLOW_DIR)/13_detail_route.odb
+eco: $(FLOW_DIR)/14_eco.odb
 final: $(FLOW_DIR)/final/$(DESIGN).odb
 gds: $(FLOW_DIR)/final/$(DESIGN).gds
 
@@ -122,7 +123,25 @@ $(FLOW_DIR)/12_global_route.odb: $(call stamp,$(FLOW_DIR)/11_shift_hold.odb flow
 $(FLOW_DIR)/13_detail_route.odb: $(call stamp,$(FLOW_DIR)/12_global_route.odb flow/route_detail.tcl $(flow_common))
 	$(call stage,route_detail,$(OPENROAD))
 
-$(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/13_detail_route.odb flow/final.tcl $(flow_common) $(func_sdc))
+# ECO on the routed database, func mode first, then shift: each round extracts the routed
+# wires, repairs what misses in that mode at both corners and routes the touched nets again.
+define eco_round
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "eco $(1): log in $(FLOW_DIR)/logs/eco_$(1).log"
+	@STAGE_DIR=$(FLOW_DIR) ECO_IN=$(2) SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/extract_$(1).log 2>&1 || { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/extract_$(1).log | tail -n 20; exit 1; }
+	@STAGE_DIR=$(FLOW_DIR) MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) flow/eco.tcl \
+	  > $(FLOW_DIR)/logs/eco_$(1).log 2>&1 || { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/eco_$(1).log | tail -n 20; exit 1; }
+	@grep -E '^eco $(1)' $(FLOW_DIR)/logs/eco_$(1).log
+endef
+
+$(FLOW_DIR)/14_eco_func.odb: $(call stamp,$(FLOW_DIR)/13_detail_route.odb flow/eco.tcl flow/extract.tcl $(flow_common) $(func_sdc))
+	$(call eco_round,func,13_detail_route.odb,14_eco_func.odb)
+
+$(FLOW_DIR)/14_eco.odb: $(call stamp,$(FLOW_DIR)/14_eco_func.odb flow/eco.tcl flow/extract.tcl $(flow_common) $(shift_sdc))
+	$(call eco_round,shift,14_eco_func.odb,14_eco.odb)
+
+$(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/14_eco.odb flow/final.tcl $(flow_common) $(func_sdc))
 	$(call stage,final,$(OPENROAD))
 	@cat $(FLOW_DIR)/final_report.txt
 
@@ -209,7 +228,7 @@ LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv 
   rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
   macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: model-check bench latency function early signoff ci
+.PHONY: model-check bench latency function early signoff release ci
 
 # reference model self-test and the case files against a fresh generation
 model-check:
@@ -238,10 +257,19 @@ function:
 early: $(FLOW_DIR)/5_global_place.odb
 	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
 
-# The whole flow to GDS, then every sign-off check in both modes. In a clean checkout it
-# rebuilds everything from the RTL, which takes hours.
-signoff: gds
-	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
+# The whole flow to GDS and the hand-off views, every sign-off check in both modes, then the
+# own checks on the same database. In a clean checkout it rebuilds everything from the RTL,
+# which takes hours. It fails when sign-off or any own check fails.
+signoff: gds handoff
+	@set -o pipefail; mkdir -p $(SIGNOFF_DIR); status=0; \
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN) | tee $(SIGNOFF_DIR)/$(DESIGN).log || status=1; \
+	STAGE_DIR=$(FLOW_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	echo "== make signoff"; tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
+	exit $$status
+
+# the release bars, on what make signoff built
+release:
+	$(SIGNOFF) -D flow=$(FLOW_DIR) --release -j 8 --out $(SIGNOFF_DIR)/release
 
 # the landing check, about 15 minutes
 CI_STEPS := model-check latency function flow-ci early

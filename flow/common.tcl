@@ -13,20 +13,20 @@ proc read_platform {} {
 }
 
 # Slow and fast corners in every session, macros at their typical view in both
-proc read_libraries {} {
+proc read_libraries {{corners {ss ff}}} {
   global macro_libs platform_dir
   source $platform_dir/liberty_suppressions.tcl
-  define_corners ss ff
-  foreach corner {ss ff} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [concat [cell_libs [string toupper $corner] {L SL}] $macro_libs] {
       read_liberty -corner $corner $lib
     }
   }
 }
 
-proc load_checkpoint {name} {
+proc load_checkpoint {name {corners {ss ff}}} {
   global stage_dir
-  read_libraries
+  read_libraries $corners
   read_db $stage_dir/$name
 }
 
@@ -153,9 +153,9 @@ proc check_macros {} {
 proc lookup {values key} { expr {[dict exists $values $key] ? [dict get $values $key] : 0} }
 
 # Worst and total negative slack for each capturing clock, corner and check
-proc slack_table {} {
+proc slack_table {{corners {ss ff}}} {
   set lines [list [format "%-10s %-6s %-5s %10s %12s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing]]
-  foreach corner {ss ff} {
+  foreach corner $corners {
     foreach check {max min} {
       set worst {}
       set total {}
@@ -204,4 +204,21 @@ proc save_checkpoint {name} {
   global stage_dir stage_start
   write_db $stage_dir/$name
   puts "stage time: [expr {[clock seconds] - $stage_start}] s"
+}
+
+# Extraction of the routed wires. The technology LEF gives the cuts no resistance, so they
+# get the values that sign-off's extraction uses (ohm). Extraction drops the router's patches
+# from the database, so a session that extracts saves no database afterwards.
+proc extract_routed {spef {corners {ss ff}}} {
+  global platform_dir cut_resistance
+  dict for {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners]} { read_corner_spef $spef }
+}
+
+# The kit has one rule set, and extraction annotates only the first corner of a session, so
+# the SPEF is read into each.
+proc read_corner_spef {spef {corners {ss ff}}} {
+  foreach corner $corners { read_spef -corner $corner $spef }
 }

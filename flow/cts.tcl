@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
 # own net gets a tree below it.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -repair_clock_nets
 report_cts
 
 # The tree builder puts each root buffer at the middle of its sinks, which leaves the

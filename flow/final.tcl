@@ -1,6 +1,6 @@
 # Fill, final database and netlist, extracted timing, layout picture
 source flow/common.tcl
-load_checkpoint 13_detail_route.odb
+load_checkpoint 14_eco.odb
 
 filler_placement $filler_cells
 check_placement -verbose
@@ -17,11 +17,7 @@ write_verilog $final/$design.v
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
-# The kit has one extraction rule set. Extraction annotates only the first corner of a
-# session, so the SPEF is read back into each.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/$design.spef
-foreach corner {ss ff} { read_spef -corner $corner $final/$design.spef }
+extract_routed $final/$design.spef
 
 set out [open $stage_dir/final_report.txt w]
 puts $out [slack_table]

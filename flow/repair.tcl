@@ -7,7 +7,6 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 
 detailed_placement
 check_placement -verbose

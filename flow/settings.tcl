@@ -64,6 +64,9 @@ set place_density 0.62
 set cell_padding 1
 
 # clock tree
+# Repeaters on long trunk wires. Without them a 1,030-register gate got a three-level tree
+# whose level-two wires spread its leaves over 36 ps at FF.
+set clock_buffer_distance 30
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx2_ASAP7_75t_SL
@@ -78,9 +81,10 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 # timing repair (ps)
 # margin for the legalization that follows repair
 set setup_margin 15
-set hold_margin 10
-# Routing moved a few hold paths by 20 ps against their estimate at global route.
-set tree_hold_margin 20
+# Hold is repaired only with the trees built. At 20 ps this margin alone put 9,140 endpoints
+# under repair, against 1,303 real misses, so it is kept small and the misses that routing
+# adds are repaired on extracted parasitics in the ECO.
+set tree_hold_margin 4
 set max_repair_utilization 70
 # Slew came out up to 35% over its global-route estimate after detailed routing (431 ps
 # against the 320 ps limit at SS), so design repair after the tree aims that much lower (%).
@@ -89,6 +93,12 @@ set slew_margin 35
 # Global router capacity left free per layer. M2 and M3 keep more room for pin access,
 # since they carry most of the short nets (32% and 24% demand at 0.25).
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ECO on the routed database (ps): a mode is repaired when a hold slack falls under the floor,
+# and then up to the margin
+set eco_hold_floor 1
+set eco_hold_margin 4
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # fill, in both flavours: the filler placer matches each gap's implant
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -13,8 +13,9 @@ own-checks:
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
-	echo "own-checks: $(words $(OWN_CHECKS)) passed"
+	mkdir -p $(CHECKS_DIR); \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed" | tee $(CHECKS_DIR)/own-checks.txt; exit 1; fi; \
+	echo "own-checks: $(words $(OWN_CHECKS)) passed" | tee $(CHECKS_DIR)/own-checks.txt
 
 # DB, SPEF and the limits can be given on the command line (see doc/checks.rst)
 gray:
