@@ -73,6 +73,10 @@ counters at the end    SUBFIELDS, STROBE_DROPS, REPORT_DROPS, REPORT_TRUNCS, ALI
 mid-traffic writes     every write of ``writes.hex`` is made within 12 lines of its own line,
                        and all of them are made; the outputs must follow the model, which
                        applies each from the next subfield
+reset steps            ``lane_reset``, ``core_reset``, ``ahb_reset`` and ``all_resets`` after
+                       their case: the subfield after each step, its outputs, the counters,
+                       SUBFIELDS and the configuration after each AHB reset, and the step's
+                       slot (Reset steps, below)
 lane overflow          ``strobes`` run only: 300 core cycles after the slow stretch STATUS
                        reads 0x3FE (aligned, every lane ready, every overflow flag set) and
                        ALIGN_LOSSES has grown by 1 to 20; the subfields after the stretch
@@ -91,8 +95,9 @@ Runs
 
 ``tb/run_bench.sh`` builds the testbench once with Verilator and runs the twelve runs below, each
 with its own seed. It prints one line per run with its time and figure, and ends with
-"N passed, M failed". Every run ends with BENCH PASS or stops at its first BENCH FAIL, and a
-watchdog stops a run that has not finished about 40 us after its last case line.
+"N passed, M failed". ``BUILD`` names another build folder than ``build/tb/bench``. Every run
+ends with BENCH PASS or stops at its first BENCH FAIL, and a watchdog stops a run that has not
+finished about 40 us after its last case line.
 
 ================  ===========  =================================================================
 run               case         what it adds
@@ -115,14 +120,20 @@ run               case         what it adds
 ``lockloss``      realign      one lane, chosen by the seed, loses lock for 1 to 40 cycles
                                20 to 80 lines into the aborted subfield; realignment on the
                                marker that follows, 200 columns later
-``lane_reset``    realign      as ``lockloss`` with a lane reset of minimum length on one lane
-``core_reset``    reset        core reset of minimum length in the gap and during the aborted
-                               subfield, see below
-``ahb_reset``     reset        as ``core_reset``, and an AHB reset in mid-traffic with reads and
-                               writes while it acts and in the three hclk cycles after it
-``all_resets``    reset        core and AHB resets together at both reset points; at the end
-                               every reset at once, then a marker and one subfield of the
-                               testbench's own
+``lane_reset``    realign,     as ``lockloss`` with a lane reset of minimum length on one lane,
+                  steps_lane   then each lane's reset stepped over its readmission and a
+                               configuration transfer in 36 steps (Reset steps, below)
+``core_reset``    reset,       core reset of minimum length in the gap and during the aborted
+                  steps_core   subfield (see below), then the core reset stepped over a
+                               configuration transfer with the status loop and over a lane's
+                               readmission in 47 steps
+``ahb_reset``     reset,       as ``core_reset``, and an AHB reset in mid-traffic with reads and
+                  steps_ahb    writes while it acts and in the three hclk cycles after it, then
+                               the AHB reset stepped as the core reset is in 24 steps
+``all_resets``    reset,       core and AHB resets together at both reset points; at the end
+                  steps_both   every reset at once, then a marker and one subfield of the
+                               testbench's own, and after that the core and AHB resets stepped
+                               together in 47 steps
 ``single_path``   single_path  derotation on; consecutive corrections of a track whose delay
                                stays within one tap keep their phase within 5 degrees, and at
                                least one crosses a tap; a path near full scale that takes the
@@ -144,6 +155,81 @@ one report with a first-update header, sequence 1, its AWV and start, path words
 slots are new tracks, one correction per valid slot on consecutive cycles equal to the path
 words, a status word with the right count, and counters of one subfield and nothing else.
 
+Reset steps
+~~~~~~~~~~~
+
+Sign-off takes at most twelve runs, so the reset steps run at the end of the four reset runs and
+not as runs of their own. After its own case each of these runs makes a core reset, moves the
+lanes on to a second case (``steps_lane``, ``steps_core``, ``steps_ahb`` or ``steps_both``, see
+the verification document), and makes one step before each flagged subfield of it. A step is
+one reset at its minimum length, asserted on a falling edge of its own clock in one slot of a
+window, and the slots of a window are consecutive cycles that cover every cycle of the transfers
+in it.
+
+==========================  ==================  ===========  ======================================
+window                      resets stepped      slots        counted from
+==========================  ==================  ===========  ======================================
+configuration transfer      core, core and AHB  23 core      the end of an AHB reset released at a
+                                                cycles       fixed phase against core_clk
+configuration transfer      AHB                 12 hclk      the same
+                                                cycles
+readmission                 core, core and AHB  24 core      the lane clock edge at which the
+                                                cycles       lane's ready flag rises
+readmission                 AHB                 12 hclk      the same
+                                                cycles
+readmission and transfer    each lane's own     9 lane       the same, with the restarting AHB
+                                                cycles       reset ending 30 ns before
+==========================  ==================  ===========  ======================================
+
+The AHB reset that opens a transfer window restarts both register crossings. The hclk side sends
+the reset values at once, and the four writes that the testbench makes during that transfer
+follow it as one transfer of the new configuration. The core's snapshot request waits through the
+reset, so the status loop starts again when the reset ends. The reset ends at a fixed point of the
+16 ns pattern that core_clk and hclk repeat, so every step meets these transfers in the same
+cycles. A readmission window starts with the lane out of lock for 8 cycles, and its lock returns
+so that the ready flag rises one lane cycle before a marker column.
+
+We checked the slots once with a monitor of the RTL's handshake registers, outside the testbench,
+which sees only the ports. On the runs' seeds the first edge of the stepped reset falls:
+
+- for a core reset, on every core cycle from one before the configuration request reaches the
+  core's synchronizer to four after the hclk side sees the acknowledge fall (21 cycles after the
+  request), on every one of the 17 cycles of the status loop, and on every cycle from three before
+  the deskew sees the lane's ready flag to three after the core's first read pointer step (20
+  cycles after the flag),
+- for an AHB reset, on every hclk cycle from the edge that launches the request to three after
+  the hclk side sees the acknowledge fall, on every one of the 8 of the status loop, and on every
+  hclk cycle from one before the deskew sees the lane's ready flag to ten after,
+- for a lane reset, on every lane cycle from two before its ready flag rises to six after, which
+  takes in the marker, the first write, its Gray step and the read pointer's step back.
+
+Each step starts from the state that the case and the earlier steps leave. Before a transfer step
+the testbench writes a configuration that differs from the reset values in every field, and before
+a readmission step a random one. The subfields have random AWVs and start samples, the seed picks
+the lane of every core and AHB readmission step, and it shuffles the slots, so that every slot
+follows a different one in each run.
+
+Around every step the testbench checks:
+
+- the subfield after the step against the model, word for word. The model runs it with the
+  configuration that the interface document gives for that reset (Resets during a transfer): the
+  last value written after a core reset, the reset values after an AHB reset. The two differ in
+  every field, so a configuration taken in part changes the subfield. The exception is a mix of
+  ``FOLD`` or ``TRACK`` alone after a core reset, because a first update does not depend on them.
+  The AHB and lane steps, whose subfields fold into a valid history, cover those fields.
+- that the subfield's outputs come out, 14 lines after its last line or 46 with CIR words, or
+  the run fails as a hang.
+- the counters before the next step: SUBFIELDS since the last core reset, STROBE_DROPS,
+  REPORT_DROPS and REPORT_TRUNCS at 0, ALIGN_LOSSES with one loss for each lane that lost lock or
+  was reset while the deskew was aligned and one for the case's first marker, STATUS, and the four
+  configuration registers. A lane reset that the core sees more than 3 lane cycles and 15 core
+  cycles after the ready flag rose may meet the realignment, so one more loss is allowed there.
+- after every AHB reset, SUBFIELDS in each of the eight hclk cycles from the first one that takes
+  a transfer (the current snapshot, or 0 after core and AHB resets together), and the
+  configuration registers at their reset values.
+- that each step starts in its slot. The testbench fails itself if a step comes after its slot
+  time.
+
 Every checker was seen to fail once, on case files corrupted under ``build/tb/`` (one correction,
 one report word, a strobe line that cannot be met, a phase step in the single-path case, a wrong
 count in ``meta.hex``, a missing case) and on a scratch replay model of the block with injected
@@ -152,12 +238,45 @@ changed report word, ``rpt_valid`` during reset, a truncated report with a wrong
 truncation and a drop that the counters did not show, ``ahb_hreadyout`` low, an unmapped address
 that reads back, a narrow write that is taken, and a slow subfield rate).
 
+The checkers of the reset steps fail on the edited RTL below. ``make test-reset-checkers``
+(``mk/bench_checks.mk``) applies each sed script of ``tests/cases`` to a copy of one RTL file,
+builds the testbench on the copy under ``build/bench_checks`` and requires the run to stop with
+the failure in the table. The five builds and runs take about 100 s.
+
+=============================  ==============================  ===========  =========================================
+script                         edit                            run          first failure
+=============================  ==============================  ===========  =========================================
+``steps_partial_config.sed``   ``core_csr.sv``: the first      core_reset   correction 4 of the subfield after the
+                               transfer after a reset sets                  core reset in the readmission window,
+                               CTRL only                                    slot 14 (AWV 32: delay 0x6cb0 where
+                                                                            0x1188 is expected)
+``steps_stuck_deskew.sed``     ``deskew.sv``: rule 4 no        core_reset   no hang after the core reset in the
+                               longer discards start words                  readmission window, slot 4: the outputs
+                                                                            were still missing at line 3591
+``steps_losses_kept.sed``      ``core_ctrl.sv``: a core reset  core_reset   ALIGN_LOSSES before step 2 is 2, 0
+                               keeps ALIGN_LOSSES                           expected
+``steps_fold_kept.sed``        ``ahb_regs.sv``: an AHB reset   ahb_reset    FOLD after the AHB reset in the transfer
+                               keeps the set bits of FOLD                   window, slot 0, reads 0x7 where 0x3 is
+                                                                            expected
+``steps_status_late.sed``      ``ahb_regs.sv``: an AHB reset   ahb_reset    SUBFIELDS read 3 hclk cycles after the
+                               sets the status acknowledge                  AHB reset in the readmission window
+                                                                            reads 0 where 2 is expected
+=============================  ==============================  ===========  =========================================
+
+The first script is the fault that the configuration check is for: the core takes CTRL from the
+new configuration and SIGNS, FOLD and TRACK from the reset values. On every edit the run got
+through its own case and failed only in the steps.
+
 Results
 -------
 
 The runs below are on the RTL of ``rtl/files.f`` with the macro models, built with Verilator
-5.046. The whole set takes about 2 s on one core, build excluded. Every run also passes on seeds
-1 to 6.
+5.046. The whole set takes about 2.5 s on one core, build excluded, of which the four reset runs
+take 1.4 s (the best of three runs each, on a shared machine). Every run also passes on seeds 1
+to 6, and the four reset runs on seeds 13 and 14 too. We also built the testbench on the flattened
+synthesized netlist from the sign-off folder of run r08, an older netlist, with the options of the
+sign-off's gate simulation. There the four reset runs pass from registers at zero, at random and
+at all ones, in 0.8 to 2.5 s each.
 
 ============  ======  ======  ========================================================
 run           result  figure  note
@@ -169,10 +288,10 @@ backpressure  pass
 strobes       pass            one alignment loss after the overflow, realigned by line
                               1585 (next strobe on line 1656)
 lockloss      pass
-lane_reset    pass
-core_reset    pass
-ahb_reset     pass
-all_resets    pass
+lane_reset    pass            36 steps, 48 us simulated in 0.33 s
+core_reset    pass            47 steps, 58 us simulated in 0.38 s
+ahb_reset     pass            24 steps, 26 us simulated in 0.18 s
+all_resets    pass            47 steps, 55 us simulated in 0.50 s
 single_path   pass
 config        pass
 ============  ======  ======  ========================================================

@@ -44,7 +44,8 @@ The samples ``si`` and ``sq`` are integer arrays indexed by sample index since t
 sequence counter and the configuration. Its methods are ``write(address, data)``,
 ``process(si, sq, start, awv)``, which returns a ``SubfieldResult`` with the CIR, the history,
 the peak list, the slot results, the corrections and the report, ``abort(awv)`` for a subfield
-lost to an alignment loss, and ``core_reset()``.
+lost to an alignment loss, ``core_reset()``, and ``ahb_reset()``, which returns the configuration
+to its reset values.
 
 The model has no notion of cycles. Whether a strobe is accepted, and whether a subfield is
 aborted, is decided by the case (see the strobe flags below), and the model only processes the
@@ -63,7 +64,10 @@ A few points are open to more than one reading. The model takes these:
   in the list this never happens.
 - After a core reset the hclk side sends the configuration again, so the subfields that follow use
   the configuration of ``config.hex``. The cases leave at least 200 columns between a core reset
-  and the next subfield.
+  and the next subfield, apart from the reset step cases (below), which leave at least 30.
+- After an AHB reset the subfields that follow use the reset values, and every write made before
+  the reset is lost (interface document, Resets during a transfer). Whether a CLEAR written just
+  before an AHB reset applies is left free there, so no case writes CLEAR near an AHB reset.
 
 Self-test
 ---------
@@ -146,7 +150,9 @@ meta line    content
 2            lines in ``corr.hex``
 3            lines in ``report.hex``
 4            lines in ``config.hex``
-5            flags, bit 0: CIR words in reports
+5            flags, bit 0: CIR words in reports under ``config.hex``, bit 1: the
+             configuration changes ``CTRL.CIR`` between subfields, so each report's
+             header says whether it has CIR words
 6            lines in ``writes.hex`` (0 when the file is absent)
 7            0
 ===========  =============================================
@@ -184,11 +190,20 @@ flag   meaning
 2      a core reset comes before this subfield, in the gap before its ``send_line``, or
        during the subfield when flag 1 is also set. The model clears the history flags and
        the sequence counter there.
+3      an AHB reset comes before this subfield. The model returns the configuration to its
+       reset values there, after the writes that come before it.
+4      a reset step over a configuration transfer and the status loop comes before this
+       subfield (testbench document, Reset steps)
+5      a reset step over a lane's readmission comes before this subfield, with flag 4 too
+       for a lane reset, which steps over both windows at once
 =====  =================================================================================
 
 A core reset in a gap begins at least 4 lines after the previous subfield's last line (its start
 line plus 96) and ends at least 40 lines before the next ``send_line``. Every gap before a flag 2
-strobe is at least 200 lines long.
+strobe is at least 200 lines long. The strobe of a subfield after a reset step is sent 16 lines
+before its start line, to keep the step cases short. It goes at least 16 lines after a marker,
+because the deskew realigns within 10 lines of one, and 48 lines after it when a core reset meets
+the marker, because the deskew can then take up to about 35 lines.
 
 Mid-traffic writes
 ~~~~~~~~~~~~~~~~~~
@@ -200,7 +215,10 @@ lines before the next start line. The write then reaches the core well after the
 sample and well before the next one, whatever the lane skew, so the model applies it from the next
 subfield on, in the stimulus (block signs, pi/2-BPSK or plain BPSK) as in its own state. A write
 of ``CTRL`` with bit 2 set (CLEAR) clears every history flag at that next subfield. Writes are
-only given to cases whose runs make no AHB reset, because an AHB reset would undo them.
+only given to cases whose runs make no AHB reset, because an AHB reset would undo them. The
+writes of a reset step case are the exception. Each step makes the four writes that come before
+its subfield at the moment it needs them, often in a gap, and the model applies them before that
+subfield.
 
 Cases
 -----
@@ -248,7 +266,30 @@ case             columns  strobes  corrections  report words  covers
                                                               and a CLEAR (below)
 ``saturate``     1693     16       32           64            back-to-back subfields for the run
                                                               with lane clocks at four core periods
+``steps_core``   10376    49       98           2820          for ``core_reset``: two subfields,
+                                                              then 23 transfer and 24 readmission
+                                                              steps in a random order (flags 2
+                                                              with 4 or 5), each before a
+                                                              subfield on a random AWV
+``steps_ahb``    3474     26       52           104           for ``ahb_reset``: as
+                                                              ``steps_core`` with 12 and 12 steps
+                                                              and flag 3, the transfer steps
+                                                              inside the previous subfield
+``steps_both``   9066     49       98           196           for ``all_resets``: as
+                                                              ``steps_core`` with flags 2 and 3
+``steps_lane``   8670     38       76           2456          for ``lane_reset``: two subfields,
+                                                              then 36 lane reset steps (flags 4
+                                                              and 5), each with two markers in
+                                                              its gap
 ===============  =======  =======  ===========  ============  ===================================
+
+In the reset step cases every subfield after a transfer step runs with a configuration that
+differs from the reset values in every field (``CTRL.DEROT``, ``CTRL.CIR``, ``SIGNS``,
+``FOLD.SHIFT``, ``TRACK.KA``, ``TRACK.KB`` and ``TRACK.GATE``), unless an AHB reset returned it to
+them, and every readmission step writes a random configuration first. The AHB and lane cases use
+three AWVs only, so that most subfields fold into a valid history and depend on ``FOLD`` and
+``TRACK`` too. After a core reset every subfield is a first update, which depends on ``CTRL`` and
+``SIGNS`` only.
 
 The writes of ``config`` are made in these subfields (counted from 0):
 
