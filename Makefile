@@ -216,6 +216,7 @@ clean-flow:
 FORCE:
 
 include mk/checks.mk
+include mk/bench_checks.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -272,7 +273,7 @@ release:
 	$(SIGNOFF) -D flow=$(FLOW_DIR) --release -j 8 --out $(SIGNOFF_DIR)/release
 
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function flow-ci early
+CI_STEPS := model-check latency function test-reset-checkers flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
