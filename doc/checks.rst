@@ -4,7 +4,7 @@ Tumen-BTP own checks
 The sign-off command judges timing, layout, crossings and the bench, but a few targets of the
 specification are outside its reach: the Gray pointer buses, the clock trees against their own
 limits, the SLVT share and starting utilization, the scan chains and the four-state behaviour of
-the RTL after reset. We measure these with our own scripts. Each one prints its figures and a
+the RTL after reset, and the outline and pin sides of the hand-off LEF. We measure these with our own scripts. Each one prints its figures and a
 verdict, writes them to ``build/checks/<name>.txt`` and exits non-zero on a miss. A missing file,
 an empty report or a line that a script can't read also fails it, never passes it.
 
@@ -20,9 +20,13 @@ make target    measures                                     limit               
 ``scan-shift`` a pattern through every scan chain of the    no mismatch                      scripts/scan_shift.py
                stitched netlist
 ``four-state`` control outputs after reset, RTL in Icarus   never X or Z                     scripts/four_state.sh
+``lef``        size and pins of the hand-off LEF against    the die, 3:2 (1.497 to 1.503),   scripts/check_lef.py
+               the final DEF                                41,403 um2, each port a pin on
+                                                            its floorplan side, M4 or M5
 =============  ===========================================  ===============================  ==================
 
-``make own-checks`` runs all five and lists the ones that failed. ``make test-own-checks`` runs
+``make own-checks`` runs all six and lists the ones that failed, and ``make signoff`` runs it on
+the database that the sign-off command has just judged. ``make test-own-checks`` runs
 every check on its bad input in ``tests/cases/`` and fails if any check passes it. The timing
 checks need OpenROAD and take about a minute each, the scan shift about two minutes in Icarus, and
 the four-state runs a few seconds.

@@ -39,8 +39,8 @@ R10  ungated macro clock pins beside gated registers give 133 to  medium    ever
      330 ps of skew
 R11  eight banks of 16.72 um take 134 um, more than half the      medium    rows span the eastern 170 um with 8 um channels    floorplan script's own checks;               pass
      core                                                                                                                      ``check_floorplan``
-R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count of the first routed runs   pass
-     to 9,800 buffers                                                       the channels
+R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count of a routed run, under     open
+     to 9,800 buffers                                                       the channels, 4 ps hold margin after the tree      3,000
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
 Second review
@@ -62,5 +62,7 @@ S4   a report truncated after 63 CIR words has the normal length  medium    ever
 
 State is the result of the test or run at the commit named in the README. For R10 the routed r08
 database has 64.7 ps of skew on core_clk at SS, with every macro clock pin behind its gate. For R12
-the routed runs needed 9,644 hold buffers in all (runs r07 and r08), most of them on the Golay
-delay lines rather than at the macros, and HB delay cells were allowed.
+the routed runs r07 and r08 needed 9,644 hold buffers in all, most of them on the Golay delay
+lines rather than at the macros. That count was the cost of a 20 ps margin after the tree rather
+than of real misses (runs/r11_hold_cause.rst), and R12 stays open until a routed run with the small
+margin shows its count.

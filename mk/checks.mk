@@ -1,7 +1,7 @@
-# Own checks: Gray buses, clock trees, cell mix, scan shift and four-state simulations
+# Own checks: Gray buses, clock trees, cell mix, scan shift and four-state simulations, hand-off LEF
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := gray clock-tree slvt scan-shift four-state
+OWN_CHECKS := gray clock-tree slvt scan-shift four-state lef
 # OpenSTA warns once per macro view that both corners read
 sta_noise := grep -v STA-1140
 
@@ -50,6 +50,13 @@ scan-shift: $(filter $(CHECKS_DIR)/scan/stitched.v,$(SCAN_NETLIST))
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan 2>&1 | \
 	  tee $(CHECKS_DIR)/scan-shift.txt
 
+# the hand-off LEF against the final DEF: 3:2 outline, every port a pin on its floorplan side
+LEF ?= $(FLOW_DIR)/handoff/$(DESIGN).lef
+LEF_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+lef:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; python3 scripts/check_lef.py --lef $(LEF) --def $(LEF_DEF) 2>&1 | tee $(CHECKS_DIR)/lef.txt
+
 four-state:
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; FILELIST=$(FILELIST) scripts/four_state.sh 2>&1 | tee $(CHECKS_DIR)/four-state.txt
@@ -74,6 +81,8 @@ test-own-checks:
 	@$(call expect_fail,DB=$(CASES_DIR)/slvt.odb START_DB=$(CASES_DIR)/slvt.odb $(OPENROAD) scripts/cell_mix.tcl,slvt)
 	@$(call expect_fail,python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_broken_chain/netlist.v \
 	  --chains tests/cases/scan_shift_broken_chain/scan_chains.txt --out $(CASES_DIR)/scan,scan-shift)
+	@sed -f tests/cases/lef_pin_moved.sed $(LEF) > $(CASES_DIR)/lef_pin_moved.lef
+	@$(call expect_fail,python3 scripts/check_lef.py --lef $(CASES_DIR)/lef_pin_moved.lef --def $(LEF_DEF),lef)
 	@rm -rf $(CASES_DIR)/rtl && cp -r rtl $(CASES_DIR)/rtl
 	@sed -f tests/cases/four_state_unreset_valid.sed rtl/report.sv > $(CASES_DIR)/rtl/report.sv
 	@sed 's|^rtl/|$(CASES_DIR)/rtl/|' $(FILELIST) > $(CASES_DIR)/files.f
