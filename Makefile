@@ -123,23 +123,12 @@ $(FLOW_DIR)/12_global_route.odb: $(call stamp,$(FLOW_DIR)/11_shift_hold.odb flow
 $(FLOW_DIR)/13_detail_route.odb: $(call stamp,$(FLOW_DIR)/12_global_route.odb flow/route_detail.tcl $(flow_common))
 	$(call stage,route_detail,$(OPENROAD))
 
-# ECO on the routed database, func mode first, then shift: each round extracts the routed
-# wires, repairs what misses in that mode at both corners and routes the touched nets again.
-define eco_round
+# ECO on the routed database: each mode at SS and FF on the extracted wires, then one
+# incremental routing of every net that the repairs touched
+$(FLOW_DIR)/14_eco.odb: $(call stamp,$(FLOW_DIR)/13_detail_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(flow_common) $(func_sdc) $(shift_sdc))
 	@mkdir -p $(FLOW_DIR)/logs
-	@echo "eco $(1): log in $(FLOW_DIR)/logs/eco_$(1).log"
-	@STAGE_DIR=$(FLOW_DIR) ECO_IN=$(2) SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) flow/extract.tcl \
-	  > $(FLOW_DIR)/logs/extract_$(1).log 2>&1 || { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/extract_$(1).log | tail -n 20; exit 1; }
-	@STAGE_DIR=$(FLOW_DIR) MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) flow/eco.tcl \
-	  > $(FLOW_DIR)/logs/eco_$(1).log 2>&1 || { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/eco_$(1).log | tail -n 20; exit 1; }
-	@grep -E '^eco $(1)' $(FLOW_DIR)/logs/eco_$(1).log
-endef
-
-$(FLOW_DIR)/14_eco_func.odb: $(call stamp,$(FLOW_DIR)/13_detail_route.odb flow/eco.tcl flow/extract.tcl $(flow_common) $(func_sdc))
-	$(call eco_round,func,13_detail_route.odb,14_eco_func.odb)
-
-$(FLOW_DIR)/14_eco.odb: $(call stamp,$(FLOW_DIR)/14_eco_func.odb flow/eco.tcl flow/extract.tcl $(flow_common) $(shift_sdc))
-	$(call eco_round,shift,14_eco_func.odb,14_eco.odb)
+	@echo "eco: logs in $(FLOW_DIR)/logs/eco_*.log"
+	@STAGE_DIR=$(FLOW_DIR) flow/eco.sh
 
 $(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/14_eco.odb flow/final.tcl $(flow_common) $(func_sdc))
 	$(call stage,final,$(OPENROAD))
