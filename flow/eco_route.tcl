@@ -46,10 +46,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.
 global_connect
 check_supplies
 
+# tee takes the command as one word and substitutes nothing in it
 set failed [catch {
-  tee -file $stage_dir/eco_route_drt.log {
-    detailed_route -output_drc $stage_dir/route_drc_eco.rpt -verbose 1
-  }
+  tee -file $stage_dir/eco_route_drt.log "detailed_route -output_drc $stage_dir/route_drc_eco.rpt -verbose 1"
 } message]
 if {$failed} {
   set file [open $stage_dir/eco_route_drt.log]
