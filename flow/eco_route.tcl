@@ -25,19 +25,30 @@ if {![llength $names]} {
   exit
 }
 
-# The global router's incremental mode sees only changes made inside it, so each net is
-# taken off one of its pins and put back after its wires are gone.
+# The global router's incremental mode sees only changes made inside it, and it skips a net
+# whose pins stand where it last routed them. A net that the rounds created has no route yet,
+# so it is created again here, as repair does for a new buffer; otherwise those nets stayed
+# open. Every other touched net is taken off one of its pins and put back after its wires are
+# gone.
 global_route -start_incremental
 set routed 0
 foreach name [lsort -unique $names] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } elseif {![llength [$net getBTerms]]} {
+    set iterms [$net getITerms]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms { $iterm connect $net }
   }
   incr routed
 }
@@ -64,4 +75,13 @@ if {$failed} {
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 if {$violations} { fail "$violations routing violations after the ECO, see route_drc_eco.rpt" }
+
+# every touched net with two pins or more carries wires again
+set open {}
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open $name }
+}
+if {[llength $open]} { fail "[llength $open] touched nets left unrouted: [lrange $open 0 9]" }
 save_checkpoint $::env(ECO_OUT)
