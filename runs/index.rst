@@ -8,23 +8,27 @@ routing once the block is routed. Every figure through a macro rests on its typi
 is an estimate. Area is standard-cell area without macros, taps and fill. Runs that decided
 something have a record below the table.
 
-===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
-run  NUM_PATHS  stage      setup WNS  TNS  hold   overflow  DRC  cell area (um2)  record
-===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
-r01  2, 3, 4    synthesis  n/a        n/a  n/a    n/a       n/a  6,969 / 7,711 /  ``r01_trial_synthesis``
+===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
+run  NUM_PATHS  stage      setup WNS  TNS  hold   overflow  DRC  cell area (um2)  placed  hold    record
+                                                                                  cells   buffers
+===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
+r01  2, 3, 4    synthesis  n/a        n/a  n/a    n/a       n/a  6,969 / 7,711 /  n/a     n/a     ``r01_trial_synthesis``
                                                                  8,622
-r02  3          placement  +11.6      0    +10.2  n/a       n/a  8,586            ``r02_first_placement``
-r03  2          placement  +12.1      0    +10.5  n/a       n/a  8,044            ``r02_first_placement``
-r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800            ``r04_clock_tree``
-r05  2          routed     +22.0      0    -13.0  0         0    8,830            ``r05_first_route``
-r07  2          signed     +6.5       0    -147.8 0         0    10,083           ``r07_signoff_database``
-r08  2          signed     +4.1       0    +0.4   0         0    9,518            ``r08_shift_hold``
-r10  2          signed     +28.3      0    -0.8   0         0    9,531            ``r10_slew_margin``
-===  =========  =========  =========  ===  =====  ========  ===  ===============  =======================
+r02  3          placement  +11.6      0    +10.2  n/a       n/a  8,586            n/a     n/a     ``r02_first_placement``
+r03  2          placement  +12.1      0    +10.5  n/a       n/a  8,044            n/a     n/a     ``r02_first_placement``
+r04  2          tree       +4.8       0    +0.7   n/a       n/a  8,800            n/a     n/a     ``r04_clock_tree``
+r05  2          routed     +22.0      0    -13.0  0         0    8,830            n/a     n/a     ``r05_first_route``
+r07  2          signed     +6.5       0    -147.8 0         0    10,083           n/a     9,644   ``r07_signoff_database``
+r08  2          signed     +4.1       0    +0.4   0         0    9,518            n/a     9,644   ``r08_shift_hold``
+r10  2          signed     +28.3      0    -0.8   0         0    9,531            69,681  9,666   ``r10_slew_margin``
+r12  2          signed     +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r12_hold_eco``
+===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
-router's violation count. r05 was not taken to sign-off. The figures of r07, r08 and r10 are
-sign-off's own, over both modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
+router's violation count. Placed cells are sign-off's count of standard cells in the final
+database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
+buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
+r07, r08, r10 and r12 are sign-off's own, over both modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
@@ -40,3 +44,6 @@ Records:
 - ``r09_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes
 - ``r10_slew_margin.rst``: the database that ``make signoff`` built and judged, with every slew
   within its limit
+- ``r11_hold_cause.rst``: where the hold buffers came from, and the cause of r10's shift-mode miss
+- ``r12_hold_eco.rst``: the small hold margin, the 3:2 die and the ECO stage, and 13 nets that
+  the ECO's routing left open
