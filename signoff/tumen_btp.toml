@@ -20,6 +20,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# hand-off views, committed in views/ and built again by make handoff
+[[rebuilt]]
+committed = "views/tumen_btp.lef"
+built = "$flow/handoff/tumen_btp.lef"
+
+[[rebuilt]]
+committed = "views/tumen_btp_ss.lib"
+built = "$flow/handoff/tumen_btp_ss.lib"
+
+[[rebuilt]]
+committed = "views/tumen_btp_ff.lib"
+built = "$flow/handoff/tumen_btp_ff.lib"
+
 # macros of the kit, with our own behavioural models
 [[macro]]
 name = "fakeram_256x64"
