@@ -39,7 +39,7 @@ R10  ungated macro clock pins beside gated registers give 133 to  medium    ever
      330 ps of skew
 R11  eight banks of 16.72 um take 134 um, more than half the      medium    rows span the eastern 170 um with 8 um channels    floorplan script's own checks;               pass
      core                                                                                                                      ``check_floorplan``
-R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count of a routed run, under     open
+R12  63 ps of hold at about 1,950 macro inputs could need 8,000   low       R10, tied write masks, HB delay cells, room in     hold-buffer count of a routed run, under     pass
      to 9,800 buffers                                                       the channels, 4 ps hold margin after the tree      3,000
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
@@ -64,5 +64,5 @@ State is the result of the test or run at the commit named in the README. For R1
 database has 64.7 ps of skew on core_clk at SS, with every macro clock pin behind its gate. For R12
 the routed runs r07 and r08 needed 9,644 hold buffers in all, most of them on the Golay delay
 lines rather than at the macros. That count was the cost of a 20 ps margin after the tree rather
-than of real misses (runs/r11_hold_cause.rst), and R12 stays open until a routed run with the small
-margin shows its count.
+than of real misses (runs/r11_hold_cause.rst). With a 4 ps margin after the tree and the last
+misses repaired on the routed wires, runs r12 and r13 needed 2,558 (runs/r12_hold_eco.rst).
