@@ -22,13 +22,15 @@ r07  2          signed     +6.5       0    -147.8 0         0    10,083         
 r08  2          signed     +4.1       0    +0.4   0         0    9,518            n/a     9,644   ``r08_shift_hold``
 r10  2          signed     +28.3      0    -0.8   0         0    9,531            69,681  9,666   ``r10_slew_margin``
 r12  2          signed     +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r12_hold_eco``
+r13  2          released   +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r13_release``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
 router's violation count. Placed cells are sign-off's count of standard cells in the final
 database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
 buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
-r07, r08, r10 and r12 are sign-off's own, over both modes. r07's hold figure is mode ``shift`` (mode ``func`` has +6.8 ps at FF).
+r07, r08, r10, r12 and r13 are sign-off's own, over both modes. r07's hold figure is mode
+``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
@@ -47,3 +49,4 @@ Records:
 - ``r11_hold_cause.rst``: where the hold buffers came from, and the cause of r10's shift-mode miss
 - ``r12_hold_eco.rst``: the small hold margin, the 3:2 die and the ECO stage, and 13 nets that
   the ECO's routing left open
+- ``r13_release.rst``: release 1.0, built in a clean clone, SIGNOFF PASS and the release bars
