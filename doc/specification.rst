@@ -415,8 +415,8 @@ Size
 ----
 
 The number of tracked paths per AWV, ``NUM_PATHS``, sets most of the tracker, the peak list and the
-report. The plan asked for 3 and accepts 2 to 4, whichever comes nearest to 50,000 placed
-instances. The first synthesis of the full RTL (flat Yosys, LVT, before scan and placement) gave:
+report. The plan asked for 3 and accepts 2 to 4. The first synthesis of the full RTL (flat Yosys,
+LVT, before scan and placement) gave:
 
 ===========  ===========  ==================
 NUM_PATHS    cells        cell area (um2)
@@ -426,9 +426,25 @@ NUM_PATHS    cells        cell area (um2)
 4            71,102       8,622
 ===========  ===========  ==================
 
-Placement adds taps, buffers and the clock tree on top of these, so the block is built with
-``NUM_PATHS = 2``, the default of ``tumen_btp``. The cell areas exclude the 12,810 um2 of macros.
-The latency unit testbench measures 27, 29 and 31 cycles for 2, 3 and 4 paths.
+The block is built with ``NUM_PATHS = 2``, the smallest accepted value and the default of
+``tumen_btp``. The cell areas exclude the 12,810 um2 of macros. The latency unit testbench measures
+27, 29 and 31 cycles for 2, 3 and 4 paths.
+
+The planned size is therefore 62,361 placed standard cells, plus 6,192 tap cells and the 23
+macros (run r13, release 1.0). The early figure of about 50,000 placed instances was low for two
+reasons. The design holds 10,355 registers, and the ASAP7 flip-flops have only an inverted output,
+so synthesis adds an inverter behind nearly every one of them (10,216 inverters in r13's netlist).
+Placement then adds 5,641 cells to the 56,720 of synthesis:
+
+=====================  ======
+cells added in layout  count
+=====================  ======
+hold buffers           2,558
+clock-tree buffers     1,235
+repair buffers         1,173
+port buffers           348
+tie cells              327
+=====================  ======
 
 Throughput
 ----------
