@@ -174,10 +174,12 @@ to them are ignored. Bits not listed read 0.
 =======  =================  ====  =================================================================
 address  name               type  fields (reset value)
 =======  =================  ====  =================================================================
-0x000    ``ID``             RO    [31:16] ``16'h5442``, [15:8] 1 (version), [2:0] NUM_PATHS
+0x000    ``ID``             RO    [31:16] ``16'h5442``, [15:8] release (1 in release 1.0, 2 in
+                                  release 1.1), [2:0] NUM_PATHS
 0x004    ``CTRL``           RW    [0] DEROT, derotation on (1); [1] CIR, CIR words in reports (0);
                                   [2] CLEAR, write 1 to clear every AWV's history at the next
-                                  subfield start, reads 0
+                                  subfield start, reads 0; [3] CNTCLR, write 1 to clear the five
+                                  counters (release 1.1), reads 0
 0x008    ``SIGNS``          RW    [4:1] sign of blocks 1 to 4, 1 when the block is sent negated (0)
 0x00C    ``FOLD``           RW    [2:0] SHIFT, history weight k (3)
 0x010    ``TRACK``          RW    [2:0] KA (2); [6:4] KB (4); [11:8] GATE, in taps (2)
@@ -191,7 +193,8 @@ address  name               type  fields (reset value)
 0x114    ``ALIGN_LOSSES``   RO    [15:0] alignment losses
 =======  =================  ====  =================================================================
 
-The counters saturate at 0xFFFF and are cleared by the core reset only.
+The counters saturate at 0xFFFF. The core reset clears them, and from release 1.1 so does
+``CTRL.CNTCLR`` (see below). Release 1.0 ignores bit 3 of a ``CTRL`` write.
 
 The hclk side holds the master copy of the configuration (``CTRL``, ``SIGNS``, ``FOLD``,
 ``TRACK``) and sends it whole to the core after every write to one of these registers, after the
@@ -204,6 +207,40 @@ The status registers (0x100 to 0x114) show the last snapshot that the core sent,
 snapshot as soon as the previous one has been taken, so a value is at most about 30 ns old while
 the core runs. During a core reset the counters keep the last snapshot.
 
+Clearing the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, software can clear the five counters without a core reset, so that it can
+measure over an interval. A ``CTRL`` write with bit 3 set requests the clear. Like ``CTRL.CLEAR``,
+the request travels to the core as a toggle inside the configuration transfer, and the first
+transfer that the core takes after either reset only resynchronizes the toggle. The hclk side flips
+its toggle one cycle after the write, and the write also starts a new transfer. Two rules keep
+every write from being lost.
+
+- A flip that has not yet left in a transfer absorbs later ``CNTCLR`` writes, so that two writes
+  never flip the toggle back before the core sees it. Such writes are served by that flip, whose
+  clear comes after all of them.
+- While the next transfer will be one that the core only resynchronizes on (after an AHB reset,
+  and from the moment the hclk side sees a core reset until the first transfer after it), the flip
+  waits, and it is made as soon as that transfer has left.
+
+The core takes a transfer whose toggle differs from the last one it took and, in the next core
+cycle (the clear cycle), every counter loads the events of that cycle in place of its old value
+plus those events. An event that falls in the clear cycle therefore counts after the clear (the
+counter reads 1, and ``STROBE_DROPS`` 2 when a dropped and a discarded strobe meet), and every
+event is counted exactly once, before or after the clear. ``STROBE_DROPS`` and ``ALIGN_LOSSES``
+count one core cycle after their events, so for them the event is the one of the cycle before.
+A counter that had saturated starts again from 0 and saturates at 0xFFFF once more.
+
+The clear takes effect at most 31 ns after the end of the write's data phase. A transfer may have
+left with the old toggle just before the flip, so the clear waits for that transfer and one more.
+After the clear, the snapshot in flight still carries the old counts and the next one carries the
+new. A status read whose address phase begins 40 hclk cycles (80 ns) or more after the end of the
+``CNTCLR`` write's data phase therefore returns the counts since the clear. The worst case, with
+every synchronizer taking three edges of its clock and every phase at its full length, is 62 ns.
+An earlier read returns either the old or the new value of each counter, and counters read at
+different times may come from different snapshots.
+
 Where requests meet
 -------------------
 
@@ -214,6 +251,15 @@ Where requests meet
   start until the next start.
 - AHB read against the status snapshot: a read returns either the previous or the new snapshot,
   never a mix, because the hclk side loads the snapshot registers in one cycle.
+- ``CNTCLR`` against the configuration transfer: the toggle flips in the master copy one cycle
+  after the write. A transfer in progress carries the toggle of its launch, and a new transfer
+  follows with the flipped toggle, so the core clears once for the flip. Further ``CNTCLR`` writes
+  before that transfer leaves are served by the same clear.
+- ``CNTCLR`` against the status snapshot: the snapshot in flight carries the counts of its launch,
+  from before or after the clear, and the next snapshot carries the counts since the clear.
+- ``CNTCLR`` against a counted event: the event counts before the clear if it falls before the
+  clear cycle, and after it if it falls in the clear cycle or later. It is never counted twice or
+  lost.
 - Strobe against a subfield in progress: the outcome follows the rules of the specification
   (Subfields and strobes). Two strobes in consecutive cycles: the first becomes pending and the
   second is dropped.
@@ -305,4 +351,32 @@ lane reset, configuration or status   None on either transfer.
 A CLEAR written shortly before an AHB reset applies at the next subfield start if the core took
 it before the reset, and is lost otherwise, so the order is free there. A CLEAR that is still on
 its way to the core when a core reset acts is lost, which changes nothing because the reset
-clears every history flag itself.
+clears every history flag itself. Two CLEAR writes inside one transfer time flip the toggle twice
+and cancel, so software leaves 40 hclk cycles between CLEAR writes (release 1.0 and 1.1 alike).
+
+``CNTCLR`` meets the resets as follows (release 1.1).
+
+====================================  ===========================================================
+reset, and the ``CNTCLR`` it meets     outcome
+====================================  ===========================================================
+core reset, write before the reset    If the core took the flip before the reset, the counters
+                                      were cleared and the reset clears them again. Otherwise the
+                                      core takes it after the reset as its resynchronizing
+                                      transfer and does not clear, which changes nothing because
+                                      the reset has cleared the counters after the write.
+core reset, write during the reset    The flip waits until the first transfer after the reset
+                                      has left and is then sent, so the counters are cleared once
+                                      shortly after the reset ends (at most 31 ns after that
+                                      transfer's launch). A write in the first three hclk cycles
+                                      of the reset, before the hclk side sees it, may instead be
+                                      taken as the resynchronizing transfer, as in the row above.
+core reset, write after the reset     The flip waits for the first transfer after the reset, as
+                                      above, and then clears the counters once.
+AHB reset, write before the reset     The counters are cleared if the core took the flip before
+                                      the reset, and not otherwise, so the order is free there.
+                                      The AHB reset itself never clears the counters.
+AHB reset, write during the reset     Ignored, like every transfer during the reset.
+AHB reset, write after the reset      The flip waits until the resynchronizing transfer has left
+                                      and then clears the counters once.
+lane reset                            None.
+====================================  ===========================================================
