@@ -35,13 +35,14 @@ flow_common := flow/settings.tcl flow/common.tcl
 func_sdc := constraints/func.sdc constraints/common.sdc
 shift_sdc := constraints/shift.sdc constraints/common.sdc
 
-# run a stage script with its log in build/tumen_btp/logs
-define stage
-	@mkdir -p $(FLOW_DIR)/logs
-	@echo "$(1): log in $(FLOW_DIR)/logs/$(1).log"
-	@STAGE_DIR=$(FLOW_DIR) $(2) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || \
-	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/$(1).log | tail -n 20; exit 1; }
+# run a stage script with its log in the build folder's logs
+define stage_in
+	@mkdir -p $(1)/logs
+	@echo "$(2): log in $(1)/logs/$(2).log"
+	@STAGE_DIR=$(1) $(3) flow/$(2).tcl > $(1)/logs/$(2).log 2>&1 || \
+	  { grep -E 'FAIL|ERROR|Error' $(1)/logs/$(2).log | tail -n 20; exit 1; }
 endef
+stage = $(call stage_in,$(FLOW_DIR),$(1),$(2))
 
 .PHONY: flow synth floorplan pdn scan place_global place_detail repair report stitch cts shift_hold route_global route_detail eco final gds handoff flow-ci check-sdc check-floorplan test-check-floorplan clean-flow
 flow: report gds
@@ -137,18 +138,22 @@ $(FLOW_DIR)/final/$(DESIGN).odb: $(call stamp,$(FLOW_DIR)/14_eco.odb flow/final.
 # GDS from the final DEF: cells streamed from the kit's GDS, macros left as black boxes
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-$(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final/$(DESIGN).odb
-	@mkdir -p $(FLOW_DIR)/logs
+define write_gds
+	@mkdir -p $(1)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_DIR)/final/klayout.lyt --reference-dir $(FLOW_DIR)/final \
+	  --output $(1)/final/klayout.lyt --reference-dir $(1)/final \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(FLOW_DIR)/final/$(DESIGN).def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { grep -E 'ERROR|rror' $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@grep -E 'WARNING|ERROR' $(FLOW_DIR)/logs/gds.log || true
+	  -rd in_def=$(1)/final/$(DESIGN).def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(1)/final/$(DESIGN).gds -rd tech_file=$(1)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 || { grep -E 'ERROR|rror' $(1)/logs/gds.log; exit 1; }
+	@grep -E 'WARNING|ERROR' $(1)/logs/gds.log || true
+endef
+
+$(FLOW_DIR)/final/$(DESIGN).gds: $(FLOW_DIR)/final/$(DESIGN).odb
+	$(call write_gds,$(FLOW_DIR))
 
 # hand-off views, one session for each corner and each mode
 HANDOFF_DIR := $(FLOW_DIR)/handoff
@@ -156,12 +161,13 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss
 handoff: $(HANDOFF)
 	@ls -l $(HANDOFF_DIR)
 
-define view
-	@mkdir -p $(FLOW_DIR)/logs
-	@echo "views $(1): log in $(FLOW_DIR)/logs/views_$(1).log"
-	@STAGE_DIR=$(FLOW_DIR) VIEW=$(1) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 || \
-	  { grep -E 'FAIL|ERROR|Error' $(FLOW_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
+define view_in
+	@mkdir -p $(1)/logs
+	@echo "views $(2): log in $(1)/logs/views_$(2).log"
+	@STAGE_DIR=$(1) VIEW=$(2) $(OPENROAD) flow/views.tcl > $(1)/logs/views_$(2).log 2>&1 || \
+	  { grep -E 'FAIL|ERROR|Error' $(1)/logs/views_$(2).log | tail -n 20; exit 1; }
 endef
+view = $(call view_in,$(FLOW_DIR),$(1))
 
 $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN)%: $(FLOW_DIR)/final/$(DESIGN)%
 	@mkdir -p $(@D)
@@ -206,6 +212,8 @@ FORCE:
 
 include mk/checks.mk
 include mk/bench_checks.mk
+include mk/eco1.mk
+include mk/eco1_bench_checks.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -218,7 +226,7 @@ LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv 
   rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
   macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: model-check bench latency function early signoff release ci
+.PHONY: model-check bench latency function early signoff release release-eco1 ci
 
 # reference model self-test and the case files against a fresh generation
 model-check:
@@ -247,22 +255,31 @@ function:
 early: $(FLOW_DIR)/5_global_place.odb
 	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
 
-# The whole flow to GDS and the hand-off views, every sign-off check in both modes, then the
-# own checks on the same database. In a clean checkout it rebuilds everything from the RTL,
-# which takes hours. It fails when sign-off or any own check fails.
+# Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
+# and the own checks on that database; then the 1.1 ECO on that database, its own sign-off and
+# the own checks on the ECO database. In a clean checkout this takes hours. It fails when any
+# sign-off or own check fails, and always goes on to the end so that every verdict is seen.
 signoff: gds handoff
 	@set -o pipefail; mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN) | tee $(SIGNOFF_DIR)/$(DESIGN).log || status=1; \
 	STAGE_DIR=$(FLOW_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) || status=1; \
-	echo "== make signoff"; tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
+	$(MAKE) --no-print-directory eco1-gds eco1-handoff || status=1; \
+	$(ECO_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	echo "== make signoff"; \
+	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
+	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log; tail -n 1 $(ECO_CHECKS_DIR)/own-checks.txt; \
 	exit $$status
 
 # the release bars, on what make signoff built
 release:
 	$(SIGNOFF) -D flow=$(FLOW_DIR) --release -j 8 --out $(SIGNOFF_DIR)/release
 
+release-eco1:
+	$(ECO_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO_NAME)
+
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function test-reset-checkers flow-ci early
+CI_STEPS := model-check latency function eco1-function test-reset-checkers test-eco1-checkers flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

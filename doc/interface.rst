@@ -241,6 +241,12 @@ every synchronizer taking three edges of its clock and every phase at its full l
 An earlier read returns either the old or the new value of each counter, and counters read at
 different times may come from different snapshots.
 
+A flip that waits for the first transfer after a core reset is made once that transfer has left.
+The hclk side sees the end of the reset within three hclk cycles and launches that transfer in the
+next one (10 ns), the transfer's four phases take at most 24 ns, and the next launch and take
+another 6 ns, so such a clear comes at most 42 ns after the reset ends. The tables below round this
+to 50 ns.
+
 Where requests meet
 -------------------
 
@@ -360,16 +366,19 @@ and cancel, so software leaves 40 hclk cycles between CLEAR writes (release 1.0 
 reset, and the ``CNTCLR`` it meets     outcome
 ====================================  ===========================================================
 core reset, write before the reset    If the core took the flip before the reset, the counters
-                                      were cleared and the reset clears them again. Otherwise the
-                                      core takes it after the reset as its resynchronizing
-                                      transfer and does not clear, which changes nothing because
-                                      the reset has cleared the counters after the write.
+                                      were cleared and the reset clears them again. Otherwise
+                                      the first transfer that the core takes after the reset
+                                      only resynchronizes. When that transfer carries the flip,
+                                      nothing more is cleared, which changes nothing because the
+                                      reset has cleared the counters after the write. When it is
+                                      the write's own transfer with the old toggle, the next one
+                                      carries the flip and clears the counters once, within
+                                      50 ns after the reset ends.
 core reset, write during the reset    The flip waits until the first transfer after the reset
                                       has left and is then sent, so the counters are cleared once
-                                      shortly after the reset ends (at most 31 ns after that
-                                      transfer's launch). A write in the first three hclk cycles
-                                      of the reset, before the hclk side sees it, may instead be
-                                      taken as the resynchronizing transfer, as in the row above.
+                                      within 50 ns after the reset ends. A write in the first
+                                      three hclk cycles of the reset, before the hclk side sees
+                                      it, may instead end as in the row above.
 core reset, write after the reset     The flip waits for the first transfer after the reset, as
                                       above, and then clears the counters once.
 AHB reset, write before the reset     The counters are cleared if the core took the flip before

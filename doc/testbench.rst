@@ -61,7 +61,8 @@ truncation and drop    back-pressure run only: a truncated report is a prefix of
                        dropped report is a whole report missing, found by its header
 reset quiet            ``tmg_corr_valid`` and ``rpt_valid`` are low while the core reset acts
 AHB                    ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle
-registers after reset  ID, reset values, STATUS 0 and counters 0; unmapped addresses read 0
+registers after reset  ID (release field 1, or 2 in release 1.1), reset values, STATUS 0 and
+                       counters 0; unmapped addresses read 0
                        and ignore writes; writes with ``ahb_hsize`` other than 2 and writes to
                        read-only registers are ignored; unused bits read 0 and CLEAR reads 0
 configuration          every register written from ``config.hex`` reads back, and random reads
@@ -81,6 +82,10 @@ lane overflow          ``strobes`` run only: 300 core cycles after the slow stre
                        reads 0x3FE (aligned, every lane ready, every overflow flag set) and
                        ALIGN_LOSSES has grown by 1 to 20; the subfields after the stretch
                        must still match the model
+counters after a       release 1.1: every read of a counter after a ``CNTCLR`` write lies in
+clear                  the range that the event log gives (Counter clear, below)
+loss and discard       release 1.1: an alignment loss and the pending strobe that it discards
+                       fall on the same side of a clear
 =====================  =======================================================================
 
 The expected counters come from the run itself. SUBFIELDS is the number of reports since the
@@ -267,6 +272,136 @@ The first script is the fault that the configuration check is for: the core take
 new configuration and SIGNS, FOLD and TRACK from the reset values. On every edit the run got
 through its own case and failed only in the steps.
 
+Counter clear (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.CNTCLR``. The ports cannot show the core cycle in which a clear acts,
+since the synchronizers set its phase, so the testbench judges every counter read by a range.
+It logs each counted event with the earliest and latest time at which it can be counted, as the
+ports show it, and each zeroing point with the earliest and latest time at which it can act:
+
+=================  ==========================================================================
+event or point     window
+=================  ==========================================================================
+subfield complete  from the moment every lane has driven the line of sample 767 (start line +
+                   95), 150 ns long
+strobe dropped     from the falling edge that drives it, four core cycles long (registered,
+                   checked, counted)
+report expired     from the moment every lane has driven start line + 15 of the subfield after
+                   next, up to 150 ns after start line + 16, or from the report's own
+                   subfield to the moment the testbench saw the outcome
+alignment loss     from the lock or reset edge of the lane, 150 ns long; the lane overflow
+                   counts as many as the run reads back, over the whole stretch
+CNTCLR write       from the address phase to 31 ns after the data phase
+write around a     no earlier than 8 ns and no later than 100 ns after a core reset ends, and
+reset              no later than 100 ns after an AHB reset ends, as the resets table of the
+                   interface document gives it; a write whose clear may still be on its way
+                   when a core reset begins may also clear once in that window after it
+core reset         from the port's fall to three core cycles after its rise
+=================  ==========================================================================
+
+A read at time t shows a snapshot taken between t - 43 ns and t. Its lower bound counts the
+events that are certainly after the last zeroing point that is certainly done by then, and
+certainly before the snapshot, and its upper bound counts those that may be. A write that the
+interface document lets act or not (just before an AHB reset, in the first three hclk cycles of
+a core reset) widens the range, and so does any point that may come after the snapshot. Once a
+read leaves no clear on its way, its value becomes the base for later reads. With no ``CNTCLR``
+since the last core reset, the counters are checked exactly as in release 1.0.
+
+The 8 ns reading holds because the hclk side must first see the core reset end and the core
+must take and acknowledge the resynchronizing transfer before the flip's transfer can go. The
+100 ns reading covers the resynchronizing transfer and one more at their longest, against the
+interface document's 50 ns. A ``CNTCLR`` write also starts a transfer, which leaves in the cycle
+of the flip with the old toggle. When a core reset holds that transfer, the core resynchronizes
+on it and clears on the flip that follows, once, after the reset, which is the last outcome that
+the interface document gives for a write just before a core reset.
+
+The writes keep the configuration (``CTRL`` is written with its own DEROT and CIR) and go in
+these places:
+
+================================  ============================================================
+writes                            runs
+================================  ============================================================
+four during the case, two at      every run but ``backpressure``, and in ``strobes`` only
+random lines of a subfield and    after the overflow stretch
+two aimed at a subfield's
+completion
+four at the expiries of the two   ``backpressure``
+stalled reports
+twelve around a late strobe,      every run, after the case
+moving by one core cycle and a
+random fraction towards the edge
+between before and after
+pairs of writes 2 to 24 cycles    ``workload``, ``skew`` (six) and ``config`` (sixteen),
+apart, every other pair behind a  after a dropped strobe that the pair must clear
+SIGNS write whose transfer
+launches in the cycle of the
+first
+two writes in consecutive         ``config``, last pair
+cycles
+sixteen or eight lock losses      ``lockloss`` (16), ``lane_reset`` (8), after the case; a
+with a pending strobe, the write  marker realigns the lanes after each
+moving towards the edge
+one write at each reset step:     ``core_reset``, ``ahb_reset``, ``all_resets``; offsets from
+before, in each part of the       a list that the seed shuffles, so every step of a window
+reset, and in each of the first   meets another
+cycles after it
+twelve late strobes from the      ``core_reset``, ``all_resets``, after each step whose
+first cycle that takes a strobe   write came at most 12 ns before the core reset or in it,
+                                  unless an AHB reset ignored it
+================================  ============================================================
+
+The write of a reset step goes 2 to 8 ns before the slot time, at it or up to 13 ns after it,
+and for a core reset also 1 to 15 ns after its end. After an AHB reset the write is made
+in the first, second (both ignored), third, fourth or eleventh hclk cycle, within the reads of
+SUBFIELDS that follow the reset. A transfer step meets a configuration transfer that the core
+reset holds, so writes during the reset cover that case. After every group of writes the
+testbench reads all five counters once the 40-cycle bound has passed, and the counter checks
+that follow (before each step and at the end of each run) use the same ranges.
+
+The lock-loss trials check one thing more. The loss ends the pending strobe, and both are
+counted in the cycle after the loss, so ``ALIGN_LOSSES`` and ``STROBE_DROPS`` since the clear
+must be equal. This is the only place where the ports show that an event in the clear cycle is
+kept. The trials sit at the edge (on seed 6 nine of sixteen count after the clear), so over the
+runs the clear lands in the loss's own cycle many times.
+
+The ``strobes`` run also drives a late strobe in each of 65,540 core cycles after its trials.
+STROBE_DROPS must then read 0xFFFF, a clear must bring it back to 0, and three more drops must
+read 3.
+
+The checkers fail on these edits of the patched RTL. ``make test-eco1-checkers``
+(``mk/eco1_bench_checks.mk``) applies each script to a copy of ``build/eco1/src/rtl``, builds
+the patched testbench on it and requires the failure below. The five builds and runs take
+about 3.5 minutes.
+
+====================================  ==============================  ============  ==========================================
+script                                edit                            run           first failure
+====================================  ==============================  ============  ==========================================
+``eco1_id_one.sed``                   ``ahb_regs.sv``: ID keeps       workload      ID after reset reads 0x54420102 where
+                                      release 1                                     0x54420202 is expected
+``eco1_waiting_not_absorbing.sed``    ``ahb_regs.sv``: a write while  config        STROBE_DROPS after two writes 4 cycles
+                                      the flip waits flips the                      apart is 1, 0 expected
+                                      toggle again
+``eco1_loss_in_clear_cycle.sed``      ``core_ctrl.sv``: ALIGN_LOSSES  lockloss      a lock loss 7.5 ns after a write counts
+                                      loads 0 in the clear cycle                    ALIGN_LOSSES 0 and STROBE_DROPS 1
+``eco1_truncs_not_cleared.sed``       ``report.sv``: REPORT_TRUNCS    backpressure  REPORT_TRUNCS after a write at the
+                                      counts on through the clear                   expiry of report 2 is 1, 0 expected
+``eco1_resync_clears.sed``            ``core_csr.sv``: a              ahb_reset     SUBFIELDS during a core reset is 2, 5
+                                      resynchronizing transfer                      expected
+                                      clears too
+====================================  ==============================  ============  ==========================================
+
+In the last one the AHB reset in the middle of the ``reset`` case sends a resynchronizing
+transfer whose toggle differs from the core's, and the counters are cleared. The read during
+the next core reset shows it.
+
+A flip that is not deferred after a reset could not be given a bad input. Every ``CNTCLR``
+write also starts a configuration transfer, which leaves in the cycle of the flip and carries
+the old toggle, or a transfer is already held. Either way the core resynchronizes on a transfer
+with the old toggle and clears on the next one. Only a write in the first hclk cycles of a core
+reset, while the last acknowledge is still up, would show it, and there the interface document
+leaves the outcome free.
+
 Results
 -------
 
@@ -299,6 +434,66 @@ config        pass
 The clocks and the first resets are started in an ``initial`` block of their own. With the
 options of the signoff build, Verilator split the longer main sequence into C++ functions between
 the declaration of a fork's join counter and its use, and the testbench did not compile.
+
+Release 1.1
+~~~~~~~~~~~
+
+The runs below are on the patched copy (``make eco1-src``, RTL patch and testbench patch), built
+with Verilator 5.046. The config run fails on its last step, two ``CNTCLR`` writes in
+consecutive hclk cycles: the core never clears. The hclk side takes the second write while the
+first write's flip is being made, in the cycle in which the first write's own transfer leaves
+with the old toggle, so the toggle flips twice before the next transfer. The interface document
+requires the second write to be absorbed. It fails the same way on seeds 1 to 6, 13 and 14,
+and every other run passes on those seeds.
+
+============  ======  ======  ======  =====  ===========================================
+run           result  figure  writes  reads  note
+============  ======  ======  ======  =====  ===========================================
+workload      pass    1.0000  29      120
+saturate      pass    2.0000  17      90
+skew          pass            28      115
+backpressure  pass            17      90     four writes at the expiries of stalled reports
+strobes       pass            15      82     STROBE_DROPS to 0xFFFF and back, 74 us
+lockloss      pass            33      170    16 loss trials, 9 counted after the clear
+lane_reset    pass            25      130
+core_reset    pass            64      327    27 steps with late strobes after the reset
+ahb_reset     pass            40      394
+all_resets    pass            64      428    14 steps with late strobes after the reset
+single_path   pass            17      90
+config        fail            49      165    two writes in consecutive cycles are lost
+============  ======  ======  ======  =====  ===========================================
+
+Writes counts the ``CNTCLR`` writes of the run and reads the counter reads judged by range.
+The whole set takes about 3 s on one core, build excluded, and no run takes more than 1 s in
+sign-off's bench group. With the hclk side changed so that a write in the cycle of the flip is
+absorbed too (a scratch copy, not part of the patch), all twelve runs pass on seeds 1 to 6, 13,
+14, 21 and 22. On the synthesized netlist of the patched RTL, in sign-off's gate simulation
+from three random starts and from all ones, the same eleven runs pass and config fails in the
+same way. The final netlist of release 1.1 was not yet built, so it was not simulated.
+
+Sign-off's coverage and mutants groups need every run to pass, so on the patched copy they stop
+at the config run. On the scratch copy above they give:
+
+========================  ==================================================================
+check                     result
+========================  ==================================================================
+coverage, lines           98.8 % (1222 of 1237); every line of the release 1.1 logic is reached
+coverage, branches        98.5 % (525 of 533); the misses are in the history, divider,
+                          report and tracker logic of release 1.0
+mutants, default draw     30 of 30 and 20 of 20 caught
+mutants, ``--seed 2``     27 of 30 and 17 of 20 caught
+========================  ==================================================================
+
+Two survivors of the second draw are in the release 1.1 logic. With the AHB reset of
+``cntclr_waiting_q`` lost (``ahb_regs.sv`` line 197), a flag left set by a write just before
+an AHB reset would absorb a write made before the first transfer after the reset. That
+transfer leaves as soon as the reset ends, two cycles before the first write that the slave
+takes, so no port sequence reaches the flag. With ``toggle_known_q`` set in every cycle
+(``core_csr.sv`` line 79), the core compares the first transfer after a core reset with the
+toggles from before it. This differs only when a flip made just before the reset is taken
+after it, where the testbench accepts a clear after the reset (Counter clear, above). The
+other four survivors are in release 1.0 logic (elastic buffer write clock, CORDIC zero test and
+two in the combiner).
 
 Mutants
 ~~~~~~~

@@ -51,6 +51,32 @@ The model has no notion of cycles. Whether a strobe is accepted, and whether a s
 aborted, is decided by the case (see the strobe flags below), and the model only processes the
 subfields that are accepted and complete.
 
+Counters and CNTCLR (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/counters.py`` holds the status counters and the ``CTRL.CNTCLR`` toggle of release 1.1,
+cycle by cycle, as the interface document gives them (Clearing the counters). It is the only
+part of the model that counts cycles.
+
+=================================  ==========================================================
+name                               function
+=================================  ==========================================================
+``id_value(num_paths)``            the ID register, release field 2
+``cntclr_requested(addr, data)``   a ``CTRL`` write with bit 3 set
+``CounterBank.cycle()``            one core cycle of the five counters; in the clear cycle each
+                                   loads the events of that cycle, STROBE_DROPS and
+                                   ALIGN_LOSSES those of the cycle before; saturation at 0xFFFF
+``ClearSender``                    the hclk side: ``write()``, ``cycle()`` (the flip, unless it
+                                   waits for a resynchronizing transfer), ``launch()``,
+                                   ``ahb_reset()``, ``core_reset_seen()``; a flip that has not
+                                   left absorbs later writes
+``ClearReceiver.take()``           the core side: a clear for a changed toggle, except on the
+                                   first transfer after either reset
+=================================  ==========================================================
+
+The testbench does not run these classes. It judges the counters by time windows at the ports
+(testbench document, Counter clear), and the classes settle what those windows stand for.
+
 Readings of the specification
 -----------------------------
 
@@ -84,6 +110,12 @@ correlator      the seven-stage delay-and-add structure gives exactly the direct
 single_path     one path of gain 60 at 37 degrees, at delay 20 and then 21, derotation on: the
                 strongest peak is at the path's tap and its phase is within 2 degrees of 37
 divider         the restoring divider gives exactly the q of the interpolation formula (20,000 cases)
+counters        release 1.1: ID 0x54420202; an event in the clear cycle counts after the clear and
+                one in the cycle before does not; a dropped and a discarded strobe in the cycle
+                before the clear give 2; over 200 random event streams every event is counted once,
+                before or after the clear; saturation and a fresh start after a clear; one clear
+                for a write, for two writes before the flip leaves, for a write after an AHB reset
+                and for one during a core reset, none for a flip that a core reset overtakes
 ==============  =====================================================================================
 
 The model also checks the Golay pair when it is imported. The current result:
@@ -96,12 +128,16 @@ The model also checks the Golay pair when it is imported. The current result:
    single path d=21: peak at tap 21, CIR (6144, 4608), phase 36.89 deg, error -0.11 deg
    single_path: pass
    divider: pass
+   counters: pass
    SELFTEST PASS
 
 ``python3 -m model.selftest --inject`` corrupts the input of every check (one Golay chip, one
-sample on the delay-and-add side, the j^d turn, one divider bit) and must end with SELFTEST FAIL,
-with each of the four checks failing. Without the j^d turn the phase at delay 21 is off by 90
-degrees.
+sample on the delay-and-add side, the j^d turn, one divider bit, and a counter bank that loses
+the events of the clear cycle with a sender whose waiting flip does not absorb writes) and must
+end with SELFTEST FAIL, with each of the five checks failing. Each counter fault fails the check
+on its own as well (``SUBFIELDS is not 1 after an event in the clear cycle``, ``two writes
+before the flip leaves: 0 clears, 1 expected``). Without the j^d turn the phase at delay 21 is
+off by 90 degrees.
 
 Stimulus
 --------

@@ -34,15 +34,15 @@
                          (send_pending_q && !cfg_launch);
        if (cfg_launch)
          resync_q <= 1'b0;
-@@ -176,11 +185,34 @@
+@@ -176,11 +185,35 @@
      end
    end
  
 +  assign cntclr_write = write && addr_q == ADDR_CTRL && hwdata[3];
 +
 +  // The core only resynchronizes on the first transfer after either reset, so a flip waits
-+  // until that transfer has left. A flip made and not yet sent absorbs later writes, which
-+  // would otherwise flip the toggle back before the core sees it.
++  // until that transfer has left. A flip made and not yet sent, or being made, absorbs later
++  // writes, which would otherwise flip the toggle back before the core sees it.
 +  assign resync_next = resync_q || core_rst || core_resync_q;
 +  assign cntclr_flip = cntclr_request_q && !resync_next;
 +
@@ -53,7 +53,8 @@
 +      cntclr_toggle_q <= 1'b0;
 +      core_resync_q <= 1'b0;
 +    end else begin
-+      cntclr_request_q <= (cntclr_write && !cntclr_waiting_q) || (cntclr_request_q && !cntclr_flip);
++      cntclr_request_q <= (cntclr_write && !cntclr_waiting_q && !cntclr_flip) ||
++                          (cntclr_request_q && !cntclr_flip);
 +      cntclr_waiting_q <= cntclr_flip || (cntclr_waiting_q && !cfg_launch);
 +      if (cntclr_flip)
 +        cntclr_toggle_q <= ~cntclr_toggle_q;
@@ -71,7 +72,7 @@
    end
  
    assign cfg_req = cfg_req_q;
-@@ -209,7 +241,7 @@
+@@ -209,7 +242,7 @@
      hrdata = 32'h0;
      if (read) begin
        case (addr_q)
