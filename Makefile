@@ -257,13 +257,23 @@ early: $(FLOW_DIR)/5_global_place.odb
 
 # Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
 # and the own checks on that database; then the 1.1 ECO on that database, its own sign-off and
-# the own checks on the ECO database. In a clean checkout this takes hours. It fails when any
-# sign-off or own check fails, and always goes on to the end so that every verdict is seen.
+# the own checks on the ECO database. The 1.0 sign-off runs beside the ECO's build, whose
+# routing waits for memory. In a clean checkout this takes hours. It fails when any sign-off or
+# own check fails, and always goes on to the end so that every verdict is seen.
 signoff: gds handoff
-	@set -o pipefail; mkdir -p $(SIGNOFF_DIR); status=0; \
-	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN) | tee $(SIGNOFF_DIR)/$(DESIGN).log || status=1; \
-	STAGE_DIR=$(FLOW_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	echo "== sign-off and own checks of $(DESIGN), logs in $(SIGNOFF_DIR)/$(DESIGN).log and own_checks.log"; \
+	( s=0; \
+	  $(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN) > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 || s=1; \
+	  STAGE_DIR=$(FLOW_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) \
+	    > $(SIGNOFF_DIR)/own_checks.log 2>&1 || s=1; \
+	  exit $$s ) & base=$$!; \
+	echo "== ECO $(ECO_NAME) on the $(DESIGN) database"; \
 	$(MAKE) --no-print-directory eco1-gds eco1-handoff || status=1; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN).log $(SIGNOFF_DIR)/own_checks.log; \
+	echo "== sign-off of $(DESIGN)_$(ECO_NAME)"; \
+	set -o pipefail; \
 	$(ECO_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	echo "== make signoff"; \

@@ -60,6 +60,48 @@ S4   a report truncated after 63 CIR words has the normal length  medium    ever
      and its mark is a legal tap value                                      ``rpt_last`` and the truncated bit
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
+Release 1.1 review
+------------------
+
+The counter clear of release 1.1 (``CTRL.CNTCLR``) was reviewed by reading its interface text and
+its patch plan only, before the patch was written, working through the toggle across both
+resets, a clear against each counter's event and against a snapshot in flight. E10 was found
+afterwards by the testbench.
+
+===  ===========================================================  ========  =================================================  ===========================================  =====
+row  failing case                                                 severity  fix                                                test or run                                  state
+===  ===========================================================  ========  =================================================  ===========================================  =====
+E1   if core_csr's clock gate opened only for a take, the clear   high      none needed: that gate is enabled by ``run``,      assertion in the patched ``core_csr`` in     pass
+     pulse would hold until the next take and zero the counters             which stays set from the first reset on            every bench run
+     in every cycle
+E2   a waiting flag left set by a launch that meets a write       medium    the flag clears at every launch, and a write       ``config``: write pairs 2 to 24 cycles       pass
+     makes a later ``CNTCLR`` flip nothing, so no clear follows             that meets the launching flip is served by it      apart; checker
+                                                                                                                               ``eco1_waiting_not_absorbing``
+E3   a ``CNTCLR`` written just after either reset ends is         medium    the flip is made one cycle after the write and     ``core_reset``, ``ahb_reset``,               pass
+     absorbed by the transfer that the core only resynchronizes             waits while the next transfer is one that the      ``all_resets``: a write in each cycle
+     on, and no clear follows                                               core resynchronizes on                             around every reset step; checker
+                                                                                                                               ``eco1_resync_clears``
+E4   a ``CNTCLR`` during a core reset, with an older transfer     medium    the interface gives every outcome of a write       ``core_reset``: writes before, during and    pass
+     held, is applied after the reset where the text said lost              before, during and after a core reset, each        after each reset step, judged by range
+                                                                            clearing at most once
+E5   the status bound was derived with too few edges              low       recomputed at 62 ns in the worst case; bound set   every counter read of the bench after a      pass
+                                                                            to 40 hclk cycles (80 ns)                          clear
+E6   the new hold bit's crossing relies on the hold register      low       ``cfg_hold`` is loaded only at a launch and never  sign-off ``crossings`` on the 1.1            see README
+     being loaded only at a launch and not reset                            reset; the crossing entry lists the new core                  database
+                                                                            registers
+E7   the register count of the plan was wrong                     low       seven new registers, five in hclk and two in       ECO netlist comparison (run record)          pass
+                                                                            core_clk
+E8   the clear's cycle cannot be seen at the ports                low       the bench moves writes across each event's window  twelve-write sweeps around a late strobe     pass
+                                                                            and judges each read by a range; the model steps   in every run; ``lockloss`` trials; checker
+                                                                            the counters cycle by cycle                        ``eco1_loss_in_clear_cycle``; model
+                                                                                                                               self-test
+E9   two CLEAR writes inside one transfer time cancel (1.0 and    medium    not changed, since release 1.1 changes only the    none                                         open
+     1.1)                                                                   counters; the interface asks software to leave
+                                                                            40 hclk cycles between CLEAR writes
+E10  a write in the cycle of the flip asked for a second flip,    high      a write in the flip's cycle is served by that      ``config``: two writes in consecutive        pass
+     so two writes one cycle apart gave no clear                            flip                                               cycles; checker ``eco1_flip_cycle_write``
+===  ===========================================================  ========  =================================================  ===========================================  =====
+
 State is the result of the test or run at the commit named in the README. For R10 the routed r08
 database has 64.7 ps of skew on core_clk at SS, with every macro clock pin behind its gate. For R12
 the routed runs r07 and r08 needed 9,644 hold buffers in all, most of them on the Golay delay
