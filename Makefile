@@ -279,6 +279,7 @@ signoff: gds handoff
 	echo "== make signoff"; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log; tail -n 1 $(ECO_CHECKS_DIR)/own-checks.txt; \
+	tail -n 1 $(ECO_CHECKS_DIR)/lef-equal.txt; \
 	exit $$status
 
 # the release bars, on what make signoff built

@@ -15,7 +15,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(rtl_sources))
 ECO_SCRIPTS := $(wildcard flow/eco1/*)
 ECO_CHECKS_DIR := build/checks_$(ECO_NAME)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-gds eco1-handoff eco1-function eco1-own-checks eco1-frozen
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-gds eco1-handoff eco1-function eco1-own-checks eco1-frozen eco1-lef-equal test-eco1-lef-equal
 
 eco1-src: $(ECO_SRC)/applied $(ECO_FILELIST) $(ECO_DIR)/design.json
 eco1-synth: $(ECO_DIR)/synth/$(DESIGN).v
@@ -99,9 +99,33 @@ eco1-function: eco1-src
 
 # the own checks on the ECO database, with the patched RTL and the new chain lengths
 eco1-own-checks:
-	@STAGE_DIR=$(ECO_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(ECO_DIR) \
-	  CHECKS_DIR=$(ECO_CHECKS_DIR) FILELIST=$(ECO_FILELIST) START_DB=$(FLOW_DIR)/5_global_place.odb
+	@status=0; \
+	STAGE_DIR=$(ECO_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(ECO_DIR) \
+	  CHECKS_DIR=$(ECO_CHECKS_DIR) FILELIST=$(ECO_FILELIST) START_DB=$(FLOW_DIR)/5_global_place.odb || status=1; \
+	$(MAKE) --no-print-directory eco1-lef-equal || status=1; \
+	exit $$status
 
 # the [frozen] exceptions of the ECO's sign-off, written again from an ECO run (committed)
 eco1-frozen: $(ECO_DIR)/14_eco.odb
 	python3 flow/eco1/frozen_except.py $(ECO_DIR) signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml
+
+# The 1.1 abstract must equal 1.0's, which chip integration already placed: same outline, pins
+# and obstructions, so the files must be the same byte for byte.
+LEF_START ?= $(FLOW_DIR)/handoff/$(DESIGN).lef
+LEF_ECO ?= $(ECO_HANDOFF_DIR)/$(DESIGN).lef
+eco1-lef-equal:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@set -o pipefail; if cmp $(LEF_START) $(LEF_ECO); then \
+	  echo "eco1-lef-equal: PASS, $(LEF_ECO) equals $(LEF_START)"; \
+	else \
+	  echo "eco1-lef-equal: FAIL, $(LEF_ECO) differs from $(LEF_START)"; exit 1; \
+	fi 2>&1 | tee $(ECO_CHECKS_DIR)/lef-equal.txt
+
+# the comparison must reject a 1.1 LEF with one pin moved (tests/cases/lef_pin_moved.sed)
+test-eco1-lef-equal:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@sed -f tests/cases/lef_pin_moved.sed $(LEF_ECO) > $(ECO_CHECKS_DIR)/lef_pin_moved.lef
+	@if $(MAKE) --no-print-directory eco1-lef-equal LEF_ECO=$(ECO_CHECKS_DIR)/lef_pin_moved.lef > $(ECO_CHECKS_DIR)/lef_pin_moved.log 2>&1; then \
+	  echo "eco1-lef-equal passed its bad input"; exit 1; \
+	fi
+	@grep FAIL $(ECO_CHECKS_DIR)/lef_pin_moved.log; echo "eco1-lef-equal: rejected its bad input, as expected"
