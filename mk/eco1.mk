@@ -61,7 +61,7 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(call stamp,$(ECO_RTL) flow/synth.tcl flow/settin
 
 # the ECO on the 1.0 final database: patch, place, route, timing rounds
 $(ECO_DIR)/14_eco.odb: $(call stamp,$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/synth/$(DESIGN).v \
-    $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPTS) $(flow_common) $(func_sdc) $(shift_sdc))
+    $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/synth/$(DESIGN).v $(ECO_SCRIPTS) flow/extract.tcl $(flow_common) $(func_sdc) $(shift_sdc))
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco1: logs in $(ECO_DIR)/logs"
 	@STAGE_DIR=$(ECO_DIR) START_DIR=$(FLOW_DIR) flow/eco1/run.sh

@@ -132,6 +132,31 @@ foreach register $new_registers {
   lappend new_flops $inst $neighbours
 }
 
+# A start net that gains five loads or more feeds them through a buffer of its own. Without
+# it the eight new loads on the core reset slowed the clock-gate enables behind that net by
+# 40 ps, and setup repair can neither size start cells nor buffer in front of them.
+set boundary_buffers 0
+dict for {name edge} $edges {
+  if {[lindex $edge 0] ni {register port pin}} continue
+  set net [dict get $nets $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $added [$iterm getInst]] >= 0 && [$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 5} continue
+  incr boundary_buffers
+  set buffered [odb::dbNet_create $block eco1_buffered_[$net getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_boundary_$boundary_buffers]
+  lappend added $buffer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+puts "patch: $boundary_buffers boundary nets buffered for their new loads"
+
 # Changed endpoints: the old driver nets are kept for the sweep that follows.
 set released {}
 foreach endpoint $endpoints {

@@ -3,7 +3,7 @@
 set -uo pipefail
 dir=$STAGE_DIR
 export START_DIR
-export THREADS=${THREADS:-4}
+export THREADS=${THREADS:-8}
 export QT_QPA_PLATFORM=offscreen
 openroad="openroad -no_init -exit"
 logs=$dir/logs

@@ -67,8 +67,13 @@ puts "start cells: [llength $start_names], [llength $held] locked, [llength $kep
 # which it routes each new net globally and estimates it from that route.
 est::set_parasitics_src "detailed_routing"
 
+# Setup repair stopped with a segmentation fault inside the global router, which holds no routes
+# of the loaded database (rebuffering asked it for pin grid positions, sizing marked nets dirty).
+# So the setup round routes globally first, and it sizes only, as rebuffering was not tried with
+# the router loaded.
 if {$check eq "max"} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+  global_route -allow_congestion
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
     -max_utilization $max_repair_utilization
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
