@@ -162,3 +162,35 @@ figures.
 The SRAM macros have typical-only timing views, used at every corner with a 10% derate, so every
 timing figure through a macro is an estimate, and so is the power, most of which is the macros'
 stated figures.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.CNTCLR``, which clears the five statistics counters, and reads 2 in
+``ID[15:8]`` (interface document, Registers and Clearing the counters). It was made as a
+functional ECO on the signed-off 1.0 database: the changed logic was synthesized, copied into the
+1.0 final database cone by cone, placed in free sites with every 1.0 cell held in place, routed
+incrementally and repaired for timing (``flow/eco1``). Ports, pins, outline, clocks and modes
+are those of 1.0.
+
+Release 1.0 has no spare cells, so the ECO places new cells and removes dead ones on the base
+layers, and the GDS of 1.1 differs from 1.0's in every layer. A later metal-only ECO would need
+spare cells that a later release places for that purpose.
+
+The hand-off views of 1.1 come from its own database with ``make eco1-handoff`` into
+``build/eco1/handoff/``, under the same names as 1.0's. The LEF and the SS and FF Liberty are
+committed as ``views/tumen_btp_eco1.lef``, ``views/tumen_btp_eco1_ss.lib`` and
+``views/tumen_btp_eco1_ff.lib``. The 1.1 abstract must drop into the place of 1.0's, and
+``make eco1-lef-equal`` shows this by comparing the two LEF files byte for byte: outline, pins
+and obstructions are the same. The scan chains are those of 1.0 with the seven new registers
+stitched in (``build/eco1/scan_chains.txt``):
+
+=========  =============  ============  ====================================================
+chains     clock port     flops each    change from 1.0
+=========  =============  ============  ====================================================
+0 to 3     lane_clk0..3   132           none
+4          hclk           161           five new registers of the AHB side
+6 and 9    core_clk       880           one new register each, of the core's crossing side
+5, 7, 8,   core_clk       879 or 880    none
+10 to 15
+=========  =============  ============  ====================================================
