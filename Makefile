@@ -269,7 +269,7 @@ signoff: gds handoff
 	    > $(SIGNOFF_DIR)/own_checks.log 2>&1 || s=1; \
 	  exit $$s ) & base=$$!; \
 	echo "== ECO $(ECO_NAME) on the $(DESIGN) database"; \
-	$(MAKE) --no-print-directory eco1-gds eco1-handoff || status=1; \
+	$(MAKE) --no-print-directory eco1-src eco1-gds eco1-handoff || status=1; \
 	wait $$base || status=1; \
 	cat $(SIGNOFF_DIR)/$(DESIGN).log $(SIGNOFF_DIR)/own_checks.log; \
 	echo "== sign-off of $(DESIGN)_$(ECO_NAME)"; \
@@ -286,7 +286,7 @@ signoff: gds handoff
 release:
 	$(SIGNOFF) -D flow=$(FLOW_DIR) --release -j 8 --out $(SIGNOFF_DIR)/release
 
-release-eco1:
+release-eco1: eco1-src
 	$(ECO_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO_NAME)
 
 # the landing check, about 15 minutes
