@@ -16,3 +16,20 @@ tumen_btp,setup_slack_ns,0.029689
 tumen_btp,synth_cells,56720
 tumen_btp,timed_endpoints,45161
 tumen_btp,wire_length_um,415725
+tumen_btp_eco1,bench_cycles,16413
+tumen_btp_eco1,bench_samples_per_cycle,2
+tumen_btp_eco1,bench_updates_per_subfield,1
+tumen_btp_eco1,cell_area_um2,8799.7
+tumen_btp_eco1,core_area_um2,39588.6
+tumen_btp_eco1,die_area_um2,41363.4
+tumen_btp_eco1,die_aspect_ratio,1.50016
+tumen_btp_eco1,excepted_endpoints,358
+tumen_btp_eco1,exceptions,16
+tumen_btp_eco1,hold_slack_ns,0.004036
+tumen_btp_eco1,max_delays_ns,0.94
+tumen_btp_eco1,period_ns,0.941176
+tumen_btp_eco1,power_mw,117.182
+tumen_btp_eco1,setup_slack_ns,0.006273
+tumen_btp_eco1,synth_cells,56825
+tumen_btp_eco1,timed_endpoints,45189
+tumen_btp_eco1,wire_length_um,418213
