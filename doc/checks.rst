@@ -31,6 +31,17 @@ every check on its bad input in ``tests/cases/`` and fails if any check passes i
 checks need OpenROAD and take about a minute each, the scan shift about two minutes in Icarus, and
 the four-state runs a few seconds.
 
+Release 1.1
+-----------
+
+``make eco1-own-checks`` runs the same six checks on the ECO's database in ``build/eco1``, with
+the patched RTL for the four-state simulation, the ECO's chain list (``build/eco1/scan_chains.txt``)
+for the scan shift, and 1.0's first placement for the starting utilization, since the ECO places
+nothing anew. It writes to ``build/checks_eco1``. It then runs ``make eco1-lef-equal``, which
+compares the hand-off LEF of 1.1 with that of 1.0 byte for byte, because chip integration places
+1.1 where 1.0 stood. ``make test-eco1-lef-equal`` moves one pin of the 1.1 LEF
+(``tests/cases/lef_pin_moved.sed``) and fails if the comparison passes it.
+
 Databases
 ---------
 

@@ -86,7 +86,7 @@ E4   a ``CNTCLR`` during a core reset, with an older transfer     medium    the 
                                                                             clearing at most once
 E5   the status bound was derived with too few edges              low       recomputed at 62 ns in the worst case; bound set   every counter read of the bench after a      pass
                                                                             to 40 hclk cycles (80 ns)                          clear
-E6   the new hold bit's crossing relies on the hold register      low       ``cfg_hold`` is loaded only at a launch and never  sign-off ``crossings`` on the 1.1            see README
+E6   the new hold bit's crossing relies on the hold register      low       ``cfg_hold`` is loaded only at a launch and never  sign-off ``crossings`` on the 1.1            pass
      being loaded only at a launch and not reset                            reset; the crossing entry lists the new core                  database
                                                                             registers
 E7   the register count of the plan was wrong                     low       seven new registers, five in hclk and two in       ECO netlist comparison (run record)          pass

@@ -103,7 +103,7 @@
  
    // status to hclk
    output logic        sts_req,
-@@ -91,6 +93,30 @@
+@@ -91,6 +93,31 @@
        toggle_last_q <= cfg_hold[2];
    end
  
@@ -125,8 +125,9 @@
 +
 +  assign cnt_clear = cnt_clear_q;
 +
-+`ifndef SYNTHESIS
-+  // The gate is open from the first reset on, so the pulse lasts one cycle.
++`ifdef VERILATOR
++  // The gate is open from the first reset on, so the pulse lasts one cycle. Verilator only,
++  // since Icarus, which runs the four-state check, does not parse concurrent assertions.
 +  assert property (@(posedge clk) disable iff (rst) cnt_clear_q |=> !cnt_clear_q)
 +    else $error("core_csr: counter clear held for two cycles");
 +`endif

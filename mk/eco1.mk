@@ -14,6 +14,8 @@ ECO_FILELIST := $(ECO_DIR)/files.f
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(rtl_sources))
 ECO_SCRIPTS := $(wildcard flow/eco1/*)
 ECO_CHECKS_DIR := build/checks_$(ECO_NAME)
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF := $(addprefix $(ECO_HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 .PHONY: eco1-src eco1-synth eco1 eco1-final eco1-gds eco1-handoff eco1-function eco1-own-checks eco1-frozen eco1-lef-equal test-eco1-lef-equal
 
@@ -66,6 +68,9 @@ $(ECO_DIR)/14_eco.odb: $(call stamp,$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/
 	@echo "eco1: logs in $(ECO_DIR)/logs"
 	@STAGE_DIR=$(ECO_DIR) START_DIR=$(FLOW_DIR) flow/eco1/run.sh
 
+# The 1.0 rules serve the ECO's folder when the own checks run with FLOW_DIR set to it.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+
 # fill, final database and report with the unchanged 1.0 stage script
 $(ECO_DIR)/final/$(DESIGN).odb: $(call stamp,$(ECO_DIR)/14_eco.odb flow/final.tcl $(flow_common) $(func_sdc))
 	$(call stage_in,$(ECO_DIR),final,$(OPENROAD))
@@ -75,8 +80,6 @@ $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/final/$(DESIGN).odb
 	$(call write_gds,$(ECO_DIR))
 
 # hand-off views of 1.1
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_HANDOFF := $(addprefix $(ECO_HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 eco1-handoff: $(ECO_HANDOFF)
 	@ls -l $(ECO_HANDOFF_DIR)
 
@@ -91,6 +94,8 @@ $(ECO_HANDOFF_DIR)/$(DESIGN).lef: $(ECO_HANDOFF_DIR)/$(DESIGN)_ss.lib
 
 $(ECO_HANDOFF_DIR)/$(DESIGN)_%.sdc: $(ECO_DIR)/final/$(DESIGN).odb flow/views.tcl $(flow_common) $(func_sdc) $(shift_sdc)
 	$(call view_in,$(ECO_DIR),$*)
+
+endif
 
 # sign-off's function groups on the patched copy
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO_NAME).toml

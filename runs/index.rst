@@ -23,13 +23,15 @@ r08  2          signed     +4.1       0    +0.4   0         0    9,518          
 r10  2          signed     +28.3      0    -0.8   0         0    9,531            69,681  9,666   ``r10_slew_margin``
 r12  2          signed     +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r12_hold_eco``
 r13  2          released   +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r13_release``
+r15  2          ECO 1.1    +6.3       0    +4.0   0         0    8,800            62,530  2,568   ``r15_release_1_1``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
 router's violation count. Placed cells are sign-off's count of standard cells in the final
 database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
 buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
-r07, r08, r10, r12 and r13 are sign-off's own, over both modes. r07's hold figure is mode
+r07, r08, r10, r12, r13 and r15 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
+r13's database, so its hold buffers are r13's 2,558 and the ECO's 10. r07's hold figure is mode
 ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
@@ -50,3 +52,6 @@ Records:
 - ``r12_hold_eco.rst``: the small hold margin, the 3:2 die and the ECO stage, and 13 nets that
   the ECO's routing left open
 - ``r13_release.rst``: release 1.0, built in a clean clone, SIGNOFF PASS and the release bars
+- ``r14_eco_routing_cause.rst``: why r12's ECO routing left 13 nets open, from r12's databases
+  (global routing only, no row in the table)
+- ``r15_release_1_1.rst``: release 1.1, the counter-clear ECO on the 1.0 database
