@@ -106,7 +106,8 @@ eco1-function: eco1-src
 eco1-own-checks:
 	@status=0; \
 	STAGE_DIR=$(ECO_DIR) $(MAKE) --no-print-directory own-checks FLOW_DIR=$(ECO_DIR) \
-	  CHECKS_DIR=$(ECO_CHECKS_DIR) FILELIST=$(ECO_FILELIST) START_DB=$(FLOW_DIR)/5_global_place.odb || status=1; \
+	  CHECKS_DIR=$(ECO_CHECKS_DIR) FILELIST=$(ECO_FILELIST) DB=$(ECO_DIR)/final/$(DESIGN).odb \
+	  START_DB=$(FLOW_DIR)/5_global_place.odb || status=1; \
 	$(MAKE) --no-print-directory eco1-lef-equal || status=1; \
 	exit $$status
 
