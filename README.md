@@ -7,24 +7,82 @@ subfield's antenna weight vector and tracks that AWV's strongest paths. Delay an
 corrections go east to the timing-recovery block, and a report stream goes north to the MAC. It is
 one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 
-![Routed layout of release 1.0, run r13](runs/routed.png)
+![Routed layout of release 1.1, run r15](runs/routed.png)
 
-**Release 1.0 is commit `48a16d4`.** Run r13 built it in a clean clone with an empty build
-folder and judged it there with `make signoff`, which ended in SIGNOFF PASS with the project's own
-checks and the hand-off views in it, and `make release` (`signoff run signoff/tumen_btp.toml
---release`) passed on the same build. The clone was made at `670c1e4` and brought forward twice
-while it built, to `ab990cf` before its ECO stage and to `48a16d4` before `make signoff`; those
-commits changed only the ECO's routing script, views, records and documents, and make's content
-stamps rebuilt every stage whose inputs changed (`runs/r13_release.rst`). `signoff/pending` is
-empty. Commits after `48a16d4` change documents and run records only.
+The routed picture is release 1.1 from run r15 (`flow/final.tcl`). `runs/placed.png` is the same
+run's database just after the ECO placed its new cells, with 1.0's wiring still on it
+(`flow/eco1/patch.tcl`).
+
+**Release 1.1 is commit `ece2fdb`.** It adds `CTRL.CNTCLR`, which clears the five statistics
+counters without a core reset, and reads 2 in `ID[15:8]`. It was built as a functional ECO on
+the signed-off 1.0 database (below) in run r15, in a clean clone (`runs/r15_release_1_1.rst`).
+There `make signoff` ended in SIGNOFF PASS for both `tumen_btp` (1.0, 30 checks) and
+`tumen_btp_eco1` (1.1, 31 checks), and `make release-eco1` (`signoff run
+signoff/tumen_btp_eco1.toml --release`) passed. The own checks passed on the 1.0 database, but on
+the 1.1 database the four-state check failed, because Icarus could not parse a concurrent
+assertion that the RTL patch had added. The patch now compiles that assertion for Verilator only
+(`e28d451`); the patched RTL then synthesizes to the same netlist byte for byte, so the 1.1
+database stands, and on that same build `make eco1-own-checks` passed all six checks and the LEF
+comparison, and `make eco1-function` passed. `make signoff` was not run again as a whole after
+that fix.
+
+**Release 1.0 is commit `48a16d4`,** signed off by run r13 (`runs/r13_release.rst`). Its RTL,
+flow scripts and database are unchanged in 1.1: `rtl/` is locked at its 1.0 content, and
+`make signoff` still builds 1.0 from it and signs it off before the ECO starts. r15's 1.0 build
+came out byte for byte that of r13.
 
 **RTL freeze** was declared at commit `8282968`. Two changes followed, each with its reason in a
 run record: a reset on the report queue's last flag, found by the four-state simulation
 (`b16dacb`, `runs/r06_four_state.rst`), and the removal of ten register bits that always held a
 constant and that synthesis removed, so that the netlist-to-RTL proof had no partner for them
 (`c585f71`, `runs/r09_rtl_proof.rst`). Bench, coverage and mutants passed again after each.
+Release 1.1 changes no file of `rtl/`: its RTL change is the patch `eco/eco1_rtl.patch`.
 
-## Targets and results
+## Release 1.1
+
+| change against 1.0 | where |
+|---|---|
+| `CTRL[3]` CNTCLR clears SUBFIELDS, STROBE_DROPS, REPORT_DROPS, REPORT_TRUNCS and ALIGN_LOSSES; it travels to the core as a toggle in the configuration transfer, with the first transfer after either reset only resynchronizing it | interface document, Registers and Clearing the counters |
+| an event in the clear's cycle counts after the clear; a status read 40 hclk cycles after the write shows the counts since the clear; outcomes against transfers, snapshots and each reset | interface document, Where requests meet and Resets during a transfer |
+| `ID[15:8]` reads 2 | interface document, Registers |
+| seven new registers (five in hclk, two in core_clk), 81 registers and 2 outputs with new logic | `eco/eco1_rtl.patch`, r15 |
+| bench: CNTCLR writes in all twelve runs, judged by range; model of the counters | `eco/eco1_bench.patch`, `doc/testbench.rst` |
+| layout: 487 cells added (466 copied, 4 boundary buffers, 7 registers, 10 hold buffers), 318 dead cells removed, no 1.0 cell moved or resized; scan chain 4 has 161 flops, chains 6 and 9 880 | r15, `doc/integration.rst` |
+
+The ECO works on the 1.0 final database as scripted stages (`flow/eco1`, `mk/eco1.mk`): the
+patched RTL is synthesized with the 1.0 script; `netlist_diff.py` finds the endpoints whose logic
+changed, proving the rest equal with a Yosys miter; `patch.tcl` copies their cones in, hangs the
+new registers on their neighbours' clock leaves and scan chains, removes the dead gates and places
+the new cells with every 1.0 cell locked; `route.tcl` routes the touched nets incrementally;
+`timing.tcl` repairs each mode at SS and FF on the extracted wires; and the 1.0 `final.tcl` fills
+and writes the database. Sign-off's `equiv` and `rtl` prove the result against the patched
+netlist and RTL, and its `frozen` check holds ports, pins, pin order, outline, placement and the
+clock tree to 1.0 apart from the exceptions that `flow/eco1/frozen_except.py` lists (the 318
+removed cells and the seven new registers' clock pins).
+
+Targets of release 1.1, every figure from run r15 (the ECO's sign-off at `d9ab1b1`, its own checks
+at `ece2fdb` on the same build); every timing and power figure through a macro is an estimate:
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| core_clk setup at SS, func | 941 ps, slack 0 | +6.3 ps (1.0: +29.7) | sign-off slack | met |
+| setup in mode shift at SS | slack 0 | +5,650 ps | sign-off slack | met |
+| hold at FF, func and shift | slack 0 | +4.0 ps in both; +18.7 ps at SS | sign-off slack | met |
+| skew within each domain, SS and FF | 80 ps | core_clk 69.7 ps at SS, 51.4 ps at FF; others at most 32.7 ps | `make eco1-own-checks` | met |
+| insertion delay, every clock | 350 ps | core_clk 318.2 ps at SS (latest leaf, a macro clock pin); others at most 125.9 ps | `make eco1-own-checks` | met |
+| Gray pointer bit delay and spread, 8 buses, SS and FF | 940 ps, 400 ps | at most 539.8 ps and 88.0 ps (lane 3 write, SS), as in 1.0 | `make eco1-own-checks` | met |
+| die outline, 3:2, and pins | as 1.0 | 249.10 x 166.05 um, ratio 1.5002; LEF equal to 1.0's byte for byte | sign-off frozen and goals, `make eco1-lef-equal` | met |
+| no 1.0 cell moved, ports, pins, clock tree kept | frozen | 0 moved, 0 resized, 318 removed (listed), 7 new clock sinks (listed) | sign-off frozen | met |
+| cells added | at most 600 (ECO synthesis, set before the run) | 487 | sign-off goals | met |
+| static IR drop per rail | 3% | 1.18% on VDD, 1.04% on VSS (estimate) | sign-off ir | met |
+| SLVT share of cells | 25% | 2.26% (1,412 of 62,530) | `make eco1-own-checks` | met |
+| slew, capacitance | Liberty and SDC limits | none over | sign-off electrical | met |
+| scan shift through every chain | no mismatch | 16 chains, chain 4 of 161 flops, chains 6 and 9 of 880 | `make eco1-own-checks` | met |
+| bit-exact against the model, CNTCLR counts within their ranges | every word and read | 12 of 12 runs on the RTL and both netlists | sign-off bench, gatesim | met |
+| throughput, updates per subfield | 2 samples per cycle, 1 | 2.0, 1.0 | sign-off bench | met |
+| power on the workload | none | 117.2 mW at TT (estimate) | sign-off power | recorded |
+
+## Release 1.0: targets and results
 
 Every figure is from run r13 at commit `48a16d4` unless the row names another. Every timing and
 power figure through a macro rests on the macros' typical-only views and is an estimate.
@@ -55,7 +113,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 
 ## Checks
 
-| check | command | state in r13 |
+| check | command | state in r13 (1.0) and r15 (1.1) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | `make function` (in CI) | pass: 98.8% of lines, 98.1% of branches, 30 of 30 and 20 of 20 mutants |
 | gate-level simulation, size, equivalence, netlist against RTL, structure, crossings | `make signoff` | pass |
@@ -70,6 +128,14 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | early sign-off on the placed database | `make early` (in CI) | PARTIAL, every judged check passes |
 | floorplan targets, rejection of a misplaced floorplan and of a die that is not 3:2 | `make check-floorplan test-check-floorplan` (in CI) | pass |
 | reference model self-test and case regeneration | `make model-check` (in CI) | pass |
+| 1.1: lock, design, bench, coverage, mutants on the patched copy | `make eco1-function` (in CI) | pass: 98.8% of lines, 98.5% of branches, 30 of 30 and 20 of 20 mutants |
+| 1.1: every sign-off check, with `frozen` and the ECO's goals (no start cell moved, at most 600 cells added) | `make signoff` | pass: SIGNOFF PASS tumen_btp_eco1, 31 checks |
+| 1.1: release bars | `make release-eco1` | pass |
+| 1.1: the six own checks on the ECO database, and its LEF equal to 1.0's | `make eco1-own-checks`, inside `make signoff` | pass at `ece2fdb` on r15's build; inside r15's `make signoff` four-state failed (Icarus and the patch's assertion, since fixed) |
+| 1.1: each CNTCLR checker of the bench fails on its bad input | `make test-eco1-checkers` (in CI) | pass, six bad inputs |
+| 1.1: the LEF comparison fails on its bad input | `make test-eco1-lef-equal` | pass (on r15's views) |
+
+The 1.1 states are from r15: sign-off at `d9ab1b1`, own checks at `ece2fdb` on the same build.
 
 The bench has twelve runs, the most that sign-off takes, so the resets stepped over every cycle of
 a configuration transfer, a status snapshot and a lane's readmission run inside the four reset
@@ -79,31 +145,51 @@ core-reset steps; the AHB and lane steps cover those fields.
 
 ## What is open
 
-Nothing is pending: every target above is met in r13 and `signoff/pending` is empty. These
-limits of what was checked remain:
+Nothing is pending for either release: `signoff/pending` is empty. One step of release 1.1 is
+not repeated: a whole `make signoff` from a clean checkout after the assertion fix of `e28d451`
+(r15 ran it at `d9ab1b1`; the fix changes no netlist). These limits of what was checked remain:
 
 - The SRAM macros have typical-only timing views and no layout in the kit, so every timing and
   power figure through them is an estimate, the GDS holds them as empty cells, and sign-off's LVS
   traces the metal to their LEF pins (ASAP7 has no LVS deck).
 - Static IR drop assumes all 23 macros active at their stated power, fed over every M6 strap.
-- The ECO's routing left 13 new nets open in r12 until they were created again inside the
-  router's incremental window. Why the same step had routed the 82 nets of the other round was
-  not found.
+- The cause of r12's 13 unrouted ECO nets is found (`runs/r14_eco_routing_cause.rst`): the
+  router's incremental window rerouted nothing, and later ECO rounds repaired with wire-load
+  estimates. The 1.1 ECO uses the fix. The 1.0 ECO scripts keep their workaround, because a fix
+  there would change the released 1.0 database: in r13, 18 touched nets were detail-routed from
+  stale guides (all connected, LVS passing) and the shift rounds repaired new nets on wire-load
+  estimates.
+- Release 1.1's setup slack on core_clk is +6.3 ps at SS against 1.0's +29.7 ps. The worst path
+  runs from the core reset synchronizer to the tracker's clock-gate enable, whose net now also
+  feeds the ECO's buffer for the new counters' resets. The setup rounds only size cells, because
+  repair on the routed database crashed OpenROAD's global router (`runs/r15_release_1_1.rst`).
+- Two CLEAR writes within one transfer time cancel each other (1.0 and 1.1); the interface asks
+  software to space them by 40 hclk cycles (design review E9).
+- After a core reset the next subfield is always a first update, so a configuration taken in part
+  that touched only the FOLD or TRACK fields would not show in the core-reset steps.
+- A second draw of mutants (`--seed 2`) on the 1.1 copy left two survivors in the new logic that
+  no port-level test can catch: the AHB reset of `cntclr_waiting_q` (the first transfer after the
+  reset always leaves before a write can reach the flag) and `toggle_known_q` held at 1 (it only
+  moves a clear within a window that the interface leaves open). The default draw catches all.
+- The deferral of a flip while a resynchronizing transfer is due cannot be seen at the ports,
+  because every CNTCLR write starts a transfer of its own with the old toggle; it has no bad input.
 - `make clock-tree` does not measure clock-pin slew, because the constraints set no clock slew
-  limit; sign-off measures it at TT (28.3 ps against 60).
-- `runs/placed.png` is from an earlier run; the release was not drawn after placement.
+  limit; sign-off measures it at TT.
 
 ## Using it
 
 The test command is `make ci`. It runs the model checks, the latency testbench for 2, 3 and 4
-paths, sign-off's function groups with coverage and mutants, the reset-step checkers against their
-bad inputs, the flow through global placement with its checks, and early sign-off on the placed
-database, in about 10 minutes from a clean checkout. `make signoff` rebuilds everything to GDS,
-the ECO stage and the hand-off views included, runs the full sign-off and then the own checks on
-the same database, and fails when either fails (about 100 minutes for the flow and 30 for the
-checks on 8 threads). `make release` runs the release bars on what `make signoff` built,
-`make own-checks` the own checks alone, `make handoff` writes the views for chip integration, and
-`make bench` runs the top-level testbench alone.
+paths, sign-off's function groups with coverage and mutants on 1.0 and on the patched 1.1 copy,
+the reset-step and CNTCLR checkers against their bad inputs, the flow through global placement
+with its checks, and early sign-off on the placed database, in about 12 minutes from a clean
+checkout. `make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own
+checks, builds the 1.1 ECO on that database beside the 1.0 sign-off, and then signs off 1.1 and
+runs the own checks on its database; it fails when any of these fails (about 100 minutes for the
+1.0 flow, 70 for the ECO and 45 for the checks on 8 threads). `make release` and
+`make release-eco1` run the release bars of each release on what `make signoff` built,
+`make eco1-src` writes the patched copy under `build/eco1/src`, `make own-checks` the own checks
+alone, `make handoff` and `make eco1-handoff` write the views for chip integration, and
+`make bench` runs the 1.0 testbench alone.
 
 The project needs the machine's tools: Yosys (with `read_slang`), OpenROAD, Verilator, KLayout,
 Python 3 with NumPy, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and `signoff`, the
@@ -120,10 +206,12 @@ project's sign-off command. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `tests/cases/` | generated case files (see `tests/cases/README.rst`) |
 | `tb/` | top-level testbench, unit testbenches and cell models for our own simulations |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO stage on the routed database |
-| `views/` | hand-off LEF and Liberty at SS and FF, generated by `make handoff` |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, and `flow/eco1/`, the 1.1 functional ECO |
+| `eco/` | release 1.1's patches to the RTL, bench and model, applied by make to a copy |
+| `mk/` | make rules of the own checks, the bench checkers and the 1.1 ECO |
+| `views/` | hand-off LEF and Liberty at SS and FF of 1.0 and of 1.1 (`*_eco1*`), generated by `make handoff` and `make eco1-handoff` |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, the ECO's frozen exceptions and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 
-The layout picture `runs/routed.png` is written by the flow's final stage (`flow/final.tcl`), and
-`runs/placed.png` by its placement report stage (`flow/report.tcl`, from an earlier run).
+Both layout pictures are from run r15: `runs/routed.png` is written by the final stage
+(`flow/final.tcl`) and `runs/placed.png` by the ECO's patch stage (`flow/eco1/patch.tcl`).
