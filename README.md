@@ -28,8 +28,8 @@ that fix.
 
 **Release 1.0 is commit `48a16d4`,** signed off by run r13 (`runs/r13_release.rst`). Its RTL,
 flow scripts and database are unchanged in 1.1: `rtl/` is locked at its 1.0 content, and
-`make signoff` still builds 1.0 from it and signs it off before the ECO starts. r15's 1.0 build
-came out byte for byte that of r13.
+`make signoff` still builds 1.0 from it and signs it off before the ECO starts. In r15 the 1.0
+build's DEF, final report, LEF and timing views came out byte for byte those of r13.
 
 **RTL freeze** was declared at commit `8282968`. Two changes followed, each with its reason in a
 run record: a reset on the report queue's last flag, found by the four-state simulation
