@@ -24,14 +24,16 @@ r10  2          signed     +28.3      0    -0.8   0         0    9,531          
 r12  2          signed     +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r12_hold_eco``
 r13  2          released   +29.7      0    +3.8   0         0    8,786            62,361  2,558   ``r13_release``
 r15  2          ECO 1.1    +6.3       0    +4.0   0         0    8,800            62,530  2,568   ``r15_release_1_1``
+r16  2          ECO 1.1    +6.3       0    +4.0   0         0    8,800            62,530  2,568   ``r16_clean_signoff``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
 router's violation count. Placed cells are sign-off's count of standard cells in the final
 database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
 buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
-r07, r08, r10, r12, r13 and r15 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
-r13's database, so its hold buffers are r13's 2,558 and the ECO's 10. r07's hold figure is mode
+r07, r08, r10, r12, r13, r15 and r16 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
+r13's database, so its hold buffers are r13's 2,558 and the ECO's 10. r16 built 1.0 and 1.1 again
+from a clean checkout; its databases are byte for byte r15's. r07's hold figure is mode
 ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
@@ -55,3 +57,5 @@ Records:
 - ``r14_eco_routing_cause.rst``: why r12's ECO routing left 13 nets open, from r12's databases
   (global routing only, no row in the table)
 - ``r15_release_1_1.rst``: release 1.1, the counter-clear ECO on the 1.0 database
+- ``r16_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS for both releases,
+  the own checks on both databases, and every result equal to r15's

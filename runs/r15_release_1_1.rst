@@ -133,7 +133,8 @@ ECO's database; before, ``cell_mix.tcl`` read 1.0's) gave::
     eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
 
 and ``make eco1-function`` passed lock, design, bench, coverage and mutants on the fixed copy.
-``make signoff`` was not run again as a whole after the fix.
+``make signoff`` was not run again as a whole in r15's build after the fix; r16
+(``r16_clean_signoff.rst``) ran it from a clean checkout of ``04fe330``.
 
 ``make release-eco1`` at ``d9ab1b1``, beside ``make signoff``::
 

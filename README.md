@@ -15,21 +15,29 @@ run's database just after the ECO placed its new cells, with 1.0's wiring still 
 
 **Release 1.1 is commit `ece2fdb`.** It adds `CTRL.CNTCLR`, which clears the five statistics
 counters without a core reset, and reads 2 in `ID[15:8]`. It was built as a functional ECO on
-the signed-off 1.0 database (below) in run r15, in a clean clone (`runs/r15_release_1_1.rst`).
-There `make signoff` ended in SIGNOFF PASS for both `tumen_btp` (1.0, 30 checks) and
-`tumen_btp_eco1` (1.1, 31 checks), and `make release-eco1` (`signoff run
-signoff/tumen_btp_eco1.toml --release`) passed. The own checks passed on the 1.0 database, but on
-the 1.1 database the four-state check failed, because Icarus could not parse a concurrent
-assertion that the RTL patch had added. The patch now compiles that assertion for Verilator only
-(`e28d451`); the patched RTL then synthesizes to the same netlist byte for byte, so the 1.1
-database stands, and on that same build `make eco1-own-checks` passed all six checks and the LEF
-comparison, and `make eco1-function` passed. `make signoff` was not run again as a whole after
-that fix.
+the signed-off 1.0 database (below), first in run r15 (`runs/r15_release_1_1.rst`). Run r16
+(`runs/r16_clean_signoff.rst`) then ran `make signoff` once, whole, in a fresh clone of `04fe330`
+(which differs from `ece2fdb` only in the README and r15's record) with an empty build folder, in
+144 minutes. It ended:
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+
+`make release-eco1` (`signoff run signoff/tumen_btp_eco1.toml --release`) passed on the same
+build. r16's 1.0 and 1.1 databases, netlists, LEF and Liberty views are byte for byte those of
+r15, and its sign-off figures equal r15's, so the figures below are r15's and r16's alike. In
+r15 itself, the own checks on the 1.1 database had failed at four-state (Icarus could not parse
+an assertion of the RTL patch); the patch compiles that assertion for Verilator only since
+`e28d451`, and in r16 four-state passed on the 1.1 RTL.
 
 **Release 1.0 is commit `48a16d4`,** signed off by run r13 (`runs/r13_release.rst`). Its RTL,
 flow scripts and database are unchanged in 1.1: `rtl/` is locked at its 1.0 content, and
 `make signoff` still builds 1.0 from it and signs it off before the ECO starts. In r15 the 1.0
-build's DEF, final report, LEF and timing views came out byte for byte those of r13.
+build's DEF, final report, LEF and timing views came out byte for byte those of r13, and in r16
+those of r15.
 
 **RTL freeze** was declared at commit `8282968`. Two changes followed, each with its reason in a
 run record: a reset on the report queue's last flag, found by the four-state simulation
@@ -60,8 +68,8 @@ netlist and RTL, and its `frozen` check holds ports, pins, pin order, outline, p
 clock tree to 1.0 apart from the exceptions that `flow/eco1/frozen_except.py` lists (the 318
 removed cells and the seven new registers' clock pins).
 
-Targets of release 1.1, every figure from run r15 (the ECO's sign-off at `d9ab1b1`, its own checks
-at `ece2fdb` on the same build); every timing and power figure through a macro is an estimate:
+Targets of release 1.1, every figure from run r16 at `04fe330` (`make signoff` from a clean checkout),
+where each equals r15's; every timing and power figure through a macro is an estimate:
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -113,7 +121,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 
 ## Checks
 
-| check | command | state in r13 (1.0) and r15 (1.1) |
+| check | command | state in r16 (both releases, `make signoff` from a clean checkout of `04fe330`) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | `make function` (in CI) | pass: 98.8% of lines, 98.1% of branches, 30 of 30 and 20 of 20 mutants |
 | gate-level simulation, size, equivalence, netlist against RTL, structure, crossings | `make signoff` | pass |
@@ -131,11 +139,12 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | 1.1: lock, design, bench, coverage, mutants on the patched copy | `make eco1-function` (in CI) | pass: 98.8% of lines, 98.5% of branches, 30 of 30 and 20 of 20 mutants |
 | 1.1: every sign-off check, with `frozen` and the ECO's goals (no start cell moved, at most 600 cells added) | `make signoff` | pass: SIGNOFF PASS tumen_btp_eco1, 31 checks |
 | 1.1: release bars | `make release-eco1` | pass |
-| 1.1: the six own checks on the ECO database, and its LEF equal to 1.0's | `make eco1-own-checks`, inside `make signoff` | pass at `ece2fdb` on r15's build; inside r15's `make signoff` four-state failed (Icarus and the patch's assertion, since fixed) |
+| 1.1: the six own checks on the ECO database, and its LEF equal to 1.0's | `make eco1-own-checks`, inside `make signoff` | pass (in r15's `make signoff` four-state had failed: Icarus and the patch's assertion, fixed in `e28d451`) |
 | 1.1: each CNTCLR checker of the bench fails on its bad input | `make test-eco1-checkers` (in CI) | pass, six bad inputs |
 | 1.1: the LEF comparison fails on its bad input | `make test-eco1-lef-equal` | pass (on r15's views) |
 
-The 1.1 states are from r15: sign-off at `d9ab1b1`, own checks at `ece2fdb` on the same build.
+The states are from r16 unless the row names another run. The function groups (first rows) also
+pass in CI at every landing. `make release` (1.0) ran on r16's build too and passed (release true, nothing not run).
 
 The bench has twelve runs, the most that sign-off takes, so the resets stepped over every cycle of
 a configuration transfer, a status snapshot and a lane's readmission run inside the four reset
@@ -145,9 +154,8 @@ core-reset steps; the AHB and lane steps cover those fields.
 
 ## What is open
 
-Nothing is pending for either release: `signoff/pending` is empty. One step of release 1.1 is
-not repeated: a whole `make signoff` from a clean checkout after the assertion fix of `e28d451`
-(r15 ran it at `d9ab1b1`; the fix changes no netlist). These limits of what was checked remain:
+Nothing is pending for either release: `signoff/pending` is empty. These limits of what was
+checked remain:
 
 - The SRAM macros have typical-only timing views and no layout in the kit, so every timing and
   power figure through them is an estimate, the GDS holds them as empty cells, and sign-off's LVS
@@ -184,8 +192,9 @@ the reset-step and CNTCLR checkers against their bad inputs, the flow through gl
 with its checks, and early sign-off on the placed database, in about 12 minutes from a clean
 checkout. `make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own
 checks, builds the 1.1 ECO on that database beside the 1.0 sign-off, and then signs off 1.1 and
-runs the own checks on its database; it fails when any of these fails (about 100 minutes for the
-1.0 flow, 70 for the ECO and 45 for the checks on 8 threads). `make release` and
+runs the own checks on its database; it fails when any of these fails. From a clean checkout it
+took 144 minutes in r16, on 8 threads a stage: 69 to the 1.0 views, 56 for the ECO's build
+beside the 1.0 sign-off, and 20 for the 1.1 sign-off and own checks. `make release` and
 `make release-eco1` run the release bars of each release on what `make signoff` built,
 `make eco1-src` writes the patched copy under `build/eco1/src`, `make own-checks` the own checks
 alone, `make handoff` and `make eco1-handoff` write the views for chip integration, and
@@ -213,5 +222,5 @@ project's sign-off command. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `signoff/` | sign-off configurations of 1.0 and 1.1, the ECO's frozen exceptions and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 
-Both layout pictures are from run r15: `runs/routed.png` is written by the final stage
+Both layout pictures are from run r15 (r16's databases are byte for byte r15's): `runs/routed.png` is written by the final stage
 (`flow/final.tcl`) and `runs/placed.png` by the ECO's patch stage (`flow/eco1/patch.tcl`).
