@@ -77,5 +77,5 @@ What was not run
 
 ``make release`` (1.0's release bars) also ran on the same build after ``make release-eco1``:
 ``SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults``, with
-``release`` true and nothing not run. ``make test-own-checks`` (each own check against its bad
-input) was not run on this build; its last run was on r12's database.
+``release`` true and nothing not run. ``make test-own-checks`` then ran on the 1.0 database of
+this build: each of the six own checks rejected its bad input.

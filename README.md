@@ -131,7 +131,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | release bars | `make release` | pass |
 | hand-off views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes) | `make handoff`, inside `make signoff` | built from the signed-off database; LEF and Liberty committed in `views/` |
 | Gray buses, clock trees, SLVT and utilization, scan shift through all 16 chains, four-state RTL, hand-off LEF | `make own-checks`, inside `make signoff` | pass |
-| each own check fails on its bad input | `make test-own-checks` | pass (on r12's database) |
+| each own check fails on its bad input | `make test-own-checks` | pass, all six (on r16's 1.0 database) |
 | each reset-step checker of the bench fails on its bad input | `make test-reset-checkers` (in CI) | pass |
 | early sign-off on the placed database | `make early` (in CI) | PARTIAL, every judged check passes |
 | floorplan targets, rejection of a misplaced floorplan and of a die that is not 3:2 | `make check-floorplan test-check-floorplan` (in CI) | pass |
