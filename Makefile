@@ -164,7 +164,7 @@ handoff: $(HANDOFF)
 define view_in
 	@mkdir -p $(1)/logs
 	@echo "views $(2): log in $(1)/logs/views_$(2).log"
-	@STAGE_DIR=$(1) VIEW=$(2) $(OPENROAD) flow/views.tcl > $(1)/logs/views_$(2).log 2>&1 || \
+	@STAGE_DIR=$(1) VIEW=$(2) $(3) $(OPENROAD) flow/views.tcl > $(1)/logs/views_$(2).log 2>&1 || \
 	  { grep -E 'FAIL|ERROR|Error' $(1)/logs/views_$(2).log | tail -n 20; exit 1; }
 endef
 view = $(call view_in,$(FLOW_DIR),$(1))
@@ -214,6 +214,7 @@ include mk/checks.mk
 include mk/bench_checks.mk
 include mk/eco1.mk
 include mk/eco1_bench_checks.mk
+include mk/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -226,7 +227,7 @@ LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv 
   rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
   macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: model-check bench latency function early signoff release release-eco1 ci
+.PHONY: model-check bench latency function early signoff release release-eco1 release-eco2 ci
 
 # reference model self-test and the case files against a fresh generation
 model-check:
@@ -257,9 +258,11 @@ early: $(FLOW_DIR)/5_global_place.odb
 
 # Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
 # and the own checks on that database; then the 1.1 ECO on that database, its own sign-off and
-# the own checks on the ECO database. The 1.0 sign-off runs beside the ECO's build, whose
-# routing waits for memory. In a clean checkout this takes hours. It fails when any sign-off or
-# own check fails, and always goes on to the end so that every verdict is seen.
+# the own checks on the ECO database; then the 1.2 threshold swap on the 1.1 database, its
+# sign-off and the own checks on its database. The 1.0 sign-off runs beside the 1.1 build,
+# whose routing waits for memory, and the 1.1 sign-off beside the 1.2 build. In a clean
+# checkout this takes hours. It fails when any sign-off or own check fails, and always goes on
+# to the end so that every verdict is seen.
 signoff: gds handoff
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	echo "== sign-off and own checks of $(DESIGN), logs in $(SIGNOFF_DIR)/$(DESIGN).log and own_checks.log"; \
@@ -272,14 +275,25 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory eco1-src eco1-gds eco1-handoff || status=1; \
 	wait $$base || status=1; \
 	cat $(SIGNOFF_DIR)/$(DESIGN).log $(SIGNOFF_DIR)/own_checks.log; \
-	echo "== sign-off of $(DESIGN)_$(ECO_NAME)"; \
+	echo "== sign-off and own checks of $(DESIGN)_$(ECO_NAME), logs in $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log and own_checks_$(ECO_NAME).log"; \
+	( s=0; \
+	  $(ECO_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME) > $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log 2>&1 || s=1; \
+	  $(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_DIR)/own_checks_$(ECO_NAME).log 2>&1 || s=1; \
+	  exit $$s ) & eco1=$$!; \
+	echo "== threshold swap $(ECO2_NAME) on the $(DESIGN)_$(ECO_NAME) database"; \
+	$(MAKE) --no-print-directory eco2-gds eco2-handoff || status=1; \
+	wait $$eco1 || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO_NAME).log; \
+	echo "== sign-off of $(DESIGN)_$(ECO2_NAME)"; \
 	set -o pipefail; \
-	$(ECO_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(ECO2_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	echo "== make signoff"; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log; tail -n 1 $(ECO_CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(ECO_CHECKS_DIR)/lef-equal.txt; \
+	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log; tail -n 1 $(ECO2_CHECKS_DIR)/own-checks.txt; \
+	tail -n 1 $(ECO2_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO2_CHECKS_DIR)/compare.txt; \
 	exit $$status
 
 # the release bars, on what make signoff built
@@ -289,8 +303,11 @@ release:
 release-eco1: eco1-src
 	$(ECO_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO_NAME)
 
+release-eco2: eco1-src
+	$(ECO2_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO2_NAME)
+
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function eco1-function test-reset-checkers test-eco1-checkers flow-ci early
+CI_STEPS := model-check latency function eco1-function eco2-lock test-reset-checkers test-eco1-checkers test-eco2-checks flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

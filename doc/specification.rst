@@ -539,3 +539,73 @@ shared channel of about 8 um. Eight banks of 16.72 um with four channels of 8 um
 channel holds the local mux and the hold buffers. The combiner, its two buffers and the report unit
 sit in the band between the rows, west of the history unit. The tracker and its state RAM sit
 against the east edge, next to the timing-port pins. Signals route on M2 to M7.
+
+Threshold swap (release 1.2)
+----------------------------
+
+Release 1.2 lowers the leakage of the signed-off 1.1 layout by changing the threshold flavour of
+placed cells and nothing else (``flow/eco2``). The kit's RVT, LVT and SLVT cells of one function
+and drive have the same footprint and pin shapes, so a swap keeps every cell in its place and every
+wire, via and fill shape as it is. Only the threshold implant layers of the swapped cells differ
+from 1.1 in the GDS: RVT cells draw no threshold layer, LVT cells draw layer 98 and SLVT cells
+layer 97 over the whole cell.
+
+Kept flavours. These cells keep their 1.1 threshold, for the reasons given:
+
+- the clock network: every buffer, inverter, clock gate and mux from a clock port to the register
+  clock pins (1,291 cells, 1,123 of them SLVT). Their delay sets skew and insertion delay, which
+  are signed off; a slower flavour there would move every clock arrival and the port budgets that
+  count from them. The registers at the leaves are data cells and may swap; only their clock pin
+  capacitance then changes for the tree.
+- the synchronizer flops (``stage1_q`` and ``stage2_q`` of every two-flop synchronizer, 134 flops):
+  their resolution time constant depends on the threshold, and the crossings were judged with them
+  as they are.
+- the Gray pointer paths: the 48 pointer flops of the elastic buffers and every cell between them
+  and the first synchronizer stage, whose bit delay and arrival spread the own checks bound.
+
+Candidates and floors. Every other LVT cell is a candidate for RVT and every other SLVT cell for
+LVT. Setup is judged in mode ``func`` at SS, where the swaps cost time, and hold in both modes at
+FF; shift-mode setup is judged at SS too. Each mode and corner is timed in its own session from the
+1.1 final database and its extracted parasitics, with the locked SDC (uncertainty, OCV derates,
+port budgets), as sign-off times them. The setup floor is the worst slack of release 1.0
+(+29.7 ps), the margin that 1.1 lost on the core reset paths: no swap takes an endpoint below it,
+and an endpoint that 1.1 left below it may not get worse than it was. Hold has the guard band as
+its floor.
+
+Guard band. Each floor has a guard band above it, which covers what can make sign-off's slack of
+the swapped database differ from the swap session's:
+
+- the timer: the flow times with the OpenSTA, SDC, Liberty and extraction that sign-off uses. On
+  the 1.1 database the flow's slack equals sign-off's within 0.001 ps on all 22,567 endpoints of
+  ``func`` at SS;
+- parasitics: no wire or via changes, so sign-off extracts the same network; pin capacitances come
+  from the Liberty of the new flavour in both timers;
+- the Liberty of the flavours: both read the same RVT, LVT and SLVT views; sign-off's copies of the
+  sequential libraries drop the clock gates' leakage conditions only, which no timing arc reads;
+- the shared incremental timer: the swap session times tens of thousands of swaps incrementally in
+  one session, and the check sessions time the result again from a fresh start. The difference
+  between the two is measured in each run (``incremental_noise.txt``) and must stay below the band.
+
+The guard band is 1.0 ps: well above each measured term, and small beside the 23 ps that 1.1 lost.
+
+Passes.
+
+1. Reset cone: the cells on the worst paths from the core reset synchronizer to the endpoints that
+   lost margin in 1.1 go from LVT to SLVT one at a time, in path order, each kept only when it
+   raises the worst slack of those endpoints, until they are above the floor.
+2. Leakage: the candidates are ranked by leakage saved per ps of delay added. Leakage per master
+   is the mean state leakage of the kit's Liberty at SS (``flow/eco2/leakage.py``); the delay added
+   is measured on each cell with every candidate swapped at once. In batches of 4,000, best first,
+   a candidate swaps when the slack through it less its added delay stays above the floor; then
+   every endpoint is timed again, and on each path below its floor the least valuable swaps are
+   undone until the path is above it.
+3. Electrical: swaps that leave a slew or capacitance over its limit at SS are undone.
+4. Checks: each mode at SS and FF, from a fresh session, undoes the slower swaps on a setup path
+   and the faster swaps or swapped registers on a hold path that ends below its floor, until a
+   round of the four undoes nothing.
+
+Implants. Swapped cells abut cells and fill of other flavours in every row. The kit's DRC deck
+bounds the threshold layers only by overlap (VT.AUX.2: LVT, SLVT and SRAMVT may not overlap), and
+cells of one row abut without overlapping, so no island of one flavour between others can break a
+rule of this deck; the swap rule needs no island constraint, and sign-off's DRC judges the result.
+Fill stays as 1.1 placed it, each filler in the flavour of the gap it filled then.

@@ -19,7 +19,9 @@ proc mark_generated {path open close} {
 # gets the slow corner's clock-to-output.
 source $platform_dir/liberty_suppressions.tcl
 set corner [expr {$view in {func shift} ? "ss" : $view}]
-foreach lib [concat [cell_libs [string toupper $corner] {L SL}] $macro_libs] { read_liberty $lib }
+# the flavours of the database: VTS="L SL R" for release 1.2, which has RVT cells
+set vts [expr {[info exists ::env(VTS)] ? $::env(VTS) : {L SL}}]
+foreach lib [concat [cell_libs [string toupper $corner] $vts] $macro_libs] { read_liberty $lib }
 read_db $final/$design.odb
 set_parasitics
 set ::clock_tree_built 1

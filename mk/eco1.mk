@@ -119,12 +119,13 @@ eco1-frozen: $(ECO_DIR)/14_eco.odb
 # and obstructions, so the files must be the same byte for byte.
 LEF_START ?= $(FLOW_DIR)/handoff/$(DESIGN).lef
 LEF_ECO ?= $(ECO_HANDOFF_DIR)/$(DESIGN).lef
+LEF_CHECK ?= eco1-lef-equal
 eco1-lef-equal:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@set -o pipefail; if cmp $(LEF_START) $(LEF_ECO); then \
-	  echo "eco1-lef-equal: PASS, $(LEF_ECO) equals $(LEF_START)"; \
+	  echo "$(LEF_CHECK): PASS, $(LEF_ECO) equals $(LEF_START)"; \
 	else \
-	  echo "eco1-lef-equal: FAIL, $(LEF_ECO) differs from $(LEF_START)"; exit 1; \
+	  echo "$(LEF_CHECK): FAIL, $(LEF_ECO) differs from $(LEF_START)"; exit 1; \
 	fi 2>&1 | tee $(ECO_CHECKS_DIR)/lef-equal.txt
 
 # the comparison must reject a 1.1 LEF with one pin moved (tests/cases/lef_pin_moved.sed)

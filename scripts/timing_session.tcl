@@ -3,6 +3,20 @@ set ::env(STAGE_DIR) [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) :
 source flow/common.tcl
 set_thread_count 3
 
+# A database with RVT cells (release 1.2) is timed with their Liberty too: VTS="L SL R".
+if {[info exists ::env(VTS)]} {
+  proc read_libraries {{corners {ss ff}}} {
+    global macro_libs platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [cell_libs [string toupper $corner] $::env(VTS)] $macro_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
 # database: DB if given, else the newest stage that exists
 set final_dir $stage_dir/final
 if {[info exists ::env(DB)]} {
