@@ -42,6 +42,23 @@ compares the hand-off LEF of 1.1 with that of 1.0 byte for byte, because chip in
 1.1 where 1.0 stood. ``make test-eco1-lef-equal`` moves one pin of the 1.1 LEF
 (``tests/cases/lef_pin_moved.sed``) and fails if the comparison passes it.
 
+Release 1.2
+-----------
+
+``make eco2-own-checks`` runs the six checks on the threshold-swapped database in ``build/eco2``
+with the RVT Liberty read as well (``VTS="L SL R"``), the patched RTL and 1.1's chain list, and
+writes to ``build/checks_eco2``. The ``slvt`` check then also prints the share of RVT, LVT and SLVT
+cells by count and by leakage, the latter from the table of mean state leakage at SS that
+``flow/eco2/leakage.py`` writes from the kit's Liberty (``LEAKAGE=...``); a cell of no known
+flavour, a cell missing from the table or a table line that does not parse fails it. It then runs
+``make eco2-lef-equal`` (the 1.2 LEF against 1.0's, byte for byte) and ``make eco2-compare``:
+``scripts/compare_checks.py`` reads the clock-tree and Gray-bus tables of 1.1 and of 1.2 and fails
+when any latency, skew, bit delay, arrival or spread moved by more than 2 ps, when a clock's leaf
+count changed, or when a row is in one report only. ``make test-eco2-checks`` (in CI) feeds it
+1.1's reports with one figure of each moved past the limit (``tests/cases/compare_checks``), and
+the swap stage's session comparison (``flow/eco2/compare_endpoints.py``) two endpoint files that
+differ by 1.5 ps or lack an endpoint (``tests/cases/compare_endpoints``); each must fail.
+
 Databases
 ---------
 

@@ -6,7 +6,8 @@
 
 ECO2_NAME := eco2
 ECO2_DIR := build/$(ECO2_NAME)
-ECO2_SCRIPTS := $(wildcard flow/eco2/*)
+# the stage's scripts (report.tcl, histogram.py and vt_map.py only read its results)
+ECO2_SCRIPTS := $(addprefix flow/eco2/,settings.tcl common.tcl leakage.py swap.tcl check.tcl compare_endpoints.py apply.tcl run.sh)
 ECO2_CHECKS_DIR := build/checks_$(ECO2_NAME)
 ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
 ECO2_HANDOFF := $(addprefix $(ECO2_HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
@@ -14,7 +15,7 @@ ECO2_VTS := L SL R
 ECO2_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml
 ECO2_CELL_GDS := $(CELL_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-.PHONY: eco2 eco2-gds eco2-handoff eco2-baseline eco2-lock eco2-own-checks eco2-lef-equal eco2-compare test-eco2-checks
+.PHONY: eco2 eco2-gds eco2-handoff eco2-baseline eco2-lock eco2-own-checks eco2-lef-equal eco2-compare eco2-def-diff eco2-report test-eco2-checks
 
 eco2: $(ECO2_DIR)/final/$(DESIGN).odb
 eco2-gds: $(ECO2_DIR)/final/$(DESIGN).gds
@@ -73,7 +74,14 @@ eco2-own-checks:
 	  LEAKAGE=$(ECO2_DIR)/leakage_ss.tsv || status=1; \
 	$(MAKE) --no-print-directory eco2-lef-equal || status=1; \
 	$(MAKE) --no-print-directory eco2-compare || status=1; \
+	$(MAKE) --no-print-directory eco2-def-diff || status=1; \
 	exit $$status
+
+# The 1.2 DEF against 1.1's: every line equal but for the threshold flavour of swapped masters.
+eco2-def-diff:
+	@mkdir -p $(ECO2_CHECKS_DIR)
+	@set -o pipefail; python3 flow/eco2/def_diff.py $(ECO_DIR)/final/$(DESIGN).def $(ECO2_DIR)/final/$(DESIGN).def \
+	  2>&1 | tee $(ECO2_CHECKS_DIR)/def-diff.txt
 
 # The 1.2 abstract must equal 1.0's byte for byte, as 1.1's does.
 eco2-lef-equal:
@@ -115,3 +123,20 @@ test-eco2-checks:
 	    echo "compare_endpoints passed its bad input $$bad"; exit 1; fi; \
 	  grep FAIL $$out/endpoints.$$bad.log; echo "compare_endpoints rejected $$bad, as expected"; \
 	done
+	@cases=tests/cases/def_diff; out=build/tests/eco2; \
+	python3 flow/eco2/def_diff.py $$cases/start.def $$cases/swapped.def > $$out/def_diff.swapped.log || \
+	  { cat $$out/def_diff.swapped.log; echo "def_diff failed on a swap of flavours"; exit 1; }; \
+	for bad in swapped_moved resized; do \
+	  if python3 flow/eco2/def_diff.py $$cases/start.def $$cases/$$bad.def > $$out/def_diff.$$bad.log; then \
+	    echo "def_diff passed its bad input $$bad"; exit 1; fi; \
+	  grep FAIL $$out/def_diff.$$bad.log; echo "def_diff rejected $$bad, as expected"; \
+	done
+
+# the record's tables: swaps by flavour, clock domain and unit; core_clk setup slack at SS
+# before and after
+eco2-report: $(ECO2_DIR)/final/$(DESIGN).odb
+	@STAGE_DIR=$(ECO2_DIR) SWAPS=$(ECO2_DIR)/swaps.tsv $(OPENROAD) flow/eco2/report.tcl > $(ECO2_DIR)/logs/eco2_report.log 2>&1 || \
+	  { grep -E 'FAIL|ERROR|Error' $(ECO2_DIR)/logs/eco2_report.log | tail; exit 1; }
+	@cat $(ECO2_DIR)/swap_report.txt
+	@python3 flow/eco2/histogram.py $(ECO2_DIR)/endpoints_11_func_ss.tsv $(ECO2_DIR)/endpoints_12_func_ss.tsv \
+	  --clock core_clk | tee $(ECO2_DIR)/histogram_core_clk.txt

@@ -21,7 +21,7 @@ set swaps [read_swaps $::env(SWAPS)]
 set counts {}
 dict for {name entry} $swaps {
   lassign $entry old new pass
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   if {$inst eq "NULL"} { fail "swap list names $name, which is not in the database" }
   set master [$inst getMaster]
   if {[$master getName] ne $old} { fail "$name is [$master getName], the swap list expects $old" }

@@ -29,6 +29,11 @@ proc with_flavour {master vt} {
   return $name
 }
 
+# The database escapes the brackets of bus bits in instance names; the timer does not. Swap
+# lists and kept cells carry the timer's names.
+proc sta_name {name} { string map {"\\\[" "\[" "\\\]" "\]"} $name }
+proc odb_name {name} { string map {"\[" "\\\[" "\]" "\\\]"} $name }
+
 proc is_sequential {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
 }
@@ -100,7 +105,9 @@ proc kept_cells {} {
       set nets $next
     }
   }
-  return $kept
+  set names {}
+  dict for {name reason} $kept { dict set names [sta_name $name] $reason }
+  return $names
 }
 
 # swaps file: instance, 1.1 master, new master, pass
@@ -148,10 +155,13 @@ proc eco2_leakage {file} {
   return $table
 }
 
+# endpoint, slack (ps) and the endpoint's clock, one line each
 proc endpoint_slacks {check file} {
   set out [open $file w]
   foreach end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $out "[get_full_name [get_property $end endpoint]]\t[get_property $end slack]"
+    set clock [get_property $end endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    puts $out "[get_full_name [get_property $end endpoint]]\t[get_property $end slack]\t$clock"
   }
   close $out
 }

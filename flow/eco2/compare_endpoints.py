@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Endpoint slacks of two timing sessions of one database, compared (flow/eco2/run.sh).
 
-Both files hold 'endpoint<TAB>slack' lines in ps, as flow/eco2 writes them. The check fails
+Both files hold 'endpoint<TAB>slack<TAB>clock' lines, slack in ps, as flow/eco2 writes them
+(the clock column may be left out). The check fails
 when an endpoint is in one file only, a line does not parse, or two slacks differ by the limit
 or more.
 
@@ -26,7 +27,7 @@ def read(path):
                 name, slack = fields[0], float(fields[1])
             except (IndexError, ValueError):
                 sys.exit(f"FAIL: {path}:{number} does not parse: {line!r}")
-            if len(fields) != 2 or not name:
+            if len(fields) not in (2, 3) or not name:
                 sys.exit(f"FAIL: {path}:{number} does not parse: {line!r}")
             slacks[name] = slack
     if not slacks:

@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DESIGN case ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - _101_ NAND2x1_ASAP7_75t_L + PLACED ( 1080 2160 ) N ;
+    - _102_ INVx2_ASAP7_75t_L + PLACED ( 2376 2160 ) N ;
+    - u_a.q_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 3240 2160 ) N ;
+END COMPONENTS
+END DESIGN
