@@ -584,9 +584,16 @@ the swapped database differ from the swap session's:
   sequential libraries drop the clock gates' leakage conditions only, which no timing arc reads;
 - the shared incremental timer: the swap session times tens of thousands of swaps incrementally in
   one session, and the check sessions time the result again from a fresh start. The difference
-  between the two is measured in each run (``incremental_noise.txt``) and must stay below the band.
+  between the two is measured in each run (``incremental_noise.txt``) and must stay below the band;
+- the port budgets: the SDC counts each port's budget from the register clock pin nearest the mean
+  clock arrival, and the swapped sinks' pin capacitance moves the arrivals by tenths of a ps, which
+  can change that pin. The swap session reads the constraints once, on 1.1; the check sessions,
+  like sign-off, read them after the swaps. In the first build of 1.2 (r17) this moved the slack of
+  one output port by 0.68 ps, the largest term.
 
-The guard band is 1.0 ps: well above each measured term, and small beside the 23 ps that 1.1 lost.
+The guard band is 1.0 ps: above each measured term, and small beside the 23 ps that 1.1 lost. An
+endpoint that ends below its floor with no swap on its path (a port whose budget moved) is listed
+by the checks and judged by sign-off against the release's bar.
 
 Passes.
 

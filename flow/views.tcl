@@ -15,6 +15,28 @@ proc mark_generated {path open close} {
   close $out
 }
 
+# The kit's RVT cells (release 1.2) draw no threshold layer in their layout, where LVT and SLVT
+# cells draw layers 98 and 97, but their LEF names the layers RVTN and RVTP, which the abstract
+# would add as obstructions over the whole die. No mask holds them, so they are left out. A
+# database without RVT cells has no such obstruction, and its abstract is unchanged.
+proc drop_obstruction_layers {path layers} {
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  set out {}
+  set in_obs 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set dropping 0 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} { set dropping [expr {$layer in $layers}] }
+    if {!$dropping} { lappend out $line }
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out \n]
+  close $file
+}
+
 # Only this corner's Liberty is loaded: with several corners in one session, every view
 # gets the slow corner's clock-to-output.
 source $platform_dir/liberty_suppressions.tcl
@@ -42,6 +64,7 @@ if {$view in {func shift}} {
 
   if {$view eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+    drop_obstruction_layers $handoff/$design.lef {RVTN RVTP}
     mark_generated $handoff/$design.lef "#" ""
   }
 }

@@ -15,7 +15,7 @@ ECO2_VTS := L SL R
 ECO2_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml
 ECO2_CELL_GDS := $(CELL_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-.PHONY: eco2 eco2-gds eco2-handoff eco2-baseline eco2-lock eco2-own-checks eco2-lef-equal eco2-compare eco2-def-diff eco2-report test-eco2-checks
+.PHONY: eco2 eco2-gds eco2-handoff eco2-baseline eco2-lock eco2-own-checks eco2-lef-equal eco2-compare eco2-def-diff eco2-report eco2-power-tt test-eco2-checks
 
 eco2: $(ECO2_DIR)/final/$(DESIGN).odb
 eco2-gds: $(ECO2_DIR)/final/$(DESIGN).gds
@@ -60,6 +60,10 @@ $(ECO2_HANDOFF_DIR)/$(DESIGN)_%.sdc: $(ECO2_DIR)/final/$(DESIGN).odb flow/views.
 # 1.1's leakage and power at SS by the 1.2 configuration, the baseline of the leakage goal
 eco2-baseline: eco1-src
 	$(ECO2_SIGNOFF) -D eco2=$(ECO_DIR) --only power,ir -j 8 --out $(SIGNOFF_DIR)/$(ECO2_NAME)_baseline
+
+# power of 1.2 at TT, beside 1.1's typical figures (the sign-off corner of 1.2 is SS)
+eco2-power-tt: eco1-src
+	$(ECO2_SIGNOFF) -D power=tt --only power -j 8 --out $(SIGNOFF_DIR)/$(ECO2_NAME)_power_tt
 
 # the lock check of the 1.2 configuration (its design and bench are 1.1's)
 eco2-lock: eco1-src

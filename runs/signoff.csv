@@ -33,3 +33,20 @@ tumen_btp_eco1,setup_slack_ns,0.006273
 tumen_btp_eco1,synth_cells,56825
 tumen_btp_eco1,timed_endpoints,45189
 tumen_btp_eco1,wire_length_um,418213
+tumen_btp_eco2,bench_cycles,16413
+tumen_btp_eco2,bench_samples_per_cycle,2
+tumen_btp_eco2,bench_updates_per_subfield,1
+tumen_btp_eco2,cell_area_um2,8799.7
+tumen_btp_eco2,core_area_um2,39588.6
+tumen_btp_eco2,die_area_um2,41363.4
+tumen_btp_eco2,die_aspect_ratio,1.50016
+tumen_btp_eco2,excepted_endpoints,358
+tumen_btp_eco2,exceptions,16
+tumen_btp_eco2,hold_slack_ns,0.003905
+tumen_btp_eco2,max_delays_ns,0.94
+tumen_btp_eco2,period_ns,0.941176
+tumen_btp_eco2,power_mw,112.152
+tumen_btp_eco2,setup_slack_ns,0.029629
+tumen_btp_eco2,synth_cells,56825
+tumen_btp_eco2,timed_endpoints,45189
+tumen_btp_eco2,wire_length_um,418213

@@ -1,6 +1,8 @@
 # Tumen-BTP release 1.2: threshold swap on the signed-off 1.1 database, judged with the
 # locked limits. The function, bench and constraints are 1.1's; only cell masters change.
-include = "signoff/tumen_btp.limits.toml"
+# The power corner comes from its own file: SS for sign-off, TT (-D power=tt) for the record's
+# comparison with 1.1's typical figures.
+include = ["signoff/tumen_btp.limits.toml", "signoff/tumen_btp_eco2_power_$power.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
@@ -9,6 +11,7 @@ patience = 4
 [vars]
 eco1 = "build/eco1"
 eco2 = "build/eco2"
+power = "ss"
 
 [files]
 synth = "$eco1/synth/tumen_btp.v"
@@ -22,10 +25,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Leakage is largest at the slow corner (0.63 V, 100 C), so power is judged there.
-[power]
-corner = "SS"
 
 # Only masters of the same footprint may change: every cell keeps its place, every wire, via
 # and fill shape stays, and the clock tree keeps its cells.

@@ -16,7 +16,15 @@ proc eco2_load {database corner mode spef} {
   set_parasitics
   read_spef -corner $corner $spef
   set ::clock_tree_built 1
-  # sign-off's view of each mode: scan_en held by case analysis
+  # sign-off's view of each mode: scan_en held by case analysis. A session that swaps before it
+  # times passes mode "" and reads them after the swaps (eco2_constraints).
+  if {$mode ne ""} { read_constraints $mode 0 }
+}
+
+# The port budgets count from the register clock pin nearest the mean clock arrival, which the
+# swapped sinks' pin capacitance can move: a session that judges the swapped database reads
+# the constraints after the swaps, as sign-off does on the final database.
+proc eco2_constraints {mode} {
   read_constraints $mode 0
 }
 

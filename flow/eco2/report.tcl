@@ -7,6 +7,11 @@ source flow/eco2/common.tcl
 set dir $stage_dir
 eco2_load $dir/final/$design.odb ss func $dir/final/$design.spef
 set swaps [read_swaps $::env(SWAPS)]
+# the cells that kept their flavour by rule, for the record's leakage table
+set kept [kept_cells]
+set f [open $dir/kept.tsv w]
+dict for {name reason} $kept { puts $f "$name\t$reason" }
+close $f
 
 proc unit_of {name} {
   if {[regexp {^(u_core\.u_[a-z0-9_]+|u_[a-z0-9_]+)} $name -> unit]} { return $unit }

@@ -11,7 +11,7 @@ export QT_QPA_PLATFORM=offscreen
 openroad="openroad -no_init -exit"
 logs=$dir/logs
 mkdir -p $logs $dir/final
-rm -f $dir/final/* $dir/swaps.tsv $dir/reverts*.tsv
+rm -f $dir/final/* $dir/swaps*.tsv $dir/reverts*.tsv $dir/endpoints_*.tsv $dir/incremental_noise.txt
 
 run() {
   local log=$1
@@ -29,16 +29,29 @@ run leakage python3 flow/eco2/leakage.py SS $dir/leakage_ss.tsv || exit 1
 run swap env $common LEAKAGE=$dir/leakage_ss.tsv $openroad flow/eco2/swap.tcl || exit 1
 grep -E "^eco2" $logs/eco2_swap.log
 
-# Each round times the four views and undoes what they find; a round that undoes nothing ends.
+# 1.1's endpoint slacks in each mode and corner, the floors of the checks
+printf '# no swaps: the 1.1 database as it is\n' > $dir/no_swaps.tsv
+views="func_ss func_ff shift_ss shift_ff"
+for view in $views; do
+  mode=${view%_*}; corner=${view#*_}
+  run base_$view env ECO_IN=$start/final/tumen_btp.odb SPEF=$start/final/tumen_btp.spef SWAPS=$dir/no_swaps.tsv \
+    MODE=$mode CORNER=$corner OUT=$dir/endpoints_11_$view.tsv $openroad flow/eco2/check.tcl || exit 1
+  grep -E "^eco2 check" $logs/eco2_base_$view.log
+done
+
+# Each round times the four views with the swaps made and undoes what they find; a round that
+# undoes nothing ends.
 for round in 1 2 3; do
   reverts=$dir/reverts_$round.tsv
   : > $reverts
-  for step in "func ss" "func ff" "shift ss" "shift ff"; do
-    set -- $step
-    run check_${1}_${2}_$round env $common MODE=$1 CORNER=$2 REVERTS=$reverts $openroad flow/eco2/check.tcl || exit 1
-    grep -E "^eco2 check" $logs/eco2_check_${1}_${2}_$round.log
+  for view in $views; do
+    mode=${view%_*}; corner=${view#*_}
+    run check_${view}_$round env $common MODE=$mode CORNER=$corner REVERTS=$reverts \
+      BASE=$dir/endpoints_11_$view.tsv OUT=$dir/endpoints_12_$view.tsv $openroad flow/eco2/check.tcl || exit 1
+    grep -E "^eco2 check" $logs/eco2_check_${view}_$round.log
   done
-  # the swap session's incremental timing against this fresh one, func at SS
+  # the swap session's view of func at SS against this fresh one, which reads the constraints
+  # after the swaps: incremental timing and the port budgets' move with the clock arrivals
   if [ $round = 1 ]; then
     python3 flow/eco2/compare_endpoints.py $dir/endpoints_swap_func_ss.tsv $dir/endpoints_12_func_ss.tsv \
       --limit $(sed -n 's/^set eco2_guard //p' flow/eco2/settings.tcl) | tee $dir/incremental_noise.txt || exit 1

@@ -30,7 +30,6 @@ proc worst_setup {} {
   return $worst
 }
 puts [format "eco2 start: worst setup %.3f ps, floor %.3f ps" [worst_setup] $floor]
-endpoint_slacks max $dir/endpoints_11_func_ss.tsv
 
 proc pin_worst {pin prop} {
   set value -1e9
