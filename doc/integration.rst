@@ -194,3 +194,23 @@ chains     clock port     flops each    change from 1.0
 5, 7, 8,   core_clk       879 or 880    none
 10 to 15
 =========  =============  ============  ====================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the threshold flavour of 54,192 placed cells changed to leak
+less: 54,015 LVT cells are RVT, 173 data-path SLVT cells LVT, and four buffers of the core reset
+net SLVT. The function, ports, pins, outline, clocks, modes, scan chains and every wire, via and
+fill shape are 1.1's; only the threshold implants of the swapped cells differ in the GDS, which
+merges the kit's RVT cell layouts as well as the LVT and SLVT ones. A top that reads the 1.2
+netlist needs the kit's RVT Liberty and LEF beside the LVT and SLVT ones.
+
+The hand-off views of 1.2 come from its own database with ``make eco2-handoff`` into
+``build/eco2/handoff/``. The LEF and the SS and FF Liberty are committed as
+``views/tumen_btp_eco2.lef``, ``views/tumen_btp_eco2_ss.lib`` and ``views/tumen_btp_eco2_ff.lib``.
+The LEF equals 1.0's byte for byte (``make eco2-lef-equal``): the abstract leaves out the RVTN and
+RVTP layers that the kit's RVT LEF names but no mask draws. The timing views change with the
+swapped cells: the worst setup slack inside the block at SS is +29.6 ps (1.1: +6.3 ps) and the
+worst hold at FF +3.9 ps (1.1: +4.0 ps), from run r17. Power is judged at SS for 1.2, where
+leakage is largest: 112.15 mW on the workload, 3.41 mW of it leakage, 2.96 mW of that the macros'
+typical figures (estimates).

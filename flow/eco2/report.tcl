@@ -1,7 +1,7 @@
 # Release 1.2 record: the swaps by flavour, clock domain and unit, on the final database at SS
 # in func. A cell's domain is the clock of the data arriving at its output; its unit is the
 # first part of its name (u_core's second part too), or for a cell the flow named (_123_,
-# holdN, wireN, ...) the unit of the endpoint of the worst path through it.
+# holdN, wireN, ...) the unit of the nearest named cell in its fanout, breadth first.
 source flow/common.tcl
 source flow/eco2/common.tcl
 set dir $stage_dir
@@ -17,6 +17,32 @@ proc unit_of {name} {
   if {[regexp {^(u_core\.u_[a-z0-9_]+|u_[a-z0-9_]+)} $name -> unit]} { return $unit }
   return ""
 }
+set block [ord::get_db_block]
+proc unit_by_fanout {name} {
+  global block
+  set queue [list [$block findInst $name]]
+  set seen [dict create $name 1]
+  while {[llength $queue] && [dict size $seen] < 500} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { return "ports" }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set other [$load getInst]
+        set other_name [$other getName]
+        if {[dict exists $seen $other_name]} continue
+        dict set seen $other_name 1
+        set unit [unit_of [sta_name $other_name]]
+        if {$unit ne ""} { return $unit }
+        lappend queue $other
+      }
+    }
+  }
+  return "unresolved"
+}
 set by_domain {}
 set by_unit {}
 set by_pass {}
@@ -29,14 +55,8 @@ dict for {name entry} $swaps {
   set unit [unit_of $name]
   foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
     foreach clock [get_property $pin clock_domains] { lappend domains [get_name $clock] }
-    if {$unit eq ""} {
-      foreach end [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1] {
-        set endpoint [get_full_name [get_property $end endpoint]]
-        set unit [unit_of $endpoint]
-        if {$unit eq ""} { set unit "ports" }
-      }
-    }
   }
+  if {$unit eq ""} { set unit [unit_by_fanout [odb_name $name]] }
   if {$unit eq ""} { set unit "unconstrained" }
   set domains [lsort -unique $domains]
   set domain [expr {[llength $domains] == 0 ? "none" : [llength $domains] == 1 ? [lindex $domains 0] : "several"}]
