@@ -26,16 +26,18 @@ r13  2          released   +29.7      0    +3.8   0         0    8,786          
 r15  2          ECO 1.1    +6.3       0    +4.0   0         0    8,800            62,530  2,568   ``r15_release_1_1``
 r16  2          ECO 1.1    +6.3       0    +4.0   0         0    8,800            62,530  2,568   ``r16_clean_signoff``
 r17  2          swap 1.2   +29.6      0    +3.9   0         0    8,800            62,530  2,568   ``r17_threshold_swap``
+r18  2          swap 1.2   +29.6      0    +3.9   0         0    8,800            62,530  2,568   ``r18_clean_signoff``
 ===  =========  =========  =========  ===  =====  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
 router's violation count. Placed cells are sign-off's count of standard cells in the final
 database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
 buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
-r07, r08, r10, r12, r13, r15, r16 and r17 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
+r07, r08, r10, r12, r13, r15, r16, r17 and r18 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
 r13's database, so its hold buffers are r13's 2,558 and the ECO's 10. r16 built 1.0 and 1.1 again
 from a clean checkout; its databases are byte for byte r15's. r17 swapped the threshold flavour of
-54,192 of r16's 1.1 cells, adding, moving and rerouting nothing. r07's hold figure is mode
+54,192 of r16's 1.1 cells, adding, moving and rerouting nothing, and r18 built all three releases
+from a clean checkout, each database byte for byte r16's or r17's. r07's hold figure is mode
 ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
@@ -63,3 +65,6 @@ Records:
   the own checks on both databases, and every result equal to r15's
 - ``r17_threshold_swap.rst``: release 1.2, the threshold swap on the 1.1 database, its sign-off
   and records
+- ``r18_clean_signoff.rst``: ``make signoff`` from a clean checkout of ``4bc45ee``, SIGNOFF PASS
+  for all three releases, the own checks on all three databases, and every database equal to
+  r16's or r17's

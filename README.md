@@ -7,11 +7,37 @@ subfield's antenna weight vector and tracks that AWV's strongest paths. Delay an
 corrections go east to the timing-recovery block, and a report stream goes north to the MAC. It is
 one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 
-![Routed layout of release 1.1, run r15](runs/routed.png)
+![Threshold flavours of release 1.2, run r17](runs/thresholds.png)
 
-The routed picture is release 1.1 from run r15 (`flow/final.tcl`). `runs/placed.png` is the same
-run's database just after the ECO placed its new cells, with 1.0's wiring still on it
-(`flow/eco1/patch.tcl`).
+The picture is release 1.2 from run r17 (`flow/eco2/vt_map.py` on the final DEF): RVT cells blue,
+LVT green, SLVT red, macros grey, fill and taps left out. The LVT cells that remain gather in the
+tracker and the history read mux at the east side, on the core_clk paths with the least room.
+`runs/routed.png` is the routed layout of release 1.1 from run r15 (`flow/final.tcl`), whose wires
+1.2 keeps unchanged, and `runs/placed.png` that run's database just after the 1.1 ECO placed its
+new cells (`flow/eco1/patch.tcl`).
+
+**Release 1.2 is commit `4bc45ee`.** It swaps the threshold flavour of 54,192 placed cells of the
+signed-off 1.1 layout and changes nothing else: no cell moves, no wire, via or fill changes, and
+the function, bench and constraints are 1.1's. Standard-cell leakage at SS (0.63 V, 100 C) falls
+to 46.6% of 1.1's, and the worst setup slack at SS returns from +6.3 to +29.6 ps. It was built and
+signed off in run r17 (`runs/r17_threshold_swap.rst`), and `make signoff` from a clean checkout
+of `4bc45ee` builds and signs off all three releases in run r18 (`runs/r18_clean_signoff.rst`):
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    SIGNOFF PASS tumen_btp_eco2: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco2-lef-equal: PASS, build/eco2/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco2-compare: PASS
+
+It took 169 minutes. In r18 the 1.0 and 1.1 databases, netlists, LEF and Liberty views are byte
+for byte r16's, and 1.2's are r17's (its GDS differs only in the records' dates), so adding the
+RVT files to the 1.2 steps changed nothing of the earlier releases. `make release-eco2`
+(`signoff run signoff/tumen_btp_eco2.toml --release`) passed on r17's build and again on r18's,
+with release true and nothing not run.
 
 **Release 1.1 is commit `ece2fdb`.** It adds `CTRL.CNTCLR`, which clears the five statistics
 counters without a core reset, and reads 2 in `ID[15:8]`. It was built as a functional ECO on
@@ -45,6 +71,45 @@ run record: a reset on the report queue's last flag, found by the four-state sim
 constant and that synthesis removed, so that the netlist-to-RTL proof had no partner for them
 (`c585f71`, `runs/r09_rtl_proof.rst`). Bench, coverage and mutants passed again after each.
 Release 1.1 changes no file of `rtl/`: its RTL change is the patch `eco/eco1_rtl.patch`.
+
+## Release 1.2
+
+| change against 1.1 | where |
+|---|---|
+| 54,015 cells LVT to RVT and 173 data-path cells SLVT to LVT, ranked by leakage saved per ps, never below the floor of each path | `flow/eco2/swap.tcl`, r17 |
+| 4 buffers of the core reset net LVT to SLVT, which win back the 23 ps that 1.1 lost there | r17 |
+| kept as in 1.1: the clock network (1,291 cells), the synchronizer flops (134) and the Gray pointer paths (204) | `doc/specification.rst`, Threshold swap |
+| the GDS merges the kit's RVT cell layouts; the RVT LEF and Liberty join only the 1.2 steps, and 1.0's and 1.1's views rebuild byte for byte | `mk/eco2.mk`, r17, r18 |
+
+The swap is a scripted stage on the 1.1 final database (`flow/eco2`, `mk/eco2.mk`). One session
+times func at SS on 1.1's extracted parasitics with the locked SDC, raises the reset cone with
+faster cells, and swaps the candidates in batches of 4,000, best leakage saved per ps of added
+delay first, undoing on each path below its floor the least valuable swaps. The floor is 1.0's
+worst slack (+29.7 ps) plus a 1.0 ps guard band, or for an endpoint that 1.1 left below it, its
+1.1 slack; the band's derivation and measurements are in the specification and in r17. Fresh
+sessions then time each mode at SS and FF with the swaps made, reading the constraints after them
+as sign-off does, and undo what falls below its floor; the last session makes the swaps in the
+database with `swapMaster` and writes the final files. Sign-off's `frozen` check proves every cell
+in its place and every layer from V0 to Pad unchanged, and `flow/eco2/def_diff.py` finds the two
+DEFs different only in the flavour suffix of 54,192 masters.
+
+Targets of release 1.2, every figure from run r17 at `4bc45ee` (r18, `make signoff` from a clean checkout of `4bc45ee`, gave every sign-off figure equal apart from the RTL simulation time); every timing and
+power figure through a macro is an estimate:
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| standard-cell leakage at SS | at most 60% of 1.1's (goal 3.5400 mW with the macros) | 0.4473 of 0.9588 mW, 46.6%; 3.412 mW with the macros | sign-off power at SS, goals | met |
+| worst setup at SS, func | not below 1.1's +6.3 ps; the reset cone's loss won back | +29.6 ps (output `tmg_corr_awv[2]`); reset paths +41.2 ps (1.0: +29.7) | sign-off slack, goals | met |
+| setup in mode shift at SS | slack 0 | +5,057.8 ps | sign-off slack | met |
+| hold at SS and FF, func and shift | slack 0 | +3.9 ps at FF in both modes, +19.6 ps at SS | sign-off slack | met |
+| cells added, removed, moved; nets rerouted | 0 | 0, 0, 0, 0; 54,192 resized | sign-off frozen and goals | met |
+| clock tree skew and insertion delay | within 2 ps of 1.1's | largest change 0.2 ps (core_clk skew at SS, 69.9 against 69.7 ps); insertion at most 318.2 ps, as in 1.1 | `make eco2-own-checks` (eco2-compare) | met |
+| Gray bus delay and spread | within 2 ps of 1.1's | largest change 0.3 ps (lane 0 write, earliest arrival at SS); at most 539.8 ps and 88.3 ps (lane 3 write, SS) | `make eco2-own-checks` (eco2-compare) | met |
+| SLVT share of cells | 25% | 1.99% (1,243 of 62,530); RVT 86.38%, LVT 11.63% | `make eco2-own-checks` | met |
+| LEF | equal to 1.0's | equal byte for byte | `make eco2-lef-equal` | met |
+| static IR drop at SS, VDD | 3% | 1.28% (1.1 at SS: 1.28%; estimate) | sign-off ir | met |
+| slew, capacitance | Liberty and SDC limits | none over | sign-off electrical | met |
+| power on the workload | none | 112.15 mW at SS (1.1: 113.71); at TT 116.37 mW, 3.024 of it leakage (1.1: 117.18 and 3.080) | sign-off power | recorded |
 
 ## Release 1.1
 
@@ -121,7 +186,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 
 ## Checks
 
-| check | command | state in r16 (both releases, `make signoff` from a clean checkout of `04fe330`) |
+| check | command | state in r18 (all three releases, `make signoff` from a clean checkout of `4bc45ee`; r16 gave the same for 1.0 and 1.1) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | `make function` (in CI) | pass: 98.8% of lines, 98.1% of branches, 30 of 30 and 20 of 20 mutants |
 | gate-level simulation, size, equivalence, netlist against RTL, structure, crossings | `make signoff` | pass |
@@ -131,7 +196,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | release bars | `make release` | pass |
 | hand-off views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes) | `make handoff`, inside `make signoff` | built from the signed-off database; LEF and Liberty committed in `views/` |
 | Gray buses, clock trees, SLVT and utilization, scan shift through all 16 chains, four-state RTL, hand-off LEF | `make own-checks`, inside `make signoff` | pass |
-| each own check fails on its bad input | `make test-own-checks` | pass, all six (on r16's 1.0 database) |
+| each own check fails on its bad input | `make test-own-checks` | pass, all six (on r16's 1.0 database, again after the 1.2 changes to the SLVT check) |
 | each reset-step checker of the bench fails on its bad input | `make test-reset-checkers` (in CI) | pass |
 | early sign-off on the placed database | `make early` (in CI) | PARTIAL, every judged check passes |
 | floorplan targets, rejection of a misplaced floorplan and of a die that is not 3:2 | `make check-floorplan test-check-floorplan` (in CI) | pass |
@@ -142,8 +207,13 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | 1.1: the six own checks on the ECO database, and its LEF equal to 1.0's | `make eco1-own-checks`, inside `make signoff` | pass (in r15's `make signoff` four-state had failed: Icarus and the patch's assertion, fixed in `e28d451`) |
 | 1.1: each CNTCLR checker of the bench fails on its bad input | `make test-eco1-checkers` (in CI) | pass, six bad inputs |
 | 1.1: the LEF comparison fails on its bad input | `make test-eco1-lef-equal` | pass (on r15's views) |
+| 1.2: lock of the 1.2 configuration (its design and bench are exactly 1.1's patched copy, so its function groups are those of `make eco1-function`) | `make eco2-lock` (in CI) | pass |
+| 1.2: every sign-off check, with `frozen` on every metal and via layer and the goals (nothing added, removed, moved or rerouted; leakage; setup) | `make signoff` | pass: SIGNOFF PASS tumen_btp_eco2, 31 checks with record (r18; 30 in r17, whose run wrote the record) |
+| 1.2: release bars | `make release-eco2` | pass on r17's and r18's builds: SIGNOFF PASS tumen_btp_eco2, 31 checks, release true, nothing not run |
+| 1.2: the six own checks on the swapped database, its LEF equal to 1.0's, clock trees and Gray buses within 2 ps of 1.1's, DEF equal to 1.1's but for flavour suffixes | `make eco2-own-checks`, inside `make signoff` | pass: own-checks 6 passed, eco2-lef-equal, eco2-compare and def_diff PASS (r17 and r18) |
+| 1.2: the comparisons fail on their bad inputs (moved clock and Gray figures, differing or missing endpoints, a moved or resized cell) | `make test-eco2-checks` (in CI) | pass |
 
-The states are from r16 unless the row names another run. The function groups (first rows) also
+The states are from r18 unless the row names another run. The function groups (first rows) also
 pass in CI at every landing. `make release` (1.0) ran on r16's build too and passed (release true, nothing not run).
 
 The bench has twelve runs, the most that sign-off takes, so the resets stepped over every cycle of
@@ -154,8 +224,16 @@ core-reset steps; the AHB and lane steps cover those fields.
 
 ## What is open
 
-Nothing is pending for either release: `signoff/pending` is empty. These limits of what was
+Nothing is pending for any release: `signoff/pending` is empty. These limits of what was
 checked remain:
+
+- Release 1.2's sign-off corner for power is SS; its TT figures come from a run of its own
+  (`make eco2-power-tt`). Three fifths of 1.2's remaining standard-cell leakage is the clock
+  tree's SLVT buffers and gates, which keep their flavour by rule (`runs/r17_threshold_swap.rst`).
+- In 1.2 the output `tmg_corr_awv[2]` ends at +29.6 ps, 0.06 ps under 1.0's +29.7 ps and 0.68 ps
+  under its 1.1 slack, with no swapped cell on its path: its budget counts from the register
+  nearest the mean core_clk arrival, which the swapped sinks moved by 0.1 ps. The release bar is
+  1.1's +6.3 ps.
 
 - The SRAM macros have typical-only timing views and no layout in the kit, so every timing and
   power figure through them is an estimate, the GDS holds them as empty cells, and sign-off's LVS
@@ -171,12 +249,13 @@ checked remain:
   runs from the core reset synchronizer to the tracker's clock-gate enable, whose net now also
   feeds the ECO's buffer for the new counters' resets. The setup rounds only size cells, because
   repair on the routed database crashed OpenROAD's global router (`runs/r15_release_1_1.rst`).
+  Release 1.2 wins it back with four SLVT buffers on that net (+41.2 ps there).
 - Two CLEAR writes within one transfer time cancel each other (1.0 and 1.1); the interface asks
   software to space them by 40 hclk cycles (design review E9).
 - After a core reset the next subfield is always a first update, so a configuration taken in part
   that touched only the FOLD or TRACK fields would not show in the core-reset steps.
-- A second draw of mutants (`--seed 2`) on the 1.1 copy left two survivors in the new logic that
-  no port-level test can catch: the AHB reset of `cntclr_waiting_q` (the first transfer after the
+- A second draw of mutants (`--seed 2`) on the 1.1 copy (which is also 1.2's design and bench)
+  left two survivors in the new logic that no port-level test can catch: the AHB reset of `cntclr_waiting_q` (the first transfer after the
   reset always leaves before a write can reach the flag) and `toggle_known_q` held at 1 (it only
   moves a clear within a window that the interface leaves open). The default draw catches all.
 - The deferral of a flip while a resynchronizing transfer is due cannot be seen at the ports,
@@ -188,17 +267,24 @@ checked remain:
 
 The test command is `make ci`. It runs the model checks, the latency testbench for 2, 3 and 4
 paths, sign-off's function groups with coverage and mutants on 1.0 and on the patched 1.1 copy,
-the reset-step and CNTCLR checkers against their bad inputs, the flow through global placement
-with its checks, and early sign-off on the placed database, in about 12 minutes from a clean
-checkout. `make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own
-checks, builds the 1.1 ECO on that database beside the 1.0 sign-off, and then signs off 1.1 and
-runs the own checks on its database; it fails when any of these fails. From a clean checkout it
-took 144 minutes in r16, on 8 threads a stage: 69 to the 1.0 views, 56 for the ECO's build
-beside the 1.0 sign-off, and 20 for the 1.1 sign-off and own checks. `make release` and
-`make release-eco1` run the release bars of each release on what `make signoff` built,
+the lock check of the 1.2 configuration, the reset-step and CNTCLR checkers and the 1.2
+comparisons against their bad inputs, the flow through global placement with its checks, and
+early sign-off on the placed database, in about 12 minutes from a clean checkout. The 1.2
+configuration's function groups are not run apart in CI, because its design and bench are
+exactly 1.1's patched copy, which `make eco1-function` judges.
+
+`make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own checks,
+builds the 1.1 ECO on that database beside the 1.0 sign-off, signs off 1.1 with its own checks
+beside the 1.2 threshold swap on the 1.1 database, and then signs off 1.2 and runs the own checks
+on its database; it fails when any of these fails. From a clean checkout it took 169 minutes
+in r18: 69 to the 1.0 views, 57 for the 1.1 ECO beside the 1.0 sign-off, 16 for the 1.2 swap,
+GDS and views beside the 1.1 sign-off, and 24 for the 1.2 sign-off and own checks. `make release`,
+`make release-eco1` and `make release-eco2` run the release bars of each release on what
+`make signoff` built; `make eco2-baseline` judges 1.1's power at SS with the 1.2 configuration,
+`make eco2-power-tt` 1.2's at TT, and `make eco2-report` writes the swap tables of the run record.
 `make eco1-src` writes the patched copy under `build/eco1/src`, `make own-checks` the own checks
-alone, `make handoff` and `make eco1-handoff` write the views for chip integration, and
-`make bench` runs the 1.0 testbench alone.
+alone, `make handoff`, `make eco1-handoff` and `make eco2-handoff` write the views for chip
+integration, and `make bench` runs the 1.0 testbench alone.
 
 The project needs the machine's tools: Yosys (with `read_slang`), OpenROAD, Verilator, KLayout,
 Python 3 with NumPy, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and `signoff`, the
@@ -212,15 +298,17 @@ project's sign-off command. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/cases/` | generated case files (see `tests/cases/README.rst`) |
+| `tests/cases/` | generated case files (see `tests/cases/README.rst`) and the bad inputs of the own checks; `compare_checks/`, `compare_endpoints/` and `def_diff/` are 1.2's (`doc/checks.rst`) |
 | `tb/` | top-level testbench, unit testbenches and cell models for our own simulations |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, and `flow/eco1/`, the 1.1 functional ECO |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, `flow/eco1/`, the 1.1 functional ECO, and `flow/eco2/`, the 1.2 threshold swap |
 | `eco/` | release 1.1's patches to the RTL, bench and model, applied by make to a copy |
-| `mk/` | make rules of the own checks, the bench checkers and the 1.1 ECO |
-| `views/` | hand-off LEF and Liberty at SS and FF of 1.0 and of 1.1 (`*_eco1*`), generated by `make handoff` and `make eco1-handoff` |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, the ECO's frozen exceptions and the locked limits |
+| `mk/` | make rules of the own checks, the bench checkers, the 1.1 ECO and the 1.2 swap |
+| `views/` | hand-off LEF and Liberty at SS and FF of 1.0, 1.1 (`*_eco1*`) and 1.2 (`*_eco2*`), generated by `make handoff`, `make eco1-handoff` and `make eco2-handoff` |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2 (with its power corner files), the 1.1 ECO's frozen exceptions and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 
-Both layout pictures are from run r15 (r16's databases are byte for byte r15's): `runs/routed.png` is written by the final stage
+`runs/thresholds.png` is release 1.2 from run r17, drawn by `flow/eco2/vt_map.py` from the final
+DEF. `runs/routed.png` and `runs/placed.png` are from run r15 (r16's databases are byte for byte
+r15's, and 1.2 keeps every wire): `runs/routed.png` is written by the final stage
 (`flow/final.tcl`) and `runs/placed.png` by the ECO's patch stage (`flow/eco1/patch.tcl`).
