@@ -37,7 +37,9 @@ It took 169 minutes. In r18 the 1.0 and 1.1 databases, netlists, LEF and Liberty
 for byte r16's, and 1.2's are r17's (its GDS differs only in the records' dates), so adding the
 RVT files to the 1.2 steps changed nothing of the earlier releases. `make release-eco2`
 (`signoff run signoff/tumen_btp_eco2.toml --release`) passed on r17's build and again on r18's,
-with release true and nothing not run.
+with release true and nothing not run. The commits after `4bc45ee` add the records of r17 and
+r18, this README and the record scripts' unit attribution (`flow/eco2/report.tcl`), none of which
+the build reads.
 
 **Release 1.1 is commit `ece2fdb`.** It adds `CTRL.CNTCLR`, which clears the five statistics
 counters without a core reset, and reads 2 in `ID[15:8]`. It was built as a functional ECO on
