@@ -616,3 +616,99 @@ bounds the threshold layers only by overlap (VT.AUX.2: LVT, SLVT and SRAMVT may 
 cells of one row abut without overlapping, so no island of one flavour between others can break a
 rule of this deck; the swap rule needs no island constraint, and sign-off's DRC judges the result.
 Fill stays as 1.1 placed it, each filler in the flavour of the gap it filled then.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 places spare gates and flops in free sites of the signed-off 1.2 layout
+(``flow/eco3``), so that a functional fix after masks can be built from them by changing metal and
+via layers only. No 1.2 cell moves or changes, and no 1.2 net gains or loses a pin or changes its
+wires. The function, bench and constraints stay 1.1's.
+
+Module. A spare module holds these cells, all of them from the kit's standard-cell library:
+
+==========  ==========================  ==========  ============
+kind        cell                        width (um)  area (um2)
+==========  ==========================  ==========  ============
+inv1        ``INVx1_ASAP7_75t_L``       0.162       0.04374
+inv3        ``INVx3_ASAP7_75t_L``       0.270       0.07290
+buf2        ``BUFx2_ASAP7_75t_L``       0.270       0.07290
+buf4        ``BUFx4_ASAP7_75t_L``       0.378       0.10206
+nand2       ``NAND2xp5_ASAP7_75t_L``    0.216       0.05832
+nor2        ``NOR2xp33_ASAP7_75t_L``    0.216       0.05832
+aoi22       ``AOI22xp5_ASAP7_75t_L``    0.324       0.08748
+oai22       ``OAI22xp5_ASAP7_75t_L``    0.324       0.08748
+xor2        ``XOR2xp5_ASAP7_75t_L``     0.486       0.13122
+xnor2       ``XNOR2xp5_ASAP7_75t_L``    0.486       0.13122
+dff0, dff1  ``SDFHx1_ASAP7_75t_L``      1.350       0.36450 each
+tie1..tie6  ``TIELOx1_ASAP7_75t_L``     0.162       0.04374 each
+==========  ==========================  ==========  ============
+
+A small fix needs inversion and buffering at two strengths (a weak cell to tap a net, a strong
+one to drive a long wire), a two-input NAND and NOR from which any gate can be built, the AND-OR
+and OR-AND complex gates that synthesis uses for muxes and enables, the XOR and XNOR of parity and
+Gray code, and registers. The design's registers are ``SDFHx1`` scan flops without a reset pin:
+every register resets synchronously through a gate in front of D. The spare flops are the same cell,
+and a fix builds the reset term from the module's NOR2 or AOI22, as synthesis does.
+
+Flavour. Every spare is LVT, the flavour of the 1.0 and 1.1 data paths. A fix may land on the east
+core paths (``tmg_*`` outputs, +29.6 ps at SS in 1.2), which have the least room, and a metal-only
+change cannot change a cell's flavour later, since the threshold implant is a base layer. RVT is
+slower by a third there. SLVT would cost about 0.11 mW of leakage at SS for the 100 modules, most of
+the 0.128 mW left under the bar, against 0.018 mW for LVT.
+
+Count and area. A module's twelve spares are 1.5746 um2 and its six tie cells 0.2624 um2, so a
+module is 1.8370 um2. 2% of 1.2's standard-cell area (8,799.7 um2) is 176.0 um2, and 100 modules are
+183.70 um2 (2.09%) and 1,800 cells: 1,200 spares and 600 ties. The count is sign-off's goal on
+``cells_added``.
+
+Placement. The rule follows the data flow and the logic density, found by query on the 1.2
+database (``flow/eco3/query.tcl``):
+
+1. Each function cell (taps, fill, macros and the clock network aside) belongs to a unit: the
+   first part of its name (``lane0``, ``eb0``, ``deskew``, the core units ``golay``, ``comb``,
+   ``hist``, ``peak``, ``track``, ``report``, ``ctrl``, and ``ahb`` and ``csr``), or for a cell
+   that synthesis or repair named, the unit of the nearest named cell in its fanout, else in its
+   fanin.
+2. Every unit of at least 10 um2 of cells gets one module, so each lane's logic at the west side,
+   each elastic buffer and the AHB and register logic have their own. The rest are shared out by
+   cell area (largest remainder). The reset synchronizers (about 1 um2 each) share their
+   neighbours' modules.
+3. Within a unit, the modules start at the area-weighted k-means centres of its cells.
+4. Each centre then moves to the middle, in the Manhattan metric, of the function cells nearest to
+   it of any unit, until the farthest cell of every module stops coming closer. This bounds the
+   reach, since cells in the channels between SRAMs and along the core's edges are otherwise far
+   from every centre of their unit.
+5. A module is six groups, each in one row with its tie cell in the middle: INVx1, INVx3 and
+   BUFx2; BUFx4, NAND2 and NOR2; AOI22 and OAI22; XOR2 and XNOR2; and each flop alone. Each group
+   takes the free window from which the farthest function cell served by its module is nearest.
+   Fill leaves the window, and the rest of it is filled again.
+6. A group's tie net runs on M2 over the group, and every 1.2 wire stays where it is. A window
+   therefore needs two M2 tracks of its row free over the group's span, and one with two counts
+   as 1.5 um farther than one with three or more. In two trial placements without this rule, 34
+   of 245 groups with no or one free track could not be routed, 5 of 99 with two, and none of 368
+   with three or more. A group whose tie net the router cannot finish moves to another window with
+   three free tracks, for up to three rounds.
+
+Reach. Every placed function cell must have a spare of every kind within 20 um (Manhattan, between
+cell centres), so that a fix's wires stay short beside the cells that it changes.
+
+Ties. Every spare input, the flops' CLK, D, SE and SI included, is tied low through the tie cell of
+its group, and spare outputs are left open. The spare flops therefore load no clock tree and burn
+no clock power; a fix that takes a flop connects its clock pin to the nearest leaf net of its
+domain. Spares are in no scan chain. Every spare, tie cell and tie net is ``dont_touch``, so that
+no later repair takes one.
+
+Names. A module is ``spare_<unit>_<nn>``, its cells ``spare_<unit>_<nn>_<kind>`` and its tie cells
+and tie nets ``spare_<unit>_<nn>_tie<group>``, so that a later ECO and sign-off can name them.
+
+Routing. The tie nets are routed on M2 and M3 from the cells' M1 pins (layers M1, V1, M2, V2, M3).
+Every other layer (V0, V3 to V9, M4 to M9 and Pad) keeps 1.2's shapes exactly, and every 1.2 net
+keeps its wires on all layers. The router moves neighbouring wires of ordinary nets, whatever their
+wire type, so the tie nets are routed in a scratch session in which every 1.2 net is held as
+special wiring, and only their wiring is read into the database.
+
+Metal-only ECO. A fix that takes a spare cuts the tie net's wire at the spare's input pin on M1 to
+M3, and wires its pins to the nets of the fix on M1 to M7 and the vias between them. The masks that
+change are those of the metal and via layers that the fix's wires use. The base layers (active,
+gate, contacts, V0 and the threshold implants) stay, since every cell of the fix is already placed.
