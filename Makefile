@@ -215,6 +215,7 @@ include mk/bench_checks.mk
 include mk/eco1.mk
 include mk/eco1_bench_checks.mk
 include mk/eco2.mk
+include mk/eco3.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -227,7 +228,7 @@ LATENCY_SOURCES := tb/unit/core_latency_tb.sv rtl/core_pipe.sv rtl/core_ctrl.sv 
   rtl/report.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/rf_64x64.sv macros/fakeram_256x64.v \
   macros/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
 
-.PHONY: model-check bench latency function early signoff release release-eco1 release-eco2 ci
+.PHONY: model-check bench latency function early signoff release release-eco1 release-eco2 release-eco3 ci
 
 # reference model self-test and the case files against a fresh generation
 model-check:
@@ -257,12 +258,11 @@ early: $(FLOW_DIR)/5_global_place.odb
 	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
 
 # Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
-# and the own checks on that database; then the 1.1 ECO on that database, its own sign-off and
-# the own checks on the ECO database; then the 1.2 threshold swap on the 1.1 database, its
-# sign-off and the own checks on its database. The 1.0 sign-off runs beside the 1.1 build,
-# whose routing waits for memory, and the 1.1 sign-off beside the 1.2 build. In a clean
-# checkout this takes hours. It fails when any sign-off or own check fails, and always goes on
-# to the end so that every verdict is seen.
+# and the own checks on that database; then the 1.1 ECO, the 1.2 threshold swap and the 1.3
+# spare cells, each on the database before it, each with its own sign-off and own checks. Each
+# sign-off runs beside the next release's build. In a clean checkout this takes hours. It fails
+# when any sign-off or own check fails, and always goes on to the end so that every verdict is
+# seen.
 signoff: gds handoff
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	echo "== sign-off and own checks of $(DESIGN), logs in $(SIGNOFF_DIR)/$(DESIGN).log and own_checks.log"; \
@@ -284,16 +284,27 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory eco2-gds eco2-handoff || status=1; \
 	wait $$eco1 || status=1; \
 	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO_NAME).log; \
-	echo "== sign-off of $(DESIGN)_$(ECO2_NAME)"; \
+	echo "== sign-off and own checks of $(DESIGN)_$(ECO2_NAME), logs in $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log and own_checks_$(ECO2_NAME).log"; \
+	( s=0; \
+	  $(ECO2_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) > $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log 2>&1 || s=1; \
+	  $(MAKE) --no-print-directory eco2-own-checks > $(SIGNOFF_DIR)/own_checks_$(ECO2_NAME).log 2>&1 || s=1; \
+	  exit $$s ) & eco2=$$!; \
+	echo "== spare cells $(ECO3_NAME) on the $(DESIGN)_$(ECO2_NAME) database"; \
+	$(MAKE) --no-print-directory eco3-gds eco3-handoff || status=1; \
+	wait $$eco2 || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO2_NAME).log; \
+	echo "== sign-off of $(DESIGN)_$(ECO3_NAME)"; \
 	set -o pipefail; \
-	$(ECO2_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(ECO3_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
 	echo "== make signoff"; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log; tail -n 1 $(ECO_CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(ECO_CHECKS_DIR)/lef-equal.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log; tail -n 1 $(ECO2_CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(ECO2_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO2_CHECKS_DIR)/compare.txt; \
+	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log; tail -n 1 $(ECO3_CHECKS_DIR)/own-checks.txt; \
+	tail -n 1 $(ECO3_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO3_CHECKS_DIR)/compare.txt; tail -n 1 $(ECO3_CHECKS_DIR)/spares.txt; \
 	exit $$status
 
 # the release bars, on what make signoff built
@@ -306,8 +317,11 @@ release-eco1: eco1-src
 release-eco2: eco1-src
 	$(ECO2_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO2_NAME)
 
+release-eco3: eco1-src
+	$(ECO3_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO3_NAME)
+
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function eco1-function eco2-lock test-reset-checkers test-eco1-checkers test-eco2-checks flow-ci early
+CI_STEPS := model-check latency function eco1-function eco2-lock eco3-lock test-reset-checkers test-eco1-checkers test-eco2-checks test-eco3-checks flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

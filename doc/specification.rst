@@ -688,7 +688,7 @@ database (``flow/eco3/query.tcl``):
    as 1.5 um farther than one with three or more. In two trial placements without this rule, 34
    of 245 groups with no or one free track could not be routed, 5 of 99 with two, and none of 368
    with three or more. A group whose tie net the router cannot finish moves to another window with
-   three free tracks, for up to three rounds.
+   three free tracks, for up to four rounds.
 
 Reach. Every placed function cell must have a spare of every kind within 20 um (Manhattan, between
 cell centres), so that a fix's wires stay short beside the cells that it changes.
