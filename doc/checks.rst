@@ -59,6 +59,40 @@ count changed, or when a row is in one report only. ``make test-eco2-checks`` (i
 the swap stage's session comparison (``flow/eco2/compare_endpoints.py``) two endpoint files that
 differ by 1.5 ps or lack an endpoint (``tests/cases/compare_endpoints``); each must fail.
 
+Release 1.3
+-----------
+
+``make eco3-own-checks`` runs the six checks on the database with the spare cells in
+``build/eco3``, as for 1.2, and writes to ``build/checks_eco3``. It then runs four more:
+
+- ``make eco3-lef-equal``: the 1.3 LEF against 1.0's, byte for byte.
+- ``make eco3-compare``: the clock-tree and Gray-bus tables of 1.3 against 1.2's, with a limit of
+  0.1 ps, since no cell or wire on those nets changes.
+- ``make eco3-def-diff``: ``flow/eco3/def_diff.py`` reads the 1.2 and 1.3 DEFs section by section.
+  Every 1.2 net must keep its pins and wiring, every 1.2 component must stay as it was (fill in a
+  spare window aside), and new components may only be spares, ties and fill, new nets only tie
+  nets between spare pins. Pins, special nets and the header must be equal. This stands in for
+  sign-off's ``nets_rerouted``, which counts the new tie nets as well.
+- ``make spares``: ``scripts/spares.tcl`` writes a line-per-record dump of the final database and
+  ``scripts/spares_check.py`` reads it with the module composition (``flow/eco3/module.tsv``) and
+  1.1's chain list. The check counts the spares by kind, flavour and region and gives their area.
+  Each ``spare_<unit>_<nn>`` module must hold every kind of the composition once and one tie cell
+  for each group, all ``dont_touch``, and the module count must be exactly the plan's. Every
+  spare input must sit on the tie net of its own module and group, driven by its tie alone and
+  with no load outside the module, spare outputs must stay unconnected, and no spare flop may be in
+  a scan chain. For every placed function cell (taps, fill, macros, the clock network, spares and
+  ties aside) the Manhattan distance between cell centres to the nearest spare of each kind must be
+  20 um or less, and the report gives the worst cell, percentiles and a histogram.
+
+``make test-eco3-checks`` (in CI) runs the spare check on generated dumps
+(``tests/cases/spares/make_cases.py``): the good one must pass and each bad one (a module removed,
+an output connected, an input floating, a tie net with an outside load, a spare in a chain, a cell
+out of reach, a truncated dump) must fail. It also gives ``def_diff.py`` a small DEF with a spare
+added, which must pass, and three that must fail: a 1.2 net rewired, a 1.2 net that gained a spare
+pin and a moved cell (``tests/cases/def_diff_eco3``). ``make test-spares-database`` makes the first
+three faults in a copy of the 1.3 database (``tests/cases/spares_*.tcl``) and runs the full check
+on each.
+
 Databases
 ---------
 

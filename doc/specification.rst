@@ -699,8 +699,9 @@ no clock power; a fix that takes a flop connects its clock pin to the nearest le
 domain. Spares are in no scan chain. Every spare, tie cell and tie net is ``dont_touch``, so that
 no later repair takes one.
 
-Names. A module is ``spare_<unit>_<nn>``, its cells ``spare_<unit>_<nn>_<kind>`` and its tie cells
-and tie nets ``spare_<unit>_<nn>_tie<group>``, so that a later ECO and sign-off can name them.
+Names. A module is ``spare_<unit>_<nn>``, its cells ``spare_<unit>_<nn>_<kind>``, its tie cells
+``spare_<unit>_<nn>_tie<group>`` and their nets ``spare_<unit>_<nn>_tie<group>_net``, so that a
+later ECO and sign-off can name them.
 
 Routing. The tie nets are routed on M2 and M3 from the cells' M1 pins (layers M1, V1, M2, V2, M3).
 Every other layer (V0, V3 to V9, M4 to M9 and Pad) keeps 1.2's shapes exactly, and every 1.2 net

@@ -14,7 +14,7 @@ ECO3_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO3_NAME).toml
 ECO3_MODULES := $(shell sed -n 's/^set eco3_modules //p' flow/eco3/settings.tcl)
 ECO3_REACH := $(shell sed -n 's/^set eco3_reach_um //p' flow/eco3/settings.tcl)
 
-.PHONY: eco3 eco3-gds eco3-handoff eco3-lock eco3-own-checks eco3-lef-equal eco3-compare spares test-eco3-checks test-spares-database
+.PHONY: eco3 eco3-gds eco3-handoff eco3-lock eco3-own-checks eco3-lef-equal eco3-compare eco3-def-diff spares spare-map test-eco3-checks test-spares-database
 
 eco3: $(ECO3_DIR)/final/$(DESIGN).odb
 eco3-gds: $(ECO3_DIR)/final/$(DESIGN).gds
@@ -67,8 +67,16 @@ eco3-own-checks:
 	  LEAKAGE=$(ECO2_DIR)/leakage_ss.tsv || status=1; \
 	$(MAKE) --no-print-directory eco3-lef-equal || status=1; \
 	$(MAKE) --no-print-directory eco3-compare || status=1; \
+	$(MAKE) --no-print-directory eco3-def-diff || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	exit $$status
+
+# The 1.3 DEF against 1.2's: every 1.2 net with its pins and wiring, every 1.2 cell but the fill
+# of the spare windows, and only spares, ties, fill and tie nets new.
+eco3-def-diff:
+	@mkdir -p $(ECO3_CHECKS_DIR)
+	@set -o pipefail; python3 flow/eco3/def_diff.py $(ECO2_DIR)/final/$(DESIGN).def $(ECO3_DIR)/final/$(DESIGN).def \
+	  2>&1 | tee $(ECO3_CHECKS_DIR)/def-diff.txt
 
 # The 1.3 abstract must equal 1.0's byte for byte, as 1.1's and 1.2's do.
 eco3-lef-equal:
@@ -102,6 +110,18 @@ spares:
 # an output connected and an input left floating in the 1.3 database.
 test-eco3-checks:
 	@tests/cases/spares/run.sh build/tests/eco3/spares
+	@cases=tests/cases/def_diff_eco3; out=build/tests/eco3; mkdir -p $$out; \
+	python3 flow/eco3/def_diff.py $$cases/start.def $$cases/spares_added.def > $$out/def_diff.spares_added.log || \
+	  { cat $$out/def_diff.spares_added.log; echo "def_diff failed on spares added"; exit 1; }; \
+	for bad in net_rewired net_gained_pin cell_moved; do \
+	  if python3 flow/eco3/def_diff.py $$cases/start.def $$cases/$$bad.def > $$out/def_diff.$$bad.log; then \
+	    echo "def_diff passed its bad input $$bad"; exit 1; fi; \
+	  grep FAIL $$out/def_diff.$$bad.log | head -n 1; echo "def_diff rejected $$bad, as expected"; \
+	done
+
+# spares by kind over the 1.3 layout (runs/spares.png)
+spare-map: $(ECO3_DIR)/final/$(DESIGN).odb
+	python3 flow/eco3/spare_map.py $(ECO3_DIR)/final/$(DESIGN).def $(ECO3_DIR)/spares.png
 
 test-spares-database:
 	@mkdir -p $(ECO3_CHECKS_DIR)/cases

@@ -276,7 +276,7 @@ def inventory(dump, kinds, expected, findings):
 
 
 def tie_net(region, index, group):
-    return f"spare_{region}_{index}_tie{group}"
+    return f"spare_{region}_{index}_tie{group}_net"
 
 
 def check_ties(dump, kinds, modules, findings):

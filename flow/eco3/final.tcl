@@ -78,6 +78,13 @@ foreach {match name wiring} $entries {
 }
 puts "eco3 final: wiring of $wired tie nets from $::env(TIE_DEF)"
 
+# A Verilog netlist cannot hold a net and a cell of one name, so each tie net, named after its
+# tie cell until now, takes the suffix _net. The scratch session keeps the earlier names, so
+# that the rounds route as before.
+foreach {match name wiring} $entries {
+  [$block findNet $name] rename ${name}_net
+}
+
 # every tie net routed, and on the tie layers only
 set layers {}
 set unrouted {}

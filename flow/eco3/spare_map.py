@@ -117,9 +117,12 @@ def fill(x0, y0, x1, y1, colour):
     right = max(left + 1, int((x1 - die[0]) * scale))
     bottom = die_height - 1 - int((y0 - die[1]) * scale)
     top = min(bottom, die_height - 1 - int((y1 - die[1]) * scale))
-    pixels = bytes(colour) * (min(width, right) - max(0, left))
+    left, right = max(0, left), min(width, right)
+    if right <= left:
+        return
+    pixels = bytes(colour) * (right - left)
     for row in range(max(0, top), min(die_height, bottom + 1)):
-        image[row][3 * max(0, left):3 * min(width, right)] = pixels
+        image[row][3 * left:3 * right] = pixels
 
 
 # function cells and macros
@@ -185,6 +188,8 @@ for index, (_name, colour) in enumerate(COLOURS.values()):
     for row in range(die_height + square // 2, die_height + square // 2 + square):
         image[row][3 * left:3 * (left + square)] = bytes(colour) * square
 
+if any(len(line) != 3 * width for line in image):
+    sys.exit("FAIL: a row of the picture has the wrong length")
 raw = b"".join(b"\x00" + bytes(line) for line in image)
 
 

@@ -55,9 +55,9 @@ def wiring(path, prefix):
     return nets
 
 
-def compare(routed, final, prefix):
+def compare(routed, final, prefix, suffix):
     """The final DEF must carry each tie net's wiring exactly as the router wrote it."""
-    expected = wiring(routed, prefix)
+    expected = {name + suffix: text for name, text in wiring(routed, prefix).items()}
     found = wiring(final, prefix)
     differ = sorted(name for name in expected if found.get(name) != expected[name])
     extra = sorted(set(found) - set(expected))
@@ -77,9 +77,10 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--out")
     parser.add_argument("--final", help="compare this DEF's tie nets with the routed ones instead")
+    parser.add_argument("--suffix", default="_net", help="of the tie nets' final names")
     args = parser.parse_args()
     if args.final:
-        compare(args.routed, args.final, args.prefix)
+        compare(args.routed, args.final, args.prefix, args.suffix)
         return
     if not args.placed or not args.out:
         fail("--placed and --out are needed")

@@ -11,6 +11,9 @@ if {![llength $names]} { error "no spare module in $::env(IN)" }
 set module [lindex [lsort $names] 0]
 
 # dont_touch forbids the deletion, so it is cleared first
+foreach net [$block getNets] {
+  if {[string match ${module}_tie* [$net getName]]} { $net setDoNotTouch 0 }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match ${module}_* [$inst getName]]} continue
@@ -19,10 +22,7 @@ foreach inst [$block getInsts] {
   incr removed
 }
 foreach net [$block getNets] {
-  if {[string match ${module}_tie* [$net getName]]} {
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-  }
+  if {[string match ${module}_tie* [$net getName]]} { odb::dbNet_destroy $net }
 }
 puts "removed $module: $removed cells"
 write_db $::env(OUT)

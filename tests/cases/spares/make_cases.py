@@ -129,7 +129,7 @@ def good_design(kinds):
         for kind, master, group in cells:
             for pin, direction in MASTERS[master][1]:
                 if direction == "INPUT" or kind.startswith("tie"):
-                    design.connect(f"{base}_{kind}", pin, f"{base}_tie{group}")
+                    design.connect(f"{base}_{kind}", pin, f"{base}_tie{group}_net")
 
     # cells that the reach leaves out, some of them far from every spare
     design.add("u_eb3.u_mem.u_macro", MACRO[0], 88.0, 27.0, "macro", "FIRM")
@@ -201,7 +201,7 @@ def main():
 
     # a function cell on a tie net
     design = good_design(kinds)
-    design.connect("_1000_", "A", "spare_lane0_01_tie1")
+    design.connect("_1000_", "A", "spare_lane0_01_tie1_net")
     write(args.out, "tie_outside_load.tsv", design.lines())
 
     # the spare flop stitched in as the last flop of the chain
