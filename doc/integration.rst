@@ -214,3 +214,74 @@ swapped cells: the worst setup slack inside the block at SS is +29.6 ps (1.1: +6
 worst hold at FF +3.9 ps (1.1: +4.0 ps), from run r17. Power is judged at SS for 1.2, where
 leakage is largest: 112.15 mW on the workload, 3.41 mW of it leakage, 2.96 mW of that the macros'
 typical figures (estimates).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 100 spare modules in free sites of its layout, so that a
+functional fix after masks can be made by changing metal and via layers only. Every 1.2 cell,
+net, wire, via and fill shape is kept (``make eco3-def-diff``); the function, ports, pins,
+outline, clocks, modes and scan chains are 1.2's. The LEF equals 1.0's byte for byte
+(``make eco3-lef-equal``), and the timing views equal 1.2's in every arc, since no spare has a
+load on the function. The hand-off views come from ``make eco3-handoff`` into
+``build/eco3/handoff/``, and the LEF and the SS and FF Liberty are committed as
+``views/tumen_btp_eco3.lef``, ``views/tumen_btp_eco3_ss.lib`` and ``views/tumen_btp_eco3_ff.lib``.
+
+Spare inventory. Each module holds one cell of each kind below, all LVT, and six ``TIELOx1`` tie
+cells, one for each group of cells placed together in a row. ``runs/spares.png`` shows them over
+the layout.
+
+==========  ==========================  =======  ==========
+kind        cell                        count    area (um2)
+==========  ==========================  =======  ==========
+inv1        ``INVx1_ASAP7_75t_L``       100      4.37
+inv3        ``INVx3_ASAP7_75t_L``       100      7.29
+buf2        ``BUFx2_ASAP7_75t_L``       100      7.29
+buf4        ``BUFx4_ASAP7_75t_L``       100      10.21
+nand2       ``NAND2xp5_ASAP7_75t_L``    100      5.83
+nor2        ``NOR2xp33_ASAP7_75t_L``    100      5.83
+aoi22       ``AOI22xp5_ASAP7_75t_L``    100      8.75
+oai22       ``OAI22xp5_ASAP7_75t_L``    100      8.75
+xor2        ``XOR2xp5_ASAP7_75t_L``     100      13.12
+xnor2       ``XNOR2xp5_ASAP7_75t_L``    100      13.12
+dff0, dff1  ``SDFHx1_ASAP7_75t_L``      200      72.90
+tie1..tie6  ``TIELOx1_ASAP7_75t_L``     600      26.24
+total                                   1,800    183.71
+==========  ==========================  =======  ==========
+
+The modules are shared over the units by cell area, at least one to each unit of 10 um2 or more:
+22 in the Golay correlator, 20 in the tracker, 14 in the peak search, 11 in the history, 6 in the
+report, 4 in the combiner, 2 or 3 in each elastic buffer, 2 each in the deskew unit, the core
+control, the AHB slave and the register block, and one in each lane. Every placed function cell
+has a spare of every kind within 18.5 um (Manhattan, between cell centres), against a bar of
+20 um.
+
+Names. A module is ``spare_<unit>_<nn>`` (``spare_golay_07``), its cells
+``spare_<unit>_<nn>_<kind>`` (``spare_golay_07_aoi22``), its tie cells
+``spare_<unit>_<nn>_tie<group>`` and their nets ``spare_<unit>_<nn>_tie<group>_net``. The groups
+are 1 (inv1, inv3, buf2), 2 (buf4, nand2, nor2), 3 (aoi22, oai22), 4 (xor2, xnor2), 5 (dff0) and
+6 (dff1).
+
+Tie scheme. Every spare input is tied low by the tie cell of its group, the flops' CLK, D, SE and
+SI included, and every spare output is open. The spare flops therefore load no clock tree, burn
+no clock power and are in no scan chain. Spares, tie cells and tie nets are ``dont_touch``, so a
+repair run on the block will not take them; an ECO clears the flag on what it claims.
+
+Claiming a spare. A metal-only ECO that takes a spare:
+
+1. cuts the spare's input pins off the tie net: the tie net's wires run on M2 and M3 over the
+   group, with V1 to the cells' M1 pins, and the cut removes the M2 segment or V1 via to each
+   claimed pin, leaving the tie cell on the group's other spares;
+2. wires the spare's pins to the nets of the fix on M1 to M7 and the vias between them, as any
+   signal of the block is routed (signals stay on M2 to M7, with M8 and M9 left to the chip);
+3. for a flop, connects CLK to the nearest leaf net of the flop's clock domain, and D (with the
+   reset term built from the module's NOR2 or AOI22, since the design's registers reset
+   synchronously) to the fix's logic; SE and SI stay tied low, so the flop stays out of the scan
+   chains.
+
+Only the masks of the metal and via layers that the ECO's wires change are new. The base layers,
+from the active area and gates to the contacts, V0 and the threshold implants, stay as 1.3 has
+them, since every cell that a fix may use is already placed.
+
+Timing and power. The spares add no load to any 1.2 net, so the timing views are 1.2's. Their
+leakage at SS is about 0.018 mW (1,200 LVT cells, from the kit's Liberty).

@@ -683,8 +683,10 @@ database (``flow/eco3/query.tcl``):
    BUFx2; BUFx4, NAND2 and NOR2; AOI22 and OAI22; XOR2 and XNOR2; and each flop alone. Each group
    takes the free window from which the farthest function cell served by its module is nearest.
    Fill leaves the window, and the rest of it is filled again.
-6. A group's tie net runs on M2 over the group, and every 1.2 wire stays where it is. A window
-   therefore needs two M2 tracks of its row free over the group's span, and one with two counts
+6. Every 1.2 wire stays where it is, and some 1.2 nets run on M1 or drop V1 vias over fill. A
+   spare under such a shape would short it through the cell's own M1, so a window must have no
+   M1 wire or V1 via of a 1.2 net over it. A group's tie net runs on M2 over the group, so a
+   window also needs two M2 tracks of its row free over the group's span, and one with two counts
    as 1.5 um farther than one with three or more. In two trial placements without this rule, 34
    of 245 groups with no or one free track could not be routed, 5 of 99 with two, and none of 368
    with three or more. A group whose tie net the router cannot finish moves to another window with

@@ -101,6 +101,7 @@ def cover(points, centres, rounds=30):
 MIN_TRACKS = 2
 TRACK_PENALTY = {2: 1.5}
 SEARCH = 30.0
+ROW = 270
 
 
 class M2Tracks:
@@ -124,6 +125,25 @@ class M2Tracks:
             if not any(a < right + 40 and b > left - 40 for a, b in self.shapes.get(track, ())):
                 count += 1
         return count
+
+
+class M1Blocks:
+    """M1 wires and V1 vias of the routed nets by row: a spare under one would short it."""
+
+    def __init__(self, shape_file, row_bottoms):
+        self.bottoms = sorted(set(row_bottoms))
+        self.shapes = collections.defaultdict(list)
+        for x0, y0, x1, y1 in read_table(shape_file, 4):
+            x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
+            index = max(0, bisect.bisect_right(self.bottoms, y0) - 1)
+            while index < len(self.bottoms) and self.bottoms[index] < y1:
+                bottom = self.bottoms[index]
+                if y0 < bottom + ROW - 9 and y1 > bottom + 9:
+                    self.shapes[bottom].append((x0, x1))
+                index += 1
+
+    def clear(self, bottom, left, right):
+        return not any(a < right + 18 and b > left - 18 for a, b in self.shapes.get(bottom, ()))
 
 
 def main():
@@ -205,6 +225,7 @@ def main():
         groups.setdefault(group, []).append((kind, master))
     tie_master, tie_pin = args.tie.split()
     m2 = M2Tracks(f"{folder}/m2_tracks.tsv", f"{folder}/m2.tsv")
+    m1 = M1Blocks(f"{folder}/m1.tsv", [row[2] for row in row_list])
     placements = []
     worst_offset = 0.0
     track_counts = collections.Counter()
@@ -256,6 +277,8 @@ def main():
                 if best is not None and far >= best[0]:
                     break
                 if (window[2], left) in avoid.get(f"{module}_tie{group}", ()):
+                    continue
+                if not m1.clear(window[2], left, left + width):
                     continue
                 tracks = m2.free(window[2], window[3], left, left + width)
                 if tracks < MIN_TRACKS or (f"{module}_tie{group}" in avoid and tracks < 3):

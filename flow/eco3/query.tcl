@@ -100,11 +100,15 @@ foreach blockage [$block getBlockages] {
 }
 close $out
 
-# M2 wires and vias of the routed nets, and the M2 tracks: a tie net needs a free M2 track
-# over its group, since every 1.2 wire is held when the tie nets are routed
+# M1 and M2 wires and vias of the routed nets, and the M2 tracks. Every 1.2 wire is held when
+# the tie nets are routed, so a spare may not sit under an M1 wire or a V1 via of a 1.2 net, and
+# its tie net needs free M2 tracks over its group.
+set m1 [[ord::get_db_tech] findLayer M1]
 set m2 [[ord::get_db_tech] findLayer M2]
-set out [open $::env(STAGE_DIR)/m2.tsv w]
-puts $out "# x0\ty0\tx1\ty1 (dbu) of M2 shapes of routed nets"
+set out_m1 [open $::env(STAGE_DIR)/m1.tsv w]
+set out_m2 [open $::env(STAGE_DIR)/m2.tsv w]
+puts $out_m1 "# x0\ty0\tx1\ty1 (dbu) of M1 shapes of routed nets"
+puts $out_m2 "# x0\ty0\tx1\ty1 (dbu) of M2 shapes of routed nets"
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -114,19 +118,23 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set geometry [$shape cget -shape]
-      set boxes {}
+      set box [$geometry getBox]
+      set layers {}
       if {[$geometry isVia]} {
         set via [$geometry getTechVia]
         if {$via eq "NULL"} { set via [$geometry getVia] }
-        if {$m2 in [list [$via getTopLayer] [$via getBottomLayer]]} { lappend boxes [$geometry getBox] }
-      } elseif {[$geometry getTechLayer] eq $m2} {
-        lappend boxes [$geometry getBox]
+        set layers [list [$via getTopLayer] [$via getBottomLayer]]
+      } else {
+        set layers [list [$geometry getTechLayer]]
       }
-      foreach box $boxes { puts $out [join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t] }
+      set text [join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+      if {$m1 in $layers} { puts $out_m1 $text }
+      if {$m2 in $layers} { puts $out_m2 $text }
     }
   }
 }
-close $out
+close $out_m1
+close $out_m2
 set grid [$block findTrackGrid $m2]
 set out [open $::env(STAGE_DIR)/m2_tracks.tsv w]
 puts $out "# y of each M2 track (dbu)"
