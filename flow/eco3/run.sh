@@ -8,7 +8,7 @@ export QT_QPA_PLATFORM=offscreen
 openroad="openroad -no_init -exit"
 logs=$dir/logs
 mkdir -p $logs $dir/final
-rm -f $dir/final/* $dir/*.tsv $dir/*.def $dir/*.odb $dir/route_drc.rpt
+rm -f $dir/final/* $dir/*.tsv $dir/*.def $dir/*.odb $dir/*.rpt $dir/failed_*.txt $logs/eco3_*.log
 
 run() {
   local log=$1
