@@ -244,9 +244,9 @@ aoi22       ``AOI22xp5_ASAP7_75t_L``    100      8.75
 oai22       ``OAI22xp5_ASAP7_75t_L``    100      8.75
 xor2        ``XOR2xp5_ASAP7_75t_L``     100      13.12
 xnor2       ``XNOR2xp5_ASAP7_75t_L``    100      13.12
-dff0, dff1  ``SDFHx1_ASAP7_75t_L``      200      72.90
+dff0, dff1  ``DFFHQNx1_ASAP7_75t_L``    200      58.32
 tie1..tie6  ``TIELOx1_ASAP7_75t_L``     600      26.24
-total                                   1,800    183.71
+total                                   1,800    169.12
 ==========  ==========================  =======  ==========
 
 The modules are shared over the units by cell area, at least one to each unit of 10 um2 or more:
@@ -262,8 +262,8 @@ Names. A module is ``spare_<unit>_<nn>`` (``spare_golay_07``), its cells
 are 1 (inv1, inv3, buf2), 2 (buf4, nand2, nor2), 3 (aoi22, oai22), 4 (xor2, xnor2), 5 (dff0) and
 6 (dff1).
 
-Tie scheme. Every spare input is tied low by the tie cell of its group, the flops' CLK, D, SE and
-SI included, and every spare output is open. The spare flops therefore load no clock tree, burn
+Tie scheme. Every spare input is tied low by the tie cell of its group, the flops' CLK and D
+included, and every spare output is open. The spare flops therefore load no clock tree, burn
 no clock power and are in no scan chain. Spares, tie cells and tie nets are ``dont_touch``, so a
 repair run on the block will not take them; an ECO clears the flag on what it claims.
 
@@ -276,8 +276,8 @@ Claiming a spare. A metal-only ECO that takes a spare:
    signal of the block is routed (signals stay on M2 to M7, with M8 and M9 left to the chip);
 3. for a flop, connects CLK to the nearest leaf net of the flop's clock domain, and D (with the
    reset term built from the module's NOR2 or AOI22, since the design's registers reset
-   synchronously) to the fix's logic; SE and SI stay tied low, so the flop stays out of the scan
-   chains.
+   synchronously) to the fix's logic. The spare flop is ``DFFHQNx1``, which has no scan mux, so a
+   register built from it is not scanned.
 
 Only the masks of the metal and via layers that the ECO's wires change are new. The base layers,
 from the active area and gates to the contacts, V0 and the threshold implants, stay as 1.3 has

@@ -640,16 +640,22 @@ aoi22       ``AOI22xp5_ASAP7_75t_L``    0.324       0.08748
 oai22       ``OAI22xp5_ASAP7_75t_L``    0.324       0.08748
 xor2        ``XOR2xp5_ASAP7_75t_L``     0.486       0.13122
 xnor2       ``XNOR2xp5_ASAP7_75t_L``    0.486       0.13122
-dff0, dff1  ``SDFHx1_ASAP7_75t_L``      1.350       0.36450 each
+dff0, dff1  ``DFFHQNx1_ASAP7_75t_L``    1.080       0.29160 each
 tie1..tie6  ``TIELOx1_ASAP7_75t_L``     0.162       0.04374 each
 ==========  ==========================  ==========  ============
 
 A small fix needs inversion and buffering at two strengths (a weak cell to tap a net, a strong
 one to drive a long wire), a two-input NAND and NOR from which any gate can be built, the AND-OR
 and OR-AND complex gates that synthesis uses for muxes and enables, the XOR and XNOR of parity and
-Gray code, and registers. The design's registers are ``SDFHx1`` scan flops without a reset pin:
-every register resets synchronously through a gate in front of D. The spare flops are the same cell,
-and a fix builds the reset term from the module's NOR2 or AOI22, as synthesis does.
+Gray code, and registers. The design's registers are positive-edge flops without a reset pin,
+which synthesis maps to ``DFFHQNx1`` and scan insertion turns into ``SDFHx1``: every register
+resets synchronously through a gate in front of D. The spare flops are ``DFFHQNx1``, the design's
+flop without the scan mux, which a spare outside the chains never uses, and a fix builds the reset
+term from the module's NOR2 or AOI22, as synthesis does. ``SDFHx1`` was the first choice, but its
+pins run on M2 over five of the row's seven tracks, and 1.2's wires cross most free sites on M2:
+on the first working build, spare flops under 1.2 wires shorted them through their pins (LVS), and
+with those windows barred no flop came within 20 um of every cell. ``DFFHQNx1`` has M2 on two
+tracks.
 
 Flavour. Every spare is LVT, the flavour of the 1.0 and 1.1 data paths. A fix may land on the east
 core paths (``tmg_*`` outputs, +29.6 ps at SS in 1.2), which have the least room, and a metal-only
@@ -657,9 +663,9 @@ change cannot change a cell's flavour later, since the threshold implant is a ba
 slower by a third there. SLVT would cost about 0.11 mW of leakage at SS for the 100 modules, most of
 the 0.128 mW left under the bar, against 0.018 mW for LVT.
 
-Count and area. A module's twelve spares are 1.5746 um2 and its six tie cells 0.2624 um2, so a
-module is 1.8370 um2. 2% of 1.2's standard-cell area (8,799.7 um2) is 176.0 um2, and 100 modules are
-183.70 um2 (2.09%) and 1,800 cells: 1,200 spares and 600 ties. The count is sign-off's goal on
+Count and area. A module's twelve spares are 1.4288 um2 and its six tie cells 0.2624 um2, so a
+module is 1.6912 um2. 2% of 1.2's standard-cell area (8,799.7 um2) is 176.0 um2, and 100 modules are
+169.12 um2 (1.92%) and 1,800 cells: 1,200 spares and 600 ties. The count is sign-off's goal on
 ``cells_added``.
 
 Placement. The rule follows the data flow and the logic density, found by query on the 1.2
@@ -683,9 +689,11 @@ database (``flow/eco3/query.tcl``):
    BUFx2; BUFx4, NAND2 and NOR2; AOI22 and OAI22; XOR2 and XNOR2; and each flop alone. Each group
    takes the free window from which the farthest function cell served by its module is nearest.
    Fill leaves the window, and the rest of it is filled again.
-6. Every 1.2 wire stays where it is, and some 1.2 nets run on M1 or drop V1 vias over fill. A
-   spare under such a shape would short it through the cell's own M1, so a window must have no
-   M1 wire or V1 via of a 1.2 net over it. A group's tie net runs on M2 over the group, so a
+6. Every 1.2 wire stays where it is, and some 1.2 nets run on M1 or drop V1 vias over fill, and
+   many cross it on M2. A spare under such a shape would short it through the cell's own metal,
+   so a window must have no M1 wire or V1 via of a 1.2 net over it, and no 1.2 M2 shape within
+   spacing of the M2 inside its cells (the flops' internal wiring). The flop groups, which find
+   the fewest windows, are placed first. A group's tie net runs on M2 over the group, so a
    window also needs two M2 tracks of its row free over the group's span, and one with two counts
    as 1.5 um farther than one with three or more. In two trial placements without this rule, 34
    of 245 groups with no or one free track could not be routed, 5 of 99 with two, and none of 368
@@ -695,8 +703,8 @@ database (``flow/eco3/query.tcl``):
 Reach. Every placed function cell must have a spare of every kind within 20 um (Manhattan, between
 cell centres), so that a fix's wires stay short beside the cells that it changes.
 
-Ties. Every spare input, the flops' CLK, D, SE and SI included, is tied low through the tie cell of
-its group, and spare outputs are left open. The spare flops therefore load no clock tree and burn
+Ties. Every spare input, the flops' CLK and D included, is tied low through the tie cell of its
+group, and spare outputs are left open. The spare flops therefore load no clock tree and burn
 no clock power; a fix that takes a flop connects its clock pin to the nearest leaf net of its
 domain. Spares are in no scan chain. Every spare, tie cell and tie net is ``dont_touch``, so that
 no later repair takes one.

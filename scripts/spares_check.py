@@ -359,16 +359,15 @@ def check_scan(dump, kinds, modules, chains, findings):
     for (region, index), module in sorted(modules.items()):
         for kind, name in sorted(module["spares"].items()):
             pins = dump["pins"].get(name, {})
-            if "SI" not in pins:
+            if "CLK" not in pins:
                 continue
             flops += 1
             net_name = tie_net(region, index, kinds[kind]["group"])
-            for pin in ("SI", "SE", "D", "CLK"):
-                net = pins.get(pin, ("", None))[1]
-                if net != net_name:
+            for pin, (direction, net) in sorted(pins.items()):
+                if direction == "INPUT" and net != net_name:
                     findings.fail(check, f"{name}/{pin} is on {net or 'no net'}, not on {net_name}, "
                                          f"so the flop may be in a chain")
-    print(f"{len(names)} chain ends in {chains}, {flops} spare flops with SI, SE, D and CLK on their tie")
+    print(f"{len(names)} chain ends in {chains}, {flops} spare flops with every input on their tie")
     findings.close(check)
 
 

@@ -127,6 +127,25 @@ class M2Tracks:
         return count
 
 
+class RowShapes:
+    """Shapes of the routed nets on one layer, by row."""
+
+    def __init__(self, shape_file, row_bottoms):
+        self.bottoms = sorted(set(row_bottoms))
+        self.shapes = collections.defaultdict(list)
+        for x0, y0, x1, y1 in read_table(shape_file, 4):
+            box = (int(x0), int(y0), int(x1), int(y1))
+            index = max(0, bisect.bisect_right(self.bottoms, box[1]) - 1)
+            while index < len(self.bottoms) and self.bottoms[index] < box[3]:
+                self.shapes[self.bottoms[index]].append(box)
+                index += 1
+
+    def clear(self, bottom, box, space=18):
+        x0, y0, x1, y1 = box
+        return not any(a < x1 + space and c > x0 - space and b < y1 + space and d > y0 - space
+                       for a, b, c, d in self.shapes.get(bottom, ()))
+
+
 class M1Blocks:
     """M1 wires and V1 vias of the routed nets by row: a spare under one would short it."""
 
@@ -226,6 +245,25 @@ def main():
     tie_master, tie_pin = args.tie.split()
     m2 = M2Tracks(f"{folder}/m2_tracks.tsv", f"{folder}/m2.tsv")
     m1 = M1Blocks(f"{folder}/m1.tsv", [row[2] for row in row_list])
+    m2_shapes = RowShapes(f"{folder}/m2.tsv", [row[2] for row in row_list])
+    inside_m2 = collections.defaultdict(list)
+    with open(f"{folder}/masters_m2.tsv") as file:
+        for line in file:
+            if not line.startswith("#") and line.strip():
+                name, *box = line.split()
+                inside_m2[name].append(tuple(int(value) for value in box))
+
+    def pins_clear(order, left, bottom, orient):
+        """No 1.2 M2 shape over the M2 inside the group's cells (the scan flop's pins)."""
+        x = left
+        for _, master in order:
+            for x0, y0, x1, y1 in inside_m2.get(master, ()):
+                if orient == "MX":
+                    y0, y1 = ROW - y1, ROW - y0
+                if not m2_shapes.clear(bottom, (x + x0, bottom + y0, x + x1, bottom + y1)):
+                    return False
+            x += masters[master][0]
+        return True
     placements = []
     worst_offset = 0.0
     track_counts = collections.Counter()
@@ -239,67 +277,71 @@ def main():
                 if len(fields) != 3:
                     fail(f"{args.avoid}: line not understood: {line.strip()!r}")
                 avoid[fields[0]].add((int(fields[1]), int(fields[2])))
-    for module, unit, cx, cy, span in modules:
+    def radius(span, x, y):
+        """Farthest cell of a module's own from a spot, in um."""
         (u_low, v_low), (u_high, v_high) = span
+        u, v = x + y, x - y
+        return max(u_high - u, u - u_low, v_high - v, v - v_low)
 
-        def radius(x, y):
-            """Farthest cell of the module's own from a spot, in um."""
-            u, v = x + y, x - y
-            return max(u_high - u, u - u_low, v_high - v, v - v_low)
-
-        for group, members in groups.items():
-            half = (len(members) + 1) // 2
-            order = [(kind, master) for kind, master in members[:half]]
-            order.append((f"tie{group}", tie_master))
-            order += [(kind, master) for kind, master in members[half:]]
-            width = sum(masters[master][0] for _, master in order)
-            candidates = []
-            for window in free:
-                x0, x1, y0, y1, orient, site = window
-                if x1 - x0 < width or abs((y0 + y1) / 2 - cy * dbu) > SEARCH * dbu:
-                    continue
-                if x1 < (cx - SEARCH) * dbu or x0 > (cx + SEARCH) * dbu:
-                    continue
-                want = cx * dbu - width / 2
-                lefts = {min(max(want, x0), x1 - width)}
-                lefts.update(range(x0, x1 - width + 1, 10 * site))
-                lefts.add(x1 - width)
-                for left in lefts:
-                    left = x0 + int(round((left - x0) / site)) * site
-                    if left + width > x1:
-                        left -= site
-                    distance = abs(left + width / 2 - cx * dbu) + abs((y0 + y1) / 2 - cy * dbu)
-                    far = radius((left + width / 2) / dbu, (y0 + y1) / 2 / dbu)
-                    candidates.append((round(far, 3), distance, left, window))
-            candidates.sort(key=lambda c: (c[0], c[1], c[2], c[3][2]))
-            best = None
-            for far, distance, left, window in candidates:
-                if best is not None and far >= best[0]:
-                    break
-                if (window[2], left) in avoid.get(f"{module}_tie{group}", ()):
-                    continue
-                if not m1.clear(window[2], left, left + width):
-                    continue
-                tracks = m2.free(window[2], window[3], left, left + width)
-                if tracks < MIN_TRACKS or (f"{module}_tie{group}" in avoid and tracks < 3):
-                    continue
-                cost = far + TRACK_PENALTY.get(tracks, 0.0)
-                if best is None or cost < best[0]:
-                    best = (cost, distance, window, left, tracks)
-            if best is None:
-                fail(f"{module}: no free window of {width} dbu within {SEARCH} um")
-            cost, distance, window, left, tracks = best
-            track_counts[min(tracks, 3)] += 1
-            worst_offset = max(worst_offset, distance / dbu)
-            x = left
-            for kind, master in order:
-                placements.append((f"{module}_{kind}", master, x, window[2], window[4], module, group, kind))
-                x += masters[master][0]
-            free.remove(window)
-            if left > window[0]:
-                free.append([window[0], left] + window[2:])
-            if left + width < window[1]:
-                free.append([left + width, window[1]] + window[2:])
+    # The groups with M2 inside their cells (the flops) find the fewest windows, so every
+    # module's flops are placed before any other group.
+    tasks = [(module, group, members) for module in modules for group, members in groups.items()]
+    tasks.sort(key=lambda task: not any(inside_m2.get(master) for _, master in task[2]))
+    for (module, unit, cx, cy, span), group, members in tasks:
+        half = (len(members) + 1) // 2
+        order = [(kind, master) for kind, master in members[:half]]
+        order.append((f"tie{group}", tie_master))
+        order += [(kind, master) for kind, master in members[half:]]
+        width = sum(masters[master][0] for _, master in order)
+        candidates = []
+        for window in free:
+            x0, x1, y0, y1, orient, site = window
+            if x1 - x0 < width or abs((y0 + y1) / 2 - cy * dbu) > SEARCH * dbu:
+                continue
+            if x1 < (cx - SEARCH) * dbu or x0 > (cx + SEARCH) * dbu:
+                continue
+            want = cx * dbu - width / 2
+            lefts = {min(max(want, x0), x1 - width)}
+            lefts.update(range(x0, x1 - width + 1, 10 * site))
+            lefts.add(x1 - width)
+            for left in lefts:
+                left = x0 + int(round((left - x0) / site)) * site
+                if left + width > x1:
+                    left -= site
+                distance = abs(left + width / 2 - cx * dbu) + abs((y0 + y1) / 2 - cy * dbu)
+                far = radius(span, (left + width / 2) / dbu, (y0 + y1) / 2 / dbu)
+                candidates.append((round(far, 3), distance, left, window))
+        candidates.sort(key=lambda c: (c[0], c[1], c[2], c[3][2]))
+        best = None
+        for far, distance, left, window in candidates:
+            if best is not None and far >= best[0]:
+                break
+            if (window[2], left) in avoid.get(f"{module}_tie{group}", ()):
+                continue
+            if not m1.clear(window[2], left, left + width):
+                continue
+            if not pins_clear(order, left, window[2], window[4]):
+                continue
+            tracks = m2.free(window[2], window[3], left, left + width)
+            if tracks < MIN_TRACKS or (f"{module}_tie{group}" in avoid and tracks < 3):
+                continue
+            cost = far + TRACK_PENALTY.get(tracks, 0.0)
+            if best is None or cost < best[0]:
+                best = (cost, distance, window, left, tracks)
+        if best is None:
+            fail(f"{module}: no free window of {width} dbu within {SEARCH} um")
+        cost, distance, window, left, tracks = best
+        track_counts[min(tracks, 3)] += 1
+        worst_offset = max(worst_offset, distance / dbu)
+        x = left
+        for kind, master in order:
+            placements.append((f"{module}_{kind}", master, x, window[2], window[4], module, group, kind))
+            x += masters[master][0]
+        free.remove(window)
+        if left > window[0]:
+            free.append([window[0], left] + window[2:])
+        if left + width < window[1]:
+            free.append([left + width, window[1]] + window[2:])
 
     # reach of the placed spares, kind by kind, between cell centres
     worst = {}

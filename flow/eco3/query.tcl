@@ -156,4 +156,20 @@ foreach name [lsort -unique $masters] {
   puts $out "$name\t[$master getWidth]\t[$master getHeight]"
 }
 close $out
+
+# M2 inside the masters: the scan flop's pins run on M2, so a 1.2 wire over them would short
+set out [open $::env(STAGE_DIR)/masters_m2.tsv w]
+puts $out "# master\tx0\ty0\tx1\ty1 (dbu, unrotated) of M2 in pins and obstructions"
+foreach name [lsort -unique $masters] {
+  set master [[ord::get_db] findMaster $name]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ne $m2} continue
+    puts $out [join [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+  }
+}
+close $out
 puts "stage time: [expr {[clock seconds] - $stage_start}] s"

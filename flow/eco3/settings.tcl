@@ -1,6 +1,6 @@
 # Release 1.3 settings: spare cells in the free sites of the 1.2 layout
 
-# 100 modules of 12 spares and 6 ties (1.8370 um2 each) are 183.70 um2, 2.09% of 1.2's
+# 100 modules of 12 spares and 6 ties (1.6912 um2 each) are 169.12 um2, 1.92% of 1.2's
 # standard-cell area of 8,799.7 um2
 set eco3_modules 100
 set eco3_reach_um 20.0

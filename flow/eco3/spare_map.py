@@ -55,7 +55,7 @@ COLOURS = {
 MACRO_SIZES = {"fakeram_256x64": (16.72, 42.0), "fakeregfile_64x64": (8.36, 28.0), "fakeregfile_32x46": (6.08, 16.8)}
 SPARE_WIDTHS = {
     "INVx1": 0.162, "INVx3": 0.27, "BUFx2": 0.27, "BUFx4": 0.378, "NAND2xp5": 0.216, "NOR2xp33": 0.216,
-    "AOI22xp5": 0.324, "OAI22xp5": 0.324, "XOR2xp5": 0.486, "XNOR2xp5": 0.486, "SDFHx1": 1.35, "TIELOx1": 0.162,
+    "AOI22xp5": 0.324, "OAI22xp5": 0.324, "XOR2xp5": 0.486, "XNOR2xp5": 0.486, "DFFHQNx1": 1.08, "TIELOx1": 0.162,
 }
 MAGNIFY = 3
 NEAR_UM = 1.0

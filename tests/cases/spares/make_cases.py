@@ -22,6 +22,7 @@ MASTERS = {
                                      ("Y", "OUTPUT")]),
     "XOR2xp5_ASAP7_75t_L": (0.486, [("A", "INPUT"), ("B", "INPUT"), ("Y", "OUTPUT")]),
     "XNOR2xp5_ASAP7_75t_L": (0.486, [("A", "INPUT"), ("B", "INPUT"), ("Y", "OUTPUT")]),
+    "DFFHQNx1_ASAP7_75t_L": (1.080, [("CLK", "INPUT"), ("D", "INPUT"), ("QN", "OUTPUT")]),
     "SDFHx1_ASAP7_75t_L": (1.350, [("CLK", "INPUT"), ("D", "INPUT"), ("SE", "INPUT"), ("SI", "INPUT"),
                                    ("QN", "OUTPUT")]),
     "TIELOx1_ASAP7_75t_L": (0.162, [("L", "OUTPUT")]),
@@ -207,9 +208,7 @@ def main():
     # the spare flop stitched in as the last flop of the chain
     design = good_design(kinds)
     design.connect("u_core.u_track.state_q\\[39\\]$_DFF_P_", "QN", "_3001_")
-    design.connect("spare_ahb_01_dff1", "SI", "_3001_")
-    design.connect("spare_ahb_01_dff1", "SE", "scan_en")
-    design.ports["scan_en"] = ("INPUT", "scan_en")
+    design.connect("spare_ahb_01_dff1", "D", "_3001_")
     design.connect("spare_ahb_01_dff1", "QN", "scan_out_0")
     design.ports["scan_out_0"] = ("OUTPUT", "scan_out_0")
     write(args.out, "spare_in_chain.tsv", design.lines())
