@@ -697,7 +697,10 @@ database (``flow/eco3/query.tcl``):
    window also needs two M2 tracks of its row free over the group's span, and one with two counts
    as 1.5 um farther than one with three or more. In two trial placements without this rule, 34
    of 245 groups with no or one free track could not be routed, 5 of 99 with two, and none of 368
-   with three or more. A group whose tie net the router cannot finish moves to another window with
+   with three or more. The scratch router does not apply every rule to the held nets (LEF58 corner
+   spacing on M2 among them), so each round also runs the router's rule checker on the final
+   database, where all wiring is ordinary again. A group whose tie net the router cannot finish,
+   or whose tie net or cells the checker finds against another net, moves to another window with
    three free tracks, for up to four rounds.
 
 Reach. Every placed function cell must have a spare of every kind within 20 um (Manhattan, between

@@ -6,7 +6,7 @@
 
 ECO3_NAME := eco3
 ECO3_DIR := build/$(ECO3_NAME)
-ECO3_SCRIPTS := $(addprefix flow/eco3/,settings.tcl module.tsv query.tcl plan.py place.tcl route.tcl failed_groups.py tie_wires.py final.tcl run.sh)
+ECO3_SCRIPTS := $(addprefix flow/eco3/,settings.tcl module.tsv query.tcl plan.py place.tcl route.tcl failed_groups.py tie_wires.py final.tcl check_drc.tcl run.sh)
 ECO3_CHECKS_DIR := build/checks_$(ECO3_NAME)
 ECO3_HANDOFF_DIR := $(ECO3_DIR)/handoff
 ECO3_HANDOFF := $(addprefix $(ECO3_HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
