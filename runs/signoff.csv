@@ -50,3 +50,21 @@ tumen_btp_eco2,setup_slack_ns,0.029629
 tumen_btp_eco2,synth_cells,56825
 tumen_btp_eco2,timed_endpoints,45189
 tumen_btp_eco2,wire_length_um,418213
+tumen_btp_eco3,bench_cycles,16413
+tumen_btp_eco3,bench_samples_per_cycle,2
+tumen_btp_eco3,bench_updates_per_subfield,1
+tumen_btp_eco3,cell_area_um2,8968.83
+tumen_btp_eco3,core_area_um2,39588.6
+tumen_btp_eco3,die_area_um2,41363.4
+tumen_btp_eco3,die_aspect_ratio,1.50016
+tumen_btp_eco3,excepted_endpoints,358
+tumen_btp_eco3,exceptions,16
+tumen_btp_eco3,hold_slack_ns,0.003919
+tumen_btp_eco3,max_delays_ns,0.94
+tumen_btp_eco3,nets_rerouted_of_1_2,0
+tumen_btp_eco3,period_ns,0.941176
+tumen_btp_eco3,power_mw,112.165
+tumen_btp_eco3,setup_slack_ns,0.030448
+tumen_btp_eco3,synth_cells,56825
+tumen_btp_eco3,timed_endpoints,45189
+tumen_btp_eco3,wire_length_um,418783
