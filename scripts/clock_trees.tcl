@@ -23,9 +23,18 @@ set_propagated_clock [all_clocks]
 
 # leaves: register clock pins and every macro clock pin; clock gates are part of the tree
 set leaves {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  if {![string match ICG* [[[$pin instance] cell] name]]} { dict set leaves [get_full_name $pin] $pin }
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  # the spare flops of release 1.3 have their clock pins tied low on purpose
+  set net [$pin net]
+  if {[string match spare_* [get_full_name [$pin instance]]] && $net ne "NULL" && [string match spare_*_tie*_net [get_full_name $net]]} {
+    incr spares
+    continue
+  }
+  dict set leaves [get_full_name $pin] $pin
 }
+if {$spares} { puts "spare flops with tied clock pins, left out: $spares" }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {

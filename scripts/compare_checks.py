@@ -74,6 +74,8 @@ for key in sorted(reference):
             print(f"FAIL: {key[1]} at {key[0]}: {new[key]:.0f} leaves, {reference[key]:.0f} before")
             failed += 1
         continue
+    # the reports give 0.1 ps, so a step of one digit is read as exactly 0.1
+    diff = round(diff, 6)
     worst = max(worst, (diff, key))
     if diff > args.limit:
         print(f"FAIL: {key[1]} {key[2]} at {key[0]}: {new[key]:.1f} ps against {reference[key]:.1f} ps")
