@@ -8,22 +8,22 @@ the RTL after reset, and the outline and pin sides of the hand-off LEF. We measu
 verdict, writes them to ``build/checks/<name>.txt`` and exits non-zero on a miss. A missing file,
 an empty report or a line that a script can't read also fails it, never passes it.
 
-=============  ===========================================  ===============================  ==================
-make target    measures                                     limit                            script
-=============  ===========================================  ===============================  ==================
-``gray``       delay and arrival spread of the 8 Gray       940 ps per bit, 400 ps spread    scripts/gray_buses.tcl
-               pointer buses, SS and FF
-``clock-tree`` insertion delay and skew of the six clocks,  350 ps insertion, 80 ps skew     scripts/clock_trees.tcl
-               SS and FF
-``slvt``       SLVT share of the standard cells, starting   25% SLVT, 53% +/- 1 point        scripts/cell_mix.tcl
-               utilization
-``scan-shift`` a pattern through every scan chain of the    no mismatch                      scripts/scan_shift.py
-               stitched netlist
-``four-state`` control outputs after reset, RTL in Icarus   never X or Z                     scripts/four_state.sh
-``lef``        size and pins of the hand-off LEF against    the die, 3:2 (1.497 to 1.503),   scripts/check_lef.py
-               the final DEF                                41,403 um2, each port a pin on
-                                                            its floorplan side, M4 or M5
-=============  ===========================================  ===============================  ==================
+==============  ===========================================  ===============================  ==================
+make target     measures                                     limit                            script
+==============  ===========================================  ===============================  ==================
+``gray``        delay and arrival spread of the 8 Gray       940 ps per bit, 400 ps spread    scripts/gray_buses.tcl
+                pointer buses, SS and FF
+``clock-tree``  insertion delay and skew of the six clocks,  350 ps insertion, 80 ps skew     scripts/clock_trees.tcl
+                SS and FF
+``slvt``        SLVT share of the standard cells, starting   25% SLVT, 53% +/- 1 point        scripts/cell_mix.tcl
+                utilization
+``scan-shift``  a pattern through every scan chain of the    no mismatch                      scripts/scan_shift.py
+                stitched netlist
+``four-state``  control outputs after reset, RTL in Icarus   never X or Z                     scripts/four_state.sh
+``lef``         size and pins of the hand-off LEF against    the die, 3:2 (1.497 to 1.503),   scripts/check_lef.py
+                the final DEF                                41,403 um2, each port a pin on
+                                                             its floorplan side, M4 or M5
+==============  ===========================================  ===============================  ==================
 
 ``make own-checks`` runs all six and lists the ones that failed, and ``make signoff`` runs it on
 the database that the sign-off command has just judged. ``make test-own-checks`` runs

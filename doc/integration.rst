@@ -253,8 +253,8 @@ The modules are shared over the units by cell area, at least one to each unit of
 22 in the Golay correlator, 20 in the tracker, 14 in the peak search, 11 in the history, 6 in the
 report, 4 in the combiner, 2 or 3 in each elastic buffer, 2 each in the deskew unit, the core
 control, the AHB slave and the register block, and one in each lane. Every placed function cell
-has a spare of every kind within 18.5 um (Manhattan, between cell centres), against a bar of
-20 um.
+has a spare of every kind within 19.0 um (Manhattan, between cell centres, run r20), against a bar
+of 20 um.
 
 Names. A module is ``spare_<unit>_<nn>`` (``spare_golay_07``), its cells
 ``spare_<unit>_<nn>_<kind>`` (``spare_golay_07_aoi22``), its tie cells
@@ -283,5 +283,8 @@ Only the masks of the metal and via layers that the ECO's wires change are new. 
 from the active area and gates to the contacts, V0 and the threshold implants, stay as 1.3 has
 them, since every cell that a fix may use is already placed.
 
-Timing and power. The spares add no load to any 1.2 net, so the timing views are 1.2's. Their
-leakage at SS is about 0.018 mW (1,200 LVT cells, from the kit's Liberty).
+Timing and power. The spares add no load to any 1.2 net, and the timing views equal 1.2's in every
+arc. The tie wires run beside 1.2 wires, and sign-off's worst slacks moved by less than 1 ps (setup
+at SS +30.4 ps against +29.6 ps, hold at FF +3.9 ps as before, run r20). Sign-off measures 0.0122 mW
+more leakage at SS than for 1.2 (3.4242 against 3.4120 mW, most of it the macros' typical figures,
+an estimate).

@@ -7,14 +7,47 @@ subfield's antenna weight vector and tracks that AWV's strongest paths. Delay an
 corrections go east to the timing-recovery block, and a report stream goes north to the MAC. It is
 one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 
-![Threshold flavours of release 1.2, run r17](runs/thresholds.png)
+![Spare cells of release 1.3, run r20](runs/spares.png)
 
-The picture is release 1.2 from run r17 (`flow/eco2/vt_map.py` on the final DEF): RVT cells blue,
-LVT green, SLVT red, macros grey, fill and taps left out. The LVT cells that remain gather in the
-tracker and the history read mux at the east side, on the core_clk paths with the least room.
-`runs/routed.png` is the routed layout of release 1.1 from run r15 (`flow/final.tcl`), whose wires
-1.2 keeps unchanged, and `runs/placed.png` that run's database just after the 1.1 ECO placed its
-new cells (`flow/eco1/patch.tcl`).
+The picture is release 1.3 from run r20 (`flow/eco3/spare_map.py` on the final DEF): function
+cells light grey, macros grey, and the 100 spare modules boxed, each cluster of a module drawn
+three times its size about its own centre (inverters and buffers blue, NAND2 and NOR2 orange,
+AOI22 and OAI22 green, XOR2 and XNOR2 magenta, flops red, tie cells black). `runs/thresholds.png`
+shows the threshold flavours of release 1.2 from run r17, `runs/routed.png` the routed layout of
+release 1.1 from run r15, and `runs/placed.png` that run's database just after the 1.1 ECO placed
+its new cells.
+
+**Release 1.3 is commit `RELEASE`.** It adds 100 spare modules (1,200 LVT spare cells and 600 tie
+cells, 169.1 um2, 1.92% of 1.2's cell area) in free sites of the signed-off 1.2 layout, so that a
+later functional fix can change metal and via layers only. No 1.2 cell moves or changes, no 1.2 net
+gains or loses a pin or changes a wire, and the function, bench and constraints are 1.1's. Every
+placed function cell has a spare of every kind within 19.0 um. It was developed in run r19
+(`runs/r19_spare_cells.rst`) and built and signed off from a clean checkout in run r20
+(`runs/r20_clean_signoff.rst`), which was not one uninterrupted `make signoff`: that run signed off
+1.0, 1.1 and 1.2, its 1.3 stage was killed for lack of memory, and the 1.3 stage, sign-off and own
+checks then ran again in the same clone with the stage's final scripts:
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    SIGNOFF PASS tumen_btp_eco2: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco2-lef-equal: PASS, build/eco2/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco2-compare: PASS
+    SIGNOFF PASS tumen_btp_eco3: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco3-lef-equal: PASS, build/eco3/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco3-compare: PASS
+    def_diff: PASS
+    spares: PASS
+
+`make release-eco3` (`signoff run signoff/tumen_btp_eco3.toml --release`) passed on the same build,
+with release true and nothing not run. The 1.3 own checks passed on their second run, after two
+fixes to the checks themselves (`1a82deb`): the clock-tree check had counted the spare flops' tied
+clock pins as leaves that no clock reaches, and the comparison with 1.2 had failed two Gray figures
+that moved by one digit of the reports' 0.1 ps on a float rounding.
 
 **Release 1.2 is commit `4bc45ee`.** It swaps the threshold flavour of 54,192 placed cells of the
 signed-off 1.1 layout and changes nothing else: no cell moves, no wire, via or fill changes, and
@@ -73,6 +106,45 @@ run record: a reset on the report queue's last flag, found by the four-state sim
 constant and that synthesis removed, so that the netlist-to-RTL proof had no partner for them
 (`c585f71`, `runs/r09_rtl_proof.rst`). Bench, coverage and mutants passed again after each.
 Release 1.1 changes no file of `rtl/`: its RTL change is the patch `eco/eco1_rtl.patch`.
+
+## Release 1.3
+
+| change against 1.2 | where |
+|---|---|
+| 100 spare modules in free sites: 1,200 LVT spare cells (inverters and buffers of two drives, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and two flops a module) and 600 tie cells, 169.12 um2 (1.92% of 1.2's cell area) | `flow/eco3`, `doc/specification.rst`, Spare cells |
+| every spare input tied low by its group's tie cell, outputs open, flops clocked by no tree and in no chain, all `dont_touch`, names `spare_<unit>_<nn>_<kind>` | `flow/eco3/place.tcl` |
+| tie nets routed on M1 to M3 in a scratch session with every 1.2 net held as special wiring; every 1.2 cell, net, wire, via and fill shape kept | `flow/eco3/route.tcl`, `flow/eco3/def_diff.py` |
+
+The stage is scripted on the 1.2 final database (`flow/eco3`, `mk/eco3.mk`). A query of the
+database gives each function cell its unit and finds the free sites under the fill. The 100
+modules are shared over the units by cell area (one at least to each unit of 10 um2), start at
+the weighted k-means centres of each unit's cells, and move to the Manhattan middle of the cells
+nearest them, which bounds the reach. Each module is six groups, each in one row with its tie cell
+in the middle, placed in the free window that brings the module's farthest cell nearest. A window
+may not lie under an M1 wire or V1 via of a 1.2 net, nor under a 1.2 M2 shape near the flops'
+internal M2, which the spare's own metal would short, and needs free M2 tracks over it for the
+tie net. Fill leaves the windows and fills what is left of
+them. The router moves neighbouring wires of ordinary nets whatever their wire type, so a scratch
+session reads the placed DEF, turns all 63,833 routed 1.2 nets into special wiring, and routes
+only the 600 tie nets; their wiring is then encoded into the placed database, and the final DEF
+is checked to carry it exactly. A group whose tie net the router cannot finish takes another
+window, with more free tracks, in the next round.
+
+Targets of release 1.3, every figure from run r20 on the clean clone; every timing and power
+figure through a macro is an estimate:
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| spare cells | about 2% of 1.2's cell area, 1,800 cells (plan) | 1,800 cells: 100 of each of the 12 kinds and 600 ties, 169.13 um2 (1.92% of 8,799.7 um2), all LVT | sign-off goals (cells_added), `make spares` | met |
+| reach | every function cell within 20 um of a spare of every kind | 19.01 um at worst (`u_core.u_hist.group_q[206]` to `spare_track_15_xnor2`); p99 15.66 um | `make spares` | met |
+| 1.2 cells and nets | nothing moved, removed or resized; no 1.2 net rerouted or with a pin gained or lost | 0, 0, 0; 0 of the 1.2 nets (sign-off counts 600, the tie nets); all 63,833 1.2 nets with equal pins and wiring | sign-off frozen and goals, `make eco3-def-diff` | met |
+| held layers | V0, V3 to V9, M4 to M9 and Pad unchanged | 0 changes on each | sign-off frozen | met |
+| worst setup at SS, func | not below 1.2's +29.629 ps | +30.4 ps (output `tmg_corr_awv[2]`; 1.2: +29.6); worst internal path +30.6 ps (1.2: +30.8) | sign-off slack, goals | met |
+| hold at SS and FF, both modes | slack 0 | +3.9 ps at FF and +19.6 ps at SS in both modes, as in 1.2; shift setup +5,057.5 ps | sign-off slack | met |
+| clock skew and insertion delay, Gray buses | within 0.1 ps of 1.2's | clock trees: largest change 0.0 ps of 48 figures; Gray buses: 0.1 ps (one digit of the report) on two of 80 figures | `make eco3-compare` | met |
+| leakage at SS | at most 3.5400 mW | 3.4242 mW (1.2: 3.4120); the spares add 0.0122 mW; power on the workload 112.165 mW (1.2: 112.152) | sign-off power, goals | met |
+| SLVT share, IR drop, DRC, LVS | as before | SLVT 1.93% of 64,330 cells; IR drop 1.28% (estimate); DRC and LVS pass | sign-off, `make eco3-own-checks` | met |
+| LEF | equal to 1.0's | equal byte for byte | `make eco3-lef-equal` | met |
 
 ## Release 1.2
 
@@ -188,7 +260,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 
 ## Checks
 
-| check | command | state in r18 (all three releases, `make signoff` from a clean checkout of `4bc45ee`; r16 gave the same for 1.0 and 1.1) |
+| check | command | state in r18 (all three releases, `make signoff` from a clean checkout of `4bc45ee`; r16 gave the same for 1.0 and 1.1), and in r20 for 1.3 |
 |---|---|---|
 | lock, design, bench, coverage, mutants | `make function` (in CI) | pass: 98.8% of lines, 98.1% of branches, 30 of 30 and 20 of 20 mutants |
 | gate-level simulation, size, equivalence, netlist against RTL, structure, crossings | `make signoff` | pass |
@@ -214,6 +286,11 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | 1.2: release bars | `make release-eco2` | pass on r17's and r18's builds: SIGNOFF PASS tumen_btp_eco2, 31 checks, release true, nothing not run |
 | 1.2: the six own checks on the swapped database, its LEF equal to 1.0's, clock trees and Gray buses within 2 ps of 1.1's, DEF equal to 1.1's but for flavour suffixes | `make eco2-own-checks`, inside `make signoff` | pass: own-checks 6 passed, eco2-lef-equal, eco2-compare and def_diff PASS (r17 and r18) |
 | 1.2: the comparisons fail on their bad inputs (moved clock and Gray figures, differing or missing endpoints, a moved or resized cell) | `make test-eco2-checks` (in CI) | pass |
+| 1.3: lock of the 1.3 configuration | `make eco3-lock` (in CI) | pass |
+| 1.3: every sign-off check, with `frozen` on every layer the tie nets do not use and the goals (1,800 cells added, nothing removed, moved or resized, no 1.2 net rerouted; setup; leakage) | sign-off in r20 | pass in r20: SIGNOFF PASS tumen_btp_eco3, 31 checks with record (rows from r19 build 3) |
+| 1.3: release bars | `make release-eco3` | pass on r20's build: release true, nothing not run |
+| 1.3: the six own checks on the database with spares, its LEF equal to 1.0's, clock trees and Gray buses within 0.1 ps of 1.2's, the DEF comparison with 1.2, and the spare check | `make eco3-own-checks` | pass in r20: own-checks 6 passed, eco3-lef-equal, eco3-compare, def_diff and spares PASS (second run, after `1a82deb`) |
+| 1.3: the spare check and the DEF comparison fail on their bad inputs | `make test-eco3-checks` (in CI), `make test-spares-database` | pass: seven dumps and three DEFs in CI; three faults in a copy of r20's 1.3 database |
 
 The states are from r18 unless the row names another run. The function groups (first rows) also
 pass in CI at every landing. `make release` (1.0) ran on r16's build too and passed (release true, nothing not run).
@@ -228,6 +305,28 @@ core-reset steps; the AHB and lane steps cover those fields.
 
 Nothing is pending for any release: `signoff/pending` is empty. These limits of what was
 checked remain:
+
+- Release 1.3: sign-off's `nets_rerouted` counts every net whose wiring differs from the start,
+  so the 600 new tie nets too, and `frozen.except` does not take them out of the figure. The goal
+  therefore bars `nets_rerouted - 600`, the plan's tie-net count, and `make eco3-def-diff` shows
+  that all 63,833 1.2 nets keep their pins and wiring and that the only new nets are tie nets
+  between spare pins.
+- Release 1.3: the output `tmg_corr_awv[2]` moved again, to +30.4 ps from 1.2's +29.6 ps, though
+  no clock sink changed. The tie wires on M2 and M3 run beside 1.2 wires; the likely cause is
+  their coupling moving clock arrivals by hundredths of a ps, which can change the register
+  nearest the mean core_clk arrival from which the port budgets count. This was reasoned from the
+  figures, not traced. The worst internal path (`u_eb0.queue0_q[44]` to `u_deskew.column_q[67]`)
+  is 0.2 ps worse than in 1.2 (+30.6 against +30.8 ps).
+- Release 1.3's spare flops are `DFFHQNx1`, which has no scan mux: a register that a later fix
+  builds from one is not in any scan chain. The scan flop `SDFHx1` runs its pins on M2 over most
+  of the row's tracks, where 1.2's wires cross the free sites, and could not reach every cell
+  within 20 um.
+- The 1.3 reach is measured between cell centres to placed standard cells; the macros' pins and
+  the clock network are left out, as the plan says.
+- The 1.3 stage routes the tie nets with every 1.2 net held as special wiring, in which the router
+  leaves out LEF58 corner spacing; the stage's own rounds run the router's rule checker on the
+  final database to find those (r19 build 3 had seven, which sign-off's routing and DRC checks
+  found too).
 
 - Release 1.2's sign-off corner for power is SS; its TT figures come from a run of its own
   (`make eco2-power-tt`). Three fifths of 1.2's remaining standard-cell leakage is the clock
@@ -269,24 +368,29 @@ checked remain:
 
 The test command is `make ci`. It runs the model checks, the latency testbench for 2, 3 and 4
 paths, sign-off's function groups with coverage and mutants on 1.0 and on the patched 1.1 copy,
-the lock check of the 1.2 configuration, the reset-step and CNTCLR checkers and the 1.2
-comparisons against their bad inputs, the flow through global placement with its checks, and
-early sign-off on the placed database, in about 12 minutes from a clean checkout. The 1.2
+the lock checks of the 1.2 and 1.3 configurations, the reset-step and CNTCLR checkers, the 1.2
+comparisons and the 1.3 spare and DEF checks against their bad inputs, the flow through global
+placement with its checks, and early sign-off on the placed database, in about 13 minutes from a
+clean checkout. The 1.2
 configuration's function groups are not run apart in CI, because its design and bench are
 exactly 1.1's patched copy, which `make eco1-function` judges.
 
 `make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own checks,
 builds the 1.1 ECO on that database beside the 1.0 sign-off, signs off 1.1 with its own checks
-beside the 1.2 threshold swap on the 1.1 database, and then signs off 1.2 and runs the own checks
-on its database; it fails when any of these fails. From a clean checkout it took 169 minutes
-in r18: 69 to the 1.0 views, 57 for the 1.1 ECO beside the 1.0 sign-off, 16 for the 1.2 swap,
-GDS and views beside the 1.1 sign-off, and 24 for the 1.2 sign-off and own checks. `make release`,
-`make release-eco1` and `make release-eco2` run the release bars of each release on what
-`make signoff` built; `make eco2-baseline` judges 1.1's power at SS with the 1.2 configuration,
+beside the 1.2 threshold swap, signs off 1.2 beside the 1.3 spare-cell stage, and then signs off
+1.3 and runs the own checks on its database; it fails when any of these fails. From a clean
+checkout it took 169 minutes for three releases in r18 (69 to the 1.0 views, 57 for the 1.1 ECO
+beside the 1.0 sign-off, 16 for the 1.2 swap and 24 for the 1.2 sign-off). In r20 the 1.3 stage
+took 36 minutes on 8 threads and its GDS and views 4 more, and the 1.3 sign-off 21 minutes; r20
+ran these in two invocations, as its record says. `make release`,
+`make release-eco1`, `make release-eco2` and `make release-eco3` run the release bars of each
+release on what `make signoff` built; `make eco2-baseline` judges 1.1's power at SS with the 1.2 configuration,
 `make eco2-power-tt` 1.2's at TT, and `make eco2-report` writes the swap tables of the run record.
 `make eco1-src` writes the patched copy under `build/eco1/src`, `make own-checks` the own checks
-alone, `make handoff`, `make eco1-handoff` and `make eco2-handoff` write the views for chip
-integration, and `make bench` runs the 1.0 testbench alone.
+alone, `make handoff`, `make eco1-handoff`, `make eco2-handoff` and `make eco3-handoff` write the
+views for chip integration, and `make bench` runs the 1.0 testbench alone. `make eco3` places the
+spare cells, `make spares` checks them, `make spare-map` draws them, and
+`make test-spares-database` makes the spare check's three faults in a copy of the 1.3 database.
 
 The project needs the machine's tools: Yosys (with `read_slang`), OpenROAD, Verilator, KLayout,
 Python 3 with NumPy, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and `signoff`, the
@@ -300,17 +404,17 @@ project's sign-off command. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/cases/` | generated case files (see `tests/cases/README.rst`) and the bad inputs of the own checks; `compare_checks/`, `compare_endpoints/` and `def_diff/` are 1.2's (`doc/checks.rst`) |
+| `tests/cases/` | generated case files (see `tests/cases/README.rst`) and the bad inputs of the own checks; `compare_checks/`, `compare_endpoints/` and `def_diff/` are 1.2's, `spares/`, `spares_*.tcl` and `def_diff_eco3/` 1.3's (`doc/checks.rst`) |
 | `tb/` | top-level testbench, unit testbenches and cell models for our own simulations |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, `flow/eco1/`, the 1.1 functional ECO, and `flow/eco2/`, the 1.2 threshold swap |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, `flow/eco1/`, the 1.1 functional ECO, `flow/eco2/`, the 1.2 threshold swap, and `flow/eco3/`, the 1.3 spare cells |
 | `eco/` | release 1.1's patches to the RTL, bench and model, applied by make to a copy |
-| `mk/` | make rules of the own checks, the bench checkers, the 1.1 ECO and the 1.2 swap |
-| `views/` | hand-off LEF and Liberty at SS and FF of 1.0, 1.1 (`*_eco1*`) and 1.2 (`*_eco2*`), generated by `make handoff`, `make eco1-handoff` and `make eco2-handoff` |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2 (with its power corner files), the 1.1 ECO's frozen exceptions and the locked limits |
+| `mk/` | make rules of the own checks, the bench checkers, the 1.1 ECO, the 1.2 swap and the 1.3 spares |
+| `views/` | hand-off LEF and Liberty at SS and FF of 1.0, 1.1 (`*_eco1*`), 1.2 (`*_eco2*`) and 1.3 (`*_eco3*`), generated by `make handoff` and `make eco1-handoff` to `make eco3-handoff` |
+| `signoff/` | sign-off configurations of 1.0 to 1.3 (1.2's with its power corner files), the 1.1 ECO's frozen exceptions and the locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 
-`runs/thresholds.png` is release 1.2 from run r17, drawn by `flow/eco2/vt_map.py` from the final
+`runs/spares.png` is release 1.3 from run r20, drawn by `flow/eco3/spare_map.py` from the final DEF (`make spare-map`). `runs/thresholds.png` is release 1.2 from run r17, drawn by `flow/eco2/vt_map.py` from the final
 DEF. `runs/routed.png` and `runs/placed.png` are from run r15 (r16's databases are byte for byte
 r15's, and 1.2 keeps every wire): `runs/routed.png` is written by the final stage
 (`flow/final.tcl`) and `runs/placed.png` by the ECO's patch stage (`flow/eco1/patch.tcl`).
