@@ -17,7 +17,7 @@ shows the threshold flavours of release 1.2 from run r17, `runs/routed.png` the 
 release 1.1 from run r15, and `runs/placed.png` that run's database just after the 1.1 ECO placed
 its new cells.
 
-**Release 1.3 is commit `RELEASE`.** It adds 100 spare modules (1,200 LVT spare cells and 600 tie
+**Release 1.3 is commit `5f18088`.** It adds 100 spare modules (1,200 LVT spare cells and 600 tie
 cells, 169.1 um2, 1.92% of 1.2's cell area) in free sites of the signed-off 1.2 layout, so that a
 later functional fix can change metal and via layers only. No 1.2 cell moves or changes, no 1.2 net
 gains or loses a pin or changes a wire, and the function, bench and constraints are 1.1's. Every
@@ -47,7 +47,9 @@ checks then ran again in the same clone with the stage's final scripts:
 with release true and nothing not run. The 1.3 own checks passed on their second run, after two
 fixes to the checks themselves (`1a82deb`): the clock-tree check had counted the spare flops' tied
 clock pins as leaves that no clock reaches, and the comparison with 1.2 had failed two Gray figures
-that moved by one digit of the reports' 0.1 ps on a float rounding.
+that moved by one digit of the reports' 0.1 ps on a float rounding. `5f18088` differs from the
+commit of that last own-check run (`1a82deb`) only in the records, this README and the documents,
+which no build reads. The commits after `5f18088` change only this README.
 
 **Release 1.2 is commit `4bc45ee`.** It swaps the threshold flavour of 54,192 placed cells of the
 signed-off 1.1 layout and changes nothing else: no cell moves, no wire, via or fill changes, and
