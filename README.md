@@ -308,6 +308,9 @@ core-reset steps; the AHB and lane steps cover those fields.
 Nothing is pending for any release: `signoff/pending` is empty. These limits of what was
 checked remain:
 
+- `make signoff` has not run uninterrupted from a clean checkout for all four releases: in r20 it
+  signed off 1.0 to 1.2, and the 1.3 stage, sign-off and own checks ran afterwards in the same
+  clone with the stage's final scripts (`runs/r20_clean_signoff.rst`).
 - Release 1.3: sign-off's `nets_rerouted` counts every net whose wiring differs from the start,
   so the 600 new tie nets too, and `frozen.except` does not take them out of the figure. The goal
   therefore bars `nets_rerouted - 600`, the plan's tie-net count, and `make eco3-def-diff` shows
