@@ -14,7 +14,7 @@ ECO3_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO3_NAME).toml
 ECO3_MODULES := $(shell sed -n 's/^set eco3_modules //p' flow/eco3/settings.tcl)
 ECO3_REACH := $(shell sed -n 's/^set eco3_reach_um //p' flow/eco3/settings.tcl)
 
-.PHONY: eco3 eco3-gds eco3-handoff eco3-lock eco3-own-checks eco3-lef-equal eco3-compare eco3-def-diff spares spare-map test-eco3-checks test-spares-database
+.PHONY: eco3 eco3-gds eco3-handoff eco3-lock eco3-own-checks eco3-lef-equal eco3-compare eco3-def-diff spares spare-map test-eco3-checks test-spares-database eco3-clock-reference
 
 eco3: $(ECO3_DIR)/final/$(DESIGN).odb
 eco3-gds: $(ECO3_DIR)/final/$(DESIGN).gds
@@ -122,6 +122,21 @@ test-eco3-checks:
 # spares by kind over the 1.3 layout (runs/spares.png)
 spare-map: $(ECO3_DIR)/final/$(DESIGN).odb
 	python3 flow/eco3/spare_map.py $(ECO3_DIR)/final/$(DESIGN).def $(ECO3_DIR)/spares.png
+
+# Which register the core_clk port budgets count from in the 1.2 and 1.3 sign-off sessions (func,
+# SS), how far the clock latencies moved between them, and which clock-tree nets changed
+# capacitance. A measurement after `make signoff`, not a check.
+REFERENCE_SESSIONS := $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME)
+eco3-clock-reference:
+	@mkdir -p $(ECO3_CHECKS_DIR)/clock_reference
+	@for name in $(ECO2_NAME) $(ECO3_NAME); do \
+	  SESSION=$(SIGNOFF_DIR)/$(DESIGN)_$$name/timing/func/SS OUT=$(ECO3_CHECKS_DIR)/clock_reference/$$name \
+	    $(OPENROAD) -threads 1 scripts/clock_reference.tcl > $(ECO3_CHECKS_DIR)/clock_reference/$$name.log 2>&1 || \
+	    { tail -n 5 $(ECO3_CHECKS_DIR)/clock_reference/$$name.log; exit 1; }; \
+	done
+	@python3 scripts/clock_reference.py $(ECO3_CHECKS_DIR)/clock_reference/$(ECO2_NAME) \
+	  $(ECO3_CHECKS_DIR)/clock_reference/$(ECO3_NAME) \
+	  --spef $(addsuffix /parasitics/SS.spef,$(REFERENCE_SESSIONS)) | tee $(ECO3_CHECKS_DIR)/clock_reference.txt
 
 test-spares-database:
 	@mkdir -p $(ECO3_CHECKS_DIR)/cases
