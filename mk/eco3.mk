@@ -126,7 +126,7 @@ spare-map: $(ECO3_DIR)/final/$(DESIGN).odb
 # Which register the core_clk port budgets count from in the 1.2 and 1.3 sign-off sessions (func,
 # SS), how far the clock latencies moved between them, and which clock-tree nets changed
 # capacitance. A measurement after `make signoff`, not a check.
-REFERENCE_SESSIONS := $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME)
+REFERENCE_SESSIONS = $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME)
 eco3-clock-reference:
 	@mkdir -p $(ECO3_CHECKS_DIR)/clock_reference
 	@for name in $(ECO2_NAME) $(ECO3_NAME); do \
