@@ -29,48 +29,54 @@ r17  2          swap 1.2   +29.6      0    +3.9    0         0    8,800         
 r18  2          swap 1.2   +29.6      0    +3.9    0         0    8,800            62,530  2,568   ``r18_clean_signoff``
 r19  2          spare 1.3  +30.4      0    +3.9    0         7    8,969            64,330  2,568   ``r19_spare_cells``
 r20  2          spare 1.3  +30.4      0    +3.9    0         0    8,969            64,330  2,568   ``r20_clean_signoff``
+r21  2          spare 1.3  +30.4      0    +3.9    0         0    8,969            64,330  2,568   ``r21_clean_signoff``
 ===  =========  =========  =========  ===  ======  ========  ===  ===============  ======  ======  =======================
 
-Overflow is the global router's total after repai r at that stage, and DRC the detailed
-router's violation count. Placed cells are sign-o ff's count of standard cells in the final
-database (taps, fill and macros aside), against t he 50,000 instances of the plan, and hold
-buffers are the flow's own count over every stage . r05 was not taken to sign-off. The figures of
-r07, r08, r10, r12, r13, r15, r16, r17 and r18 ar e sign-off's own, over both modes. r15 is the release 1.1 ECO on
-r13's database, so its hold buffers are r13's 2,5 58 and the ECO's 10. r16 built 1.0 and 1.1 again
-from a clean checkout; its databases are byte for  byte r15's. r17 swapped the threshold flavour of
-54,192 of r16's 1.1 cells, adding, moving and rer outing nothing, and r18 built all three releases
-from a clean checkout, each database byte for byt e r16's or r17's. r07's hold figure is mode
+Overflow is the global router's total after repair at that stage, and DRC the detailed
+router's violation count. Placed cells are sign-off's count of standard cells in the final
+database (taps, fill and macros aside), against the 50,000 instances of the plan, and hold
+buffers are the flow's own count over every stage. r05 was not taken to sign-off. The figures of
+r07, r08, r10, r12, r13, r15, r16, r17 and r18 are sign-off's own, over both modes. r15 is the release 1.1 ECO on
+r13's database, so its hold buffers are r13's 2,558 and the ECO's 10. r16 built 1.0 and 1.1 again
+from a clean checkout; its databases are byte for byte r15's. r17 swapped the threshold flavour of
+54,192 of r16's 1.1 cells, adding, moving and rerouting nothing, and r18 built all three releases
+from a clean checkout, each database byte for byte r16's or r17's. The figures of r19 to r21
+are sign-off's own too; r21 built all four releases in one ``make signoff``, each database byte
+for byte r20's. r07's hold figure is mode
 ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
 
-- ``r01_trial_synthesis.rst``: cell counts for tw o to four paths, and the choice of two
-- ``r02_first_placement.rst``: the first placed r uns, r02 and r03
-- ``r06_four_state.rst``: ``rpt_last`` unknown af ter reset, found by the four-state simulation
-- ``r04_clock_tree.rst``: scan chains, the first  clock trees and how their skew was brought down
-- ``r05_first_route.rst``: the first routed datab ase, its congestion, router passes and extraction
-- ``r07_signoff_database.rst``: the first databas e built by ``make gds`` in one pass, and its
+- ``r01_trial_synthesis.rst``: cell counts for two to four paths, and the choice of two
+- ``r02_first_placement.rst``: the first placed runs, r02 and r03
+- ``r06_four_state.rst``: ``rpt_last`` unknown after reset, found by the four-state simulation
+- ``r04_clock_tree.rst``: scan chains, the first clock trees and how their skew was brought down
+- ``r05_first_route.rst``: the first routed database, its congestion, router passes and extraction
+- ``r07_signoff_database.rst``: the first database built by ``make gds`` in one pass, and its
   sign-off run
-- ``r08_shift_hold.rst``: hold repaired in mode ` `shift``, tie cells split, scan ports on their
+- ``r08_shift_hold.rst``: hold repaired in mode ``shift``, tie cells split, scan ports on their
   chain's clock, and the second sign-off run
-- ``r09_rtl_proof.rst``: the netlist-to-RTL proof  and the ten constant register bits that synthesis removes
-- ``r10_slew_margin.rst``: the database that ``ma ke signoff`` built and judged, with every slew
+- ``r09_rtl_proof.rst``: the netlist-to-RTL proof and the ten constant register bits that synthesis removes
+- ``r10_slew_margin.rst``: the database that ``make signoff`` built and judged, with every slew
   within its limit
-- ``r11_hold_cause.rst``: where the hold buffers  came from, and the cause of r10's shift-mode miss
-- ``r12_hold_eco.rst``: the small hold margin, th e 3:2 die and the ECO stage, and 13 nets that
+- ``r11_hold_cause.rst``: where the hold buffers came from, and the cause of r10's shift-mode miss
+- ``r12_hold_eco.rst``: the small hold margin, the 3:2 die and the ECO stage, and 13 nets that
   the ECO's routing left open
-- ``r13_release.rst``: release 1.0, built in a cl ean clone, SIGNOFF PASS and the release bars
-- ``r14_eco_routing_cause.rst``: why r12's ECO ro uting left 13 nets open, from r12's databases
+- ``r13_release.rst``: release 1.0, built in a clean clone, SIGNOFF PASS and the release bars
+- ``r14_eco_routing_cause.rst``: why r12's ECO routing left 13 nets open, from r12's databases
   (global routing only, no row in the table)
-- ``r15_release_1_1.rst``: release 1.1, the count er-clear ECO on the 1.0 database
-- ``r16_clean_signoff.rst``: ``make signoff`` fro m a clean checkout, SIGNOFF PASS for both releases,
-  the own checks on both databases, and every res ult equal to r15's
-- ``r17_threshold_swap.rst``: release 1.2, the th reshold swap on the 1.1 database, its sign-off
+- ``r15_release_1_1.rst``: release 1.1, the counter-clear ECO on the 1.0 database
+- ``r16_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS for both releases,
+  the own checks on both databases, and every result equal to r15's
+- ``r17_threshold_swap.rst``: release 1.2, the threshold swap on the 1.1 database, its sign-off
   and records
-- ``r18_clean_signoff.rst``: ``make signoff`` fro m a clean checkout of ``4bc45ee``, SIGNOFF PASS
-  for all three releases, the own checks on all t hree databases, and every database equal to
+- ``r18_clean_signoff.rst``: ``make signoff`` from a clean checkout of ``4bc45ee``, SIGNOFF PASS
+  for all three releases, the own checks on all three databases, and every database equal to
   r16's or r17's
-- ``r19_spare_cells.rst``: release 1.3, the spare  cells on the 1.2 database, its trials and three
-  working builds (build 3 in the table, with its  seven corner-spacing violations)
-- ``r20_clean_signoff.rst``: the four releases fr om a clean checkout, SIGNOFF PASS for all four,
-  the own checks on the 1.3 database, and where t he run broke
+- ``r19_spare_cells.rst``: release 1.3, the spare cells on the 1.2 database, its trials and three
+  working builds (build 3 in the table, with its seven corner-spacing violations)
+- ``r20_clean_signoff.rst``: the four releases from a clean checkout, SIGNOFF PASS for all four,
+  the own checks on the 1.3 database, and where the run broke
+- ``r21_clean_signoff.rst``: one uninterrupted ``make signoff`` from a clean checkout, SIGNOFF PASS
+  and the own checks for all four releases, every database equal to r20's, and why the output
+  ``tmg_corr_awv[2]`` moved in 1.3

@@ -22,10 +22,10 @@ cells, 169.1 um2, 1.92% of 1.2's cell area) in free sites of the signed-off 1.2 
 later functional fix can change metal and via layers only. No 1.2 cell moves or changes, no 1.2 net
 gains or loses a pin or changes a wire, and the function, bench and constraints are 1.1's. Every
 placed function cell has a spare of every kind within 19.0 um. It was developed in run r19
-(`runs/r19_spare_cells.rst`) and built and signed off from a clean checkout in run r20
-(`runs/r20_clean_signoff.rst`), which was not one uninterrupted `make signoff`: that run signed off
-1.0, 1.1 and 1.2, its 1.3 stage was killed for lack of memory, and the 1.3 stage, sign-off and own
-checks then ran again in the same clone with the stage's final scripts:
+(`runs/r19_spare_cells.rst`), built and signed off from a clean checkout in run r20
+(`runs/r20_clean_signoff.rst`, in several steps), and in run r21 (`runs/r21_clean_signoff.rst`)
+one uninterrupted `make signoff` in a fresh clone of `97fe6c4`, whose builds read nothing that
+differs from `5f18088`, built and signed off all four releases in 214 minutes and exited 0:
 
     SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
     own-checks: 6 passed
@@ -40,16 +40,14 @@ checks then ran again in the same clone with the stage's final scripts:
     own-checks: 6 passed
     eco3-lef-equal: PASS, build/eco3/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
     eco3-compare: PASS
-    def_diff: PASS
     spares: PASS
 
-`make release-eco3` (`signoff run signoff/tumen_btp_eco3.toml --release`) passed on the same build,
-with release true and nothing not run. The 1.3 own checks passed on their second run, after two
-fixes to the checks themselves (`1a82deb`): the clock-tree check had counted the spare flops' tied
-clock pins as leaves that no clock reaches, and the comparison with 1.2 had failed two Gray figures
-that moved by one digit of the reports' 0.1 ps on a float rounding. `5f18088` differs from the
-commit of that last own-check run (`1a82deb`) only in the records, this README and the documents,
-which no build reads. The commits after `5f18088` change only this README.
+The 1.3 own checks also printed `def_diff: PASS`. `make release-eco3` (`signoff run
+signoff/tumen_btp_eco3.toml --release`) then passed on the same build, with release true, nothing
+not run and the record check 20 of 20. Every database, netlist, LEF and Liberty view of r21 equals
+r20's byte for byte (SPEF and GDS apart from their dates), and every sign-off figure equals r20's
+apart from the RTL simulation time. The commits after `5f18088` add the r21 record, this README
+and `make eco3-clock-reference` (a measurement that no build or check reads).
 
 **Release 1.2 is commit `4bc45ee`.** It swaps the threshold flavour of 54,192 placed cells of the
 signed-off 1.1 layout and changes nothing else: no cell moves, no wire, via or fill changes, and
@@ -132,7 +130,7 @@ only the 600 tie nets; their wiring is then encoded into the placed database, an
 is checked to carry it exactly. A group whose tie net the router cannot finish takes another
 window, with more free tracks, in the next round.
 
-Targets of release 1.3, every figure from run r20 on the clean clone; every timing and power
+Targets of release 1.3, every figure from run r20 on the clean clone and equal in run r21; every timing and power
 figure through a macro is an estimate:
 
 | target | limit | measured | source | state |
@@ -141,7 +139,7 @@ figure through a macro is an estimate:
 | reach | every function cell within 20 um of a spare of every kind | 19.01 um at worst (`u_core.u_hist.group_q[206]` to `spare_track_15_xnor2`); p99 15.66 um | `make spares` | met |
 | 1.2 cells and nets | nothing moved, removed or resized; no 1.2 net rerouted or with a pin gained or lost | 0, 0, 0; 0 of the 1.2 nets (sign-off counts 600, the tie nets); all 63,833 1.2 nets with equal pins and wiring | sign-off frozen and goals, `make eco3-def-diff` | met |
 | held layers | V0, V3 to V9, M4 to M9 and Pad unchanged | 0 changes on each | sign-off frozen | met |
-| worst setup at SS, func | not below 1.2's +29.629 ps | +30.4 ps (output `tmg_corr_awv[2]`; 1.2: +29.6); worst internal path +30.6 ps (1.2: +30.8) | sign-off slack, goals | met |
+| worst setup at SS, func | not below 1.2's +29.629 ps | +30.4 ps (output `tmg_corr_awv[2]`, whose port budget moved +0.82 ps: see What is open; 1.2: +29.6); worst internal path +30.6 ps (1.2: +30.8) | sign-off slack, goals | met |
 | hold at SS and FF, both modes | slack 0 | +3.9 ps at FF and +19.6 ps at SS in both modes, as in 1.2; shift setup +5,057.5 ps | sign-off slack | met |
 | clock skew and insertion delay, Gray buses | within 0.1 ps of 1.2's | clock trees: largest change 0.0 ps of 48 figures; Gray buses: 0.1 ps (one digit of the report) on two of 80 figures | `make eco3-compare` | met |
 | leakage at SS | at most 3.5400 mW | 3.4242 mW (1.2: 3.4120); the spares add 0.0122 mW; power on the workload 112.165 mW (1.2: 112.152) | sign-off power, goals | met |
@@ -262,7 +260,7 @@ power figure through a macro rests on the macros' typical-only views and is an e
 
 ## Checks
 
-| check | command | state in r18 (all three releases, `make signoff` from a clean checkout of `4bc45ee`; r16 gave the same for 1.0 and 1.1), and in r20 for 1.3 |
+| check | command | state in r18 (all three releases, `make signoff` from a clean checkout of `4bc45ee`; r16 gave the same for 1.0 and 1.1), and in r20 and r21 for 1.3 (r21: `make signoff` from a clean checkout, all four releases) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | `make function` (in CI) | pass: 98.8% of lines, 98.1% of branches, 30 of 30 and 20 of 20 mutants |
 | gate-level simulation, size, equivalence, netlist against RTL, structure, crossings | `make signoff` | pass |
@@ -289,9 +287,9 @@ power figure through a macro rests on the macros' typical-only views and is an e
 | 1.2: the six own checks on the swapped database, its LEF equal to 1.0's, clock trees and Gray buses within 2 ps of 1.1's, DEF equal to 1.1's but for flavour suffixes | `make eco2-own-checks`, inside `make signoff` | pass: own-checks 6 passed, eco2-lef-equal, eco2-compare and def_diff PASS (r17 and r18) |
 | 1.2: the comparisons fail on their bad inputs (moved clock and Gray figures, differing or missing endpoints, a moved or resized cell) | `make test-eco2-checks` (in CI) | pass |
 | 1.3: lock of the 1.3 configuration | `make eco3-lock` (in CI) | pass |
-| 1.3: every sign-off check, with `frozen` on every layer the tie nets do not use and the goals (1,800 cells added, nothing removed, moved or resized, no 1.2 net rerouted; setup; leakage) | sign-off in r20 | pass in r20: SIGNOFF PASS tumen_btp_eco3, 31 checks with record (rows from r19 build 3) |
-| 1.3: release bars | `make release-eco3` | pass on r20's build: release true, nothing not run |
-| 1.3: the six own checks on the database with spares, its LEF equal to 1.0's, clock trees and Gray buses within 0.1 ps of 1.2's, the DEF comparison with 1.2, and the spare check | `make eco3-own-checks` | pass in r20: own-checks 6 passed, eco3-lef-equal, eco3-compare, def_diff and spares PASS (second run, after `1a82deb`) |
+| 1.3: every sign-off check, with `frozen` on every layer the tie nets do not use and the goals (1,800 cells added, nothing removed, moved or resized, no 1.2 net rerouted; setup; leakage) | `make signoff` | pass in r20 and r21: SIGNOFF PASS tumen_btp_eco3, 31 checks with record (rows from r19 build 3) |
+| 1.3: release bars | `make release-eco3` | pass on r20's and r21's builds: release true, nothing not run |
+| 1.3: the six own checks on the database with spares, its LEF equal to 1.0's, clock trees and Gray buses within 0.1 ps of 1.2's, the DEF comparison with 1.2, and the spare check | `make eco3-own-checks`, inside `make signoff` | pass in r21 (inside `make signoff`) and in r20 (second run, after `1a82deb`): own-checks 6 passed, eco3-lef-equal, eco3-compare, def_diff and spares PASS |
 | 1.3: the spare check and the DEF comparison fail on their bad inputs | `make test-eco3-checks` (in CI), `make test-spares-database` | pass: seven dumps and three DEFs in CI; three faults in a copy of r20's 1.3 database |
 
 The states are from r18 unless the row names another run. The function groups (first rows) also
@@ -308,20 +306,21 @@ core-reset steps; the AHB and lane steps cover those fields.
 Nothing is pending for any release: `signoff/pending` is empty. These limits of what was
 checked remain:
 
-- `make signoff` has not run uninterrupted from a clean checkout for all four releases: in r20 it
-  signed off 1.0 to 1.2, and the 1.3 stage, sign-off and own checks ran afterwards in the same
-  clone with the stage's final scripts (`runs/r20_clean_signoff.rst`).
 - Release 1.3: sign-off's `nets_rerouted` counts every net whose wiring differs from the start,
   so the 600 new tie nets too, and `frozen.except` does not take them out of the figure. The goal
   therefore bars `nets_rerouted - 600`, the plan's tie-net count, and `make eco3-def-diff` shows
   that all 63,833 1.2 nets keep their pins and wiring and that the only new nets are tie nets
   between spare pins.
 - Release 1.3: the output `tmg_corr_awv[2]` moved again, to +30.4 ps from 1.2's +29.6 ps, though
-  no clock sink changed. The tie wires on M2 and M3 run beside 1.2 wires; the likely cause is
-  their coupling moving clock arrivals by hundredths of a ps, which can change the register
-  nearest the mean core_clk arrival from which the port budgets count. This was reasoned from the
-  figures, not traced. The worst internal path (`u_eb0.queue0_q[44]` to `u_deskew.column_q[67]`)
-  is 0.2 ps worse than in 1.2 (+30.6 against +30.8 ps).
+  no clock sink changed, so 1.3 does not keep that figure as it was. `make eco3-clock-reference`
+  traced it on r21's sign-off sessions (`runs/r21_clean_signoff.rst`): the tie wires add up to
+  0.07 fF to 197 of the 830 clock-tree nets, register clock latencies move by at most 0.068 ps
+  and their mean by 0.008 ps, and the register nearest the mean, from which every core_clk port
+  budget counts, changes from `u_core.u_report.q1[60]` to a Golay stage-5 tap register. The two
+  have the same midpoint latency but late arrivals 0.82 ps apart, and the budgets move by that.
+  Keeping the tie wires out of coupling range of every clock net was not tried. The worst
+  internal path (`u_eb0.queue0_q[44]` to `u_deskew.column_q[67]`) is 0.2 ps worse than in 1.2
+  (+30.6 against +30.8 ps); its cause was not traced.
 - Release 1.3's spare flops are `DFFHQNx1`, which has no scan mux: a register that a later fix
   builds from one is not in any scan chain. The scan flop `SDFHx1` runs its pins on M2 over most
   of the row's tracks, where 1.2's wires cross the free sites, and could not reach every cell
@@ -385,16 +384,19 @@ builds the 1.1 ECO on that database beside the 1.0 sign-off, signs off 1.1 with 
 beside the 1.2 threshold swap, signs off 1.2 beside the 1.3 spare-cell stage, and then signs off
 1.3 and runs the own checks on its database; it fails when any of these fails. From a clean
 checkout it took 169 minutes for three releases in r18 (69 to the 1.0 views, 57 for the 1.1 ECO
-beside the 1.0 sign-off, 16 for the 1.2 swap and 24 for the 1.2 sign-off). In r20 the 1.3 stage
-took 36 minutes on 8 threads and its GDS and views 4 more, and the 1.3 sign-off 21 minutes; r20
-ran these in two invocations, as its record says. `make release`,
+beside the 1.0 sign-off, 16 for the 1.2 swap and 24 for the 1.2 sign-off), and 214 minutes for
+all four in r21 (the 1.0 views at 67 minutes, 1.3's stage 39 minutes and its views 6 more, beside
+the 1.2 sign-off, and the 1.3 sign-off and own checks 25 minutes). At most 39.8 GB of the
+machine's 47 GB were in use; a further large job beside it can run out of memory, as in r20. `make release`,
 `make release-eco1`, `make release-eco2` and `make release-eco3` run the release bars of each
 release on what `make signoff` built; `make eco2-baseline` judges 1.1's power at SS with the 1.2 configuration,
 `make eco2-power-tt` 1.2's at TT, and `make eco2-report` writes the swap tables of the run record.
 `make eco1-src` writes the patched copy under `build/eco1/src`, `make own-checks` the own checks
 alone, `make handoff`, `make eco1-handoff`, `make eco2-handoff` and `make eco3-handoff` write the
 views for chip integration, and `make bench` runs the 1.0 testbench alone. `make eco3` places the
-spare cells, `make spares` checks them, `make spare-map` draws them, and
+spare cells, `make spares` checks them, `make spare-map` draws them, `make eco3-clock-reference`
+measures which register the core_clk port budgets count from in the 1.2 and 1.3 sign-off sessions
+(after `make signoff`), and
 `make test-spares-database` makes the spare check's three faults in a copy of the 1.3 database.
 
 The project needs the machine's tools: Yosys (with `read_slang`), OpenROAD, Verilator, KLayout,
