@@ -1,0 +1,683 @@
+Tumen-BTP release history
+=========================
+
+Release 1.0 is the block as built from its frozen RTL. Every later release is an ECO on the
+signed-off database of the release before it, so ``make signoff`` builds and signs off all of them
+in order from one checkout. Each section gives the release's commit, the runs that built and signed
+it off, what it changes, its targets against the measured figures, and the limits of what was
+checked. Every figure names the run that made it, and every timing and power figure through an SRAM
+macro rests on the macros' typical-only views and is an estimate.
+
+Release 1.4
+-----------
+
+In progress.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``5f18088``. It adds 100 spare modules (1,200 LVT spare cells and 600 tie
+cells, 169.1 um2, 1.92% of 1.2's cell area) in free sites of the signed-off 1.2 layout, so that a
+later functional fix can change metal and via layers only. No 1.2 cell moves or changes, no 1.2 net
+gains or loses a pin or changes a wire, and the function, bench and constraints are 1.1's. Every
+placed function cell has a spare of every kind within 19.0 um. It was developed in run r19
+(``runs/r19_spare_cells.rst``), built and signed off from a clean checkout in run r20
+(``runs/r20_clean_signoff.rst``, in several steps), and in run r21 (``runs/r21_clean_signoff.rst``)
+one uninterrupted ``make signoff`` in a fresh clone of ``97fe6c4``, whose builds read nothing that
+differs from ``5f18088``, built and signed off all four releases in 214 minutes and exited 0::
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    SIGNOFF PASS tumen_btp_eco2: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco2-lef-equal: PASS, build/eco2/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco2-compare: PASS
+    SIGNOFF PASS tumen_btp_eco3: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco3-lef-equal: PASS, build/eco3/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco3-compare: PASS
+    spares: PASS
+
+The 1.3 own checks also printed ``def_diff: PASS``. ``make release-eco3``
+(``signoff run signoff/tumen_btp_eco3.toml --release``) then passed on the same build, with release
+true, nothing not run and the record check 20 of 20. Every database, netlist, LEF and Liberty view
+of r21 equals r20's byte for byte (SPEF and GDS apart from their dates), and every sign-off figure
+equals r20's apart from the RTL simulation time. The commits after ``5f18088`` add the r21 record,
+the README and ``make eco3-clock-reference`` (a measurement that no build or check reads).
+
+.. image:: ../runs/spares.png
+   :alt: Spare cells of release 1.3, run r20
+
+The picture is release 1.3 from run r20 (``flow/eco3/spare_map.py`` on the final DEF): function
+cells light grey, macros grey, and the 100 spare modules boxed, each cluster of a module drawn three
+times its size about its own centre (inverters and buffers blue, NAND2 and NOR2 orange, AOI22 and
+OAI22 green, XOR2 and XNOR2 magenta, flops red, tie cells black). It is drawn with
+``make spare-map``.
+
+Changes
+~~~~~~~
+
++--------------------------------------------------------------+------------------------------------+
+| change against 1.2                                           | where                              |
++==============================================================+====================================+
+| 100 spare modules in free sites: 1,200 LVT spare cells       | ``flow/eco3``,                     |
+| (inverters and buffers of two drives, NAND2, NOR2, AOI22,    | ``doc/specification.rst``, Spare   |
+| OAI22, XOR2, XNOR2 and two flops a module) and 600 tie       | cells                              |
+| cells, 169.12 um2 (1.92% of 1.2's cell area)                 |                                    |
++--------------------------------------------------------------+------------------------------------+
+| every spare input tied low by its group's tie cell, outputs  | ``flow/eco3/place.tcl``            |
+| open, flops clocked by no tree and in no chain, all          |                                    |
+| ``dont_touch``, names ``spare_<unit>_<nn>_<kind>``           |                                    |
++--------------------------------------------------------------+------------------------------------+
+| tie nets routed on M1 to M3 in a scratch session with every  | ``flow/eco3/route.tcl``,           |
+| 1.2 net held as special wiring; every 1.2 cell, net, wire,   | ``flow/eco3/def_diff.py``          |
+| via and fill shape kept                                      |                                    |
++--------------------------------------------------------------+------------------------------------+
+
+The stage is scripted on the 1.2 final database (``flow/eco3``, ``mk/eco3.mk``). A query of the
+database gives each function cell its unit and finds the free sites under the fill. The 100 modules
+are shared over the units by cell area (one at least to each unit of 10 um2), start at the weighted
+k-means centres of each unit's cells, and move to the Manhattan middle of the cells nearest them,
+which bounds the reach. Each module is six groups, each in one row with its tie cell in the middle,
+placed in the free window that brings the module's farthest cell nearest. A window may not lie under
+an M1 wire or V1 via of a 1.2 net, nor under a 1.2 M2 shape near the flops' internal M2, which the
+spare's own metal would short, and needs free M2 tracks over it for the tie net. Fill leaves the
+windows and fills what is left of them. The router moves neighbouring wires of ordinary nets
+whatever their wire type, so a scratch session reads the placed DEF, turns all 63,833 routed 1.2
+nets into special wiring, and routes only the 600 tie nets; their wiring is then encoded into the
+placed database, and the final DEF is checked to carry it exactly. A group whose tie net the router
+cannot finish takes another window, with more free tracks, in the next round.
+
+Targets
+~~~~~~~
+
+Targets of release 1.3, every figure from run r20 on the clean clone and equal in run r21; every
+timing and power figure through a macro is an estimate:
+
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| target               | limit                  | measured                               | source                   | state  |
++======================+========================+========================================+==========================+========+
+| spare cells          | about 2% of 1.2's cell | 1,800 cells: 100 of each of the 12     | sign-off goals           | met    |
+|                      | area, 1,800 cells      | kinds and 600 ties, 169.13 um2 (1.92%  | (cells_added),           |        |
+|                      | (plan)                 | of 8,799.7 um2), all LVT               | ``make spares``          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| reach                | every function cell    | 19.01 um at worst                      | ``make spares``          | met    |
+|                      | within 20 um of a      | (``u_core.u_hist.group_q[206]`` to     |                          |        |
+|                      | spare of every kind    | ``spare_track_15_xnor2``); p99         |                          |        |
+|                      |                        | 15.66 um                               |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| 1.2 cells and nets   | nothing moved, removed | 0, 0, 0; 0 of the 1.2 nets (sign-off   | sign-off frozen and      | met    |
+|                      | or resized; no 1.2 net | counts 600, the tie nets); all 63,833  | goals,                   |        |
+|                      | rerouted or with a pin | 1.2 nets with equal pins and wiring    | ``make eco3-def-diff``   |        |
+|                      | gained or lost         |                                        |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| held layers          | V0, V3 to V9, M4 to M9 | 0 changes on each                      | sign-off frozen          | met    |
+|                      | and Pad unchanged      |                                        |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| worst setup at SS,   | not below 1.2's        | +30.4 ps (output ``tmg_corr_awv[2]``,  | sign-off slack, goals    | met    |
+| func                 | +29.629 ps             | whose port budget moved +0.82 ps: see  |                          |        |
+|                      |                        | Limits below; 1.2: +29.6); worst       |                          |        |
+|                      |                        | internal path +30.6 ps (1.2: +30.8)    |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| hold at SS and FF,   | slack 0                | +3.9 ps at FF and +19.6 ps at SS in    | sign-off slack           | met    |
+| both modes           |                        | both modes, as in 1.2; shift setup     |                          |        |
+|                      |                        | +5,057.5 ps                            |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| clock skew and       | within 0.1 ps of 1.2's | clock trees: largest change 0.0 ps of  | ``make eco3-compare``    | met    |
+| insertion delay,     |                        | 48 figures; Gray buses: 0.1 ps (one    |                          |        |
+| Gray buses           |                        | digit of the report) on two of 80      |                          |        |
+|                      |                        | figures                                |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| leakage at SS        | at most 3.5400 mW      | 3.4242 mW (1.2: 3.4120); the spares    | sign-off power, goals    | met    |
+|                      |                        | add 0.0122 mW; power on the workload   |                          |        |
+|                      |                        | 112.165 mW (1.2: 112.152)              |                          |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| SLVT share, IR drop, | as before              | SLVT 1.93% of 64,330 cells; IR drop    | sign-off,                | met    |
+| DRC, LVS             |                        | 1.28% (estimate); DRC and LVS pass     | ``make eco3-own-checks`` |        |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+| LEF                  | equal to 1.0's         | equal byte for byte                    | ``make eco3-lef-equal``  | met    |
++----------------------+------------------------+----------------------------------------+--------------------------+--------+
+
+Limits
+~~~~~~
+
+- Release 1.3: sign-off's ``nets_rerouted`` counts every net whose wiring differs from the start, so
+  the 600 new tie nets too, and ``frozen.except`` does not take them out of the figure. The goal
+  therefore bars ``nets_rerouted - 600``, the plan's tie-net count, and ``make eco3-def-diff`` shows
+  that all 63,833 1.2 nets keep their pins and wiring and that the only new nets are tie nets
+  between spare pins.
+- Release 1.3: the output ``tmg_corr_awv[2]`` moved again, to +30.4 ps from 1.2's +29.6 ps, though
+  no clock sink changed, so 1.3 does not keep that figure as it was. ``make eco3-clock-reference``
+  traced it on r21's sign-off sessions (``runs/r21_clean_signoff.rst``): the tie wires add up to
+  0.07 fF to 197 of the 830 clock-tree nets, register clock latencies move by at most 0.068 ps and
+  their mean by 0.008 ps, and the register nearest the mean, from which every core_clk port budget
+  counts, changes from ``u_core.u_report.q1[60]`` to a Golay stage-5 tap register. The two have the
+  same midpoint latency but late arrivals 0.82 ps apart, and the budgets move by that. Keeping the
+  tie wires out of coupling range of every clock net was not tried. The worst internal path
+  (``u_eb0.queue0_q[44]`` to ``u_deskew.column_q[67]``) is 0.2 ps worse than in 1.2 (+30.6 against
+  +30.8 ps); its cause was not traced.
+- Release 1.3's spare flops are ``DFFHQNx1``, which has no scan mux: a register that a later fix
+  builds from one is not in any scan chain. The scan flop ``SDFHx1`` runs its pins on M2 over most
+  of the row's tracks, where 1.2's wires cross the free sites, and could not reach every cell within
+  20 um.
+- The 1.3 reach is measured between cell centres to placed standard cells; the macros' pins and the
+  clock network are left out, as the plan says.
+- The 1.3 stage routes the tie nets with every 1.2 net held as special wiring, in which the router
+  leaves out LEF58 corner spacing; the stage's own rounds run the router's rule checker on the final
+  database to find those (r19 build 3 had seven, which sign-off's routing and DRC checks found too).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``4bc45ee``. It swaps the threshold flavour of 54,192 placed cells of the
+signed-off 1.1 layout and changes nothing else: no cell moves, no wire, via or fill changes, and the
+function, bench and constraints are 1.1's. Standard-cell leakage at SS (0.63 V, 100 C) falls to
+46.6% of 1.1's, and the worst setup slack at SS returns from +6.3 to +29.6 ps. It was built and
+signed off in run r17 (``runs/r17_threshold_swap.rst``), and ``make signoff`` from a clean checkout
+of ``4bc45ee`` builds and signs off all three releases in run r18 (``runs/r18_clean_signoff.rst``)::
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    SIGNOFF PASS tumen_btp_eco2: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco2-lef-equal: PASS, build/eco2/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+    eco2-compare: PASS
+
+It took 169 minutes. In r18 the 1.0 and 1.1 databases, netlists, LEF and Liberty views are byte for
+byte r16's, and 1.2's are r17's (its GDS differs only in the records' dates), so adding the RVT
+files to the 1.2 steps changed nothing of the earlier releases. ``make release-eco2``
+(``signoff run signoff/tumen_btp_eco2.toml --release``) passed on r17's build and again on r18's,
+with release true and nothing not run. The commits after ``4bc45ee`` add the records of r17 and r18,
+the README and the record scripts' unit attribution (``flow/eco2/report.tcl``), none of which the
+build reads.
+
+.. image:: ../runs/thresholds.png
+   :alt: Threshold flavours of release 1.2, run r17
+
+The picture shows the threshold flavours of release 1.2 from run r17, drawn by
+``flow/eco2/vt_map.py`` from the final DEF.
+
+Changes
+~~~~~~~
+
++--------------------------------------------------------------+------------------------------------+
+| change against 1.1                                           | where                              |
++==============================================================+====================================+
+| 54,015 cells LVT to RVT and 173 data-path cells SLVT to LVT, | ``flow/eco2/swap.tcl``, r17        |
+| ranked by leakage saved per ps, never below the floor of     |                                    |
+| each path                                                    |                                    |
++--------------------------------------------------------------+------------------------------------+
+| 4 buffers of the core reset net LVT to SLVT, which win back  | r17                                |
+| the 23 ps that 1.1 lost there                                |                                    |
++--------------------------------------------------------------+------------------------------------+
+| kept as in 1.1: the clock network (1,291 cells), the         | ``doc/specification.rst``,         |
+| synchronizer flops (134) and the Gray pointer paths (204)    | Threshold swap                     |
++--------------------------------------------------------------+------------------------------------+
+| the GDS merges the kit's RVT cell layouts; the RVT LEF and   | ``mk/eco2.mk``, r17, r18           |
+| Liberty join only the 1.2 steps, and 1.0's and 1.1's views   |                                    |
+| rebuild byte for byte                                        |                                    |
++--------------------------------------------------------------+------------------------------------+
+
+The swap is a scripted stage on the 1.1 final database (``flow/eco2``, ``mk/eco2.mk``). One session
+times func at SS on 1.1's extracted parasitics with the locked SDC, raises the reset cone with
+faster cells, and swaps the candidates in batches of 4,000, best leakage saved per ps of added delay
+first, undoing on each path below its floor the least valuable swaps. The floor is 1.0's worst slack
+(+29.7 ps) plus a 1.0 ps guard band, or for an endpoint that 1.1 left below it, its 1.1 slack; the
+band's derivation and measurements are in the specification and in r17. Fresh sessions then time
+each mode at SS and FF with the swaps made, reading the constraints after them as sign-off does, and
+undo what falls below its floor; the last session makes the swaps in the database with
+``swapMaster`` and writes the final files. Sign-off's ``frozen`` check proves every cell in its
+place and every layer from V0 to Pad unchanged, and ``flow/eco2/def_diff.py`` finds the two DEFs
+different only in the flavour suffix of 54,192 masters.
+
+Targets
+~~~~~~~
+
+Targets of release 1.2, every figure from run r17 at ``4bc45ee`` (r18, ``make signoff`` from a clean
+checkout of ``4bc45ee``, gave every sign-off figure equal apart from the RTL simulation time); every
+timing and power figure through a macro is an estimate:
+
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| target               | limit                  | measured                               | source                   | state    |
++======================+========================+========================================+==========================+==========+
+| standard-cell        | at most 60% of 1.1's   | 0.4473 of 0.9588 mW, 46.6%; 3.412 mW   | sign-off power at SS,    | met      |
+| leakage at SS        | (goal 3.5400 mW with   | with the macros                        | goals                    |          |
+|                      | the macros)            |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| worst setup at SS,   | not below 1.1's        | +29.6 ps (output ``tmg_corr_awv[2]``); | sign-off slack, goals    | met      |
+| func                 | +6.3 ps; the reset     | reset paths +41.2 ps (1.0: +29.7)      |                          |          |
+|                      | cone's loss won back   |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| setup in mode shift  | slack 0                | +5,057.8 ps                            | sign-off slack           | met      |
+| at SS                |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| hold at SS and FF,   | slack 0                | +3.9 ps at FF in both modes, +19.6 ps  | sign-off slack           | met      |
+| func and shift       |                        | at SS                                  |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| cells added,         | 0                      | 0, 0, 0, 0; 54,192 resized             | sign-off frozen and      | met      |
+| removed, moved; nets |                        |                                        | goals                    |          |
+| rerouted             |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| clock tree skew and  | within 2 ps of 1.1's   | largest change 0.2 ps (core_clk skew   | ``make eco2-own-checks`` | met      |
+| insertion delay      |                        | at SS, 69.9 against 69.7 ps);          | (eco2-compare)           |          |
+|                      |                        | insertion at most 318.2 ps, as in 1.1  |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| Gray bus delay and   | within 2 ps of 1.1's   | largest change 0.3 ps (lane 0 write,   | ``make eco2-own-checks`` | met      |
+| spread               |                        | earliest arrival at SS); at most       | (eco2-compare)           |          |
+|                      |                        | 539.8 ps and 88.3 ps (lane 3 write,    |                          |          |
+|                      |                        | SS)                                    |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| SLVT share of cells  | 25%                    | 1.99% (1,243 of 62,530); RVT 86.38%,   | ``make eco2-own-checks`` | met      |
+|                      |                        | LVT 11.63%                             |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| LEF                  | equal to 1.0's         | equal byte for byte                    | ``make eco2-lef-equal``  | met      |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| static IR drop at    | 3%                     | 1.28% (1.1 at SS: 1.28%; estimate)     | sign-off ir              | met      |
+| SS, VDD              |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| slew, capacitance    | Liberty and SDC limits | none over                              | sign-off electrical      | met      |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| power on the         | none                   | 112.15 mW at SS (1.1: 113.71); at TT   | sign-off power           | recorded |
+| workload             |                        | 116.37 mW, 3.024 of it leakage (1.1:   |                          |          |
+|                      |                        | 117.18 and 3.080)                      |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+
+Limits
+~~~~~~
+
+- Release 1.2's sign-off corner for power is SS; its TT figures come from a run of its own
+  (``make eco2-power-tt``). Three fifths of 1.2's remaining standard-cell leakage is the clock
+  tree's SLVT buffers and gates, which keep their flavour by rule (``runs/r17_threshold_swap.rst``).
+- In 1.2 the output ``tmg_corr_awv[2]`` ends at +29.6 ps, 0.06 ps under 1.0's +29.7 ps and 0.68 ps
+  under its 1.1 slack, with no swapped cell on its path: its budget counts from the register nearest
+  the mean core_clk arrival, which the swapped sinks moved by 0.1 ps. The release bar is 1.1's +6.3
+  ps.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``ece2fdb``. It adds ``CTRL.CNTCLR``, which clears the five statistics
+counters without a core reset, and reads 2 in ``ID[15:8]``. It was built as a functional ECO on the
+signed-off 1.0 database (Release 1.0 below), first in run r15 (``runs/r15_release_1_1.rst``). Run
+r16 (``runs/r16_clean_signoff.rst``) then ran ``make signoff`` once, whole, in a fresh clone of
+``04fe330`` (which differs from ``ece2fdb`` only in the README and r15's record) with an empty build
+folder, in 144 minutes. It ended::
+
+    SIGNOFF PASS tumen_btp: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 6 passed
+    SIGNOFF PASS tumen_btp_eco1: 31 passed; not applicable: antenna, levels, faults
+    own-checks: 6 passed
+    eco1-lef-equal: PASS, build/eco1/handoff/tumen_btp.lef equals build/tumen_btp/handoff/tumen_btp.lef
+
+``make release-eco1`` (``signoff run signoff/tumen_btp_eco1.toml --release``) passed on the same
+build. r16's 1.0 and 1.1 databases, netlists, LEF and Liberty views are byte for byte those of r15,
+and its sign-off figures equal r15's, so the figures below are r15's and r16's alike. In r15 itself,
+the own checks on the 1.1 database had failed at four-state (Icarus could not parse an assertion of
+the RTL patch); the patch compiles that assertion for Verilator only since ``e28d451``, and in r16
+four-state passed on the 1.1 RTL.
+
+.. image:: ../runs/routed.png
+   :alt: Routed layout of release 1.1, run r15
+
+.. image:: ../runs/placed.png
+   :alt: Release 1.1 just after the ECO placed its new cells, run r15
+
+The first picture is the routed layout of release 1.1 from run r15, written by the final stage
+(``flow/final.tcl``), and the second is that run's database just after the 1.1 ECO placed its new
+cells, written by the ECO's patch stage (``flow/eco1/patch.tcl``). Both are from run r15 (r16's
+databases are byte for byte r15's, and 1.2 keeps every wire).
+
+Changes
+~~~~~~~
+
++--------------------------------------------------------------+------------------------------------+
+| change against 1.0                                           | where                              |
++==============================================================+====================================+
+| ``CTRL[3]`` CNTCLR clears SUBFIELDS, STROBE_DROPS,           | interface document, Registers and  |
+| REPORT_DROPS, REPORT_TRUNCS and ALIGN_LOSSES; it travels to  | Clearing the counters              |
+| the core as a toggle in the configuration transfer, with the |                                    |
+| first transfer after either reset only resynchronizing it    |                                    |
++--------------------------------------------------------------+------------------------------------+
+| an event in the clear's cycle counts after the clear; a      | interface document, Where requests |
+| status read 40 hclk cycles after the write shows the counts  | meet and Resets during a transfer  |
+| since the clear; outcomes against transfers, snapshots and   |                                    |
+| each reset                                                   |                                    |
++--------------------------------------------------------------+------------------------------------+
+| ``ID[15:8]`` reads 2                                         | interface document, Registers      |
++--------------------------------------------------------------+------------------------------------+
+| seven new registers (five in hclk, two in core_clk), 81      | ``eco/eco1_rtl.patch``, r15        |
+| registers and 2 outputs with new logic                       |                                    |
++--------------------------------------------------------------+------------------------------------+
+| bench: CNTCLR writes in all twelve runs, judged by range;    | ``eco/eco1_bench.patch``,          |
+| model of the counters                                        | ``doc/testbench.rst``              |
++--------------------------------------------------------------+------------------------------------+
+| layout: 487 cells added (466 copied, 4 boundary buffers, 7   | r15, ``doc/integration.rst``       |
+| registers, 10 hold buffers), 318 dead cells removed, no 1.0  |                                    |
+| cell moved or resized; scan chain 4 has 161 flops, chains 6  |                                    |
+| and 9 880                                                    |                                    |
++--------------------------------------------------------------+------------------------------------+
+
+The ECO works on the 1.0 final database as scripted stages (``flow/eco1``, ``mk/eco1.mk``): the
+patched RTL is synthesized with the 1.0 script; ``netlist_diff.py`` finds the endpoints whose logic
+changed, proving the rest equal with a Yosys miter; ``patch.tcl`` copies their cones in, hangs the
+new registers on their neighbours' clock leaves and scan chains, removes the dead gates and places
+the new cells with every 1.0 cell locked; ``route.tcl`` routes the touched nets incrementally;
+``timing.tcl`` repairs each mode at SS and FF on the extracted wires; and the 1.0 ``final.tcl``
+fills and writes the database. Sign-off's ``equiv`` and ``rtl`` prove the result against the patched
+netlist and RTL, and its ``frozen`` check holds ports, pins, pin order, outline, placement and the
+clock tree to 1.0 apart from the exceptions that ``flow/eco1/frozen_except.py`` lists (the 318
+removed cells and the seven new registers' clock pins).
+
+Targets
+~~~~~~~
+
+Targets of release 1.1, every figure from run r16 at ``04fe330`` (``make signoff`` from a clean
+checkout), where each equals r15's; every timing and power figure through a macro is an estimate:
+
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| target               | limit                  | measured                               | source                   | state    |
++======================+========================+========================================+==========================+==========+
+| core_clk setup at    | 941 ps, slack 0        | +6.3 ps (1.0: +29.7)                   | sign-off slack           | met      |
+| SS, func             |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| setup in mode shift  | slack 0                | +5,650 ps                              | sign-off slack           | met      |
+| at SS                |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| hold at FF, func and | slack 0                | +4.0 ps in both; +18.7 ps at SS        | sign-off slack           | met      |
+| shift                |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| skew within each     | 80 ps                  | core_clk 69.7 ps at SS, 51.4 ps at FF; | ``make eco1-own-checks`` | met      |
+| domain, SS and FF    |                        | others at most 32.7 ps                 |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| insertion delay,     | 350 ps                 | core_clk 318.2 ps at SS (latest leaf,  | ``make eco1-own-checks`` | met      |
+| every clock          |                        | a macro clock pin); others at most     |                          |          |
+|                      |                        | 125.9 ps                               |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| Gray pointer bit     | 940 ps, 400 ps         | at most 539.8 ps and 88.0 ps (lane 3   | ``make eco1-own-checks`` | met      |
+| delay and spread, 8  |                        | write, SS), as in 1.0                  |                          |          |
+| buses, SS and FF     |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| die outline, 3:2,    | as 1.0                 | 249.10 x 166.05 um, ratio 1.5002; LEF  | sign-off frozen and      | met      |
+| and pins             |                        | equal to 1.0's byte for byte           | goals,                   |          |
+|                      |                        |                                        | ``make eco1-lef-equal``  |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| no 1.0 cell moved,   | frozen                 | 0 moved, 0 resized, 318 removed        | sign-off frozen          | met      |
+| ports, pins, clock   |                        | (listed), 7 new clock sinks (listed)   |                          |          |
+| tree kept            |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| cells added          | at most 600 (ECO       | 487                                    | sign-off goals           | met      |
+|                      | synthesis, set before  |                                        |                          |          |
+|                      | the run)               |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| static IR drop per   | 3%                     | 1.18% on VDD, 1.04% on VSS (estimate)  | sign-off ir              | met      |
+| rail                 |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| SLVT share of cells  | 25%                    | 2.26% (1,412 of 62,530)                | ``make eco1-own-checks`` | met      |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| slew, capacitance    | Liberty and SDC limits | none over                              | sign-off electrical      | met      |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| scan shift through   | no mismatch            | 16 chains, chain 4 of 161 flops,       | ``make eco1-own-checks`` | met      |
+| every chain          |                        | chains 6 and 9 of 880                  |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| bit-exact against    | every word and read    | 12 of 12 runs on the RTL and both      | sign-off bench, gatesim  | met      |
+| the model, CNTCLR    |                        | netlists                               |                          |          |
+| counts within their  |                        |                                        |                          |          |
+| ranges               |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| throughput, updates  | 2 samples per cycle, 1 | 2.0, 1.0                               | sign-off bench           | met      |
+| per subfield         |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+| power on the         | none                   | 117.2 mW at TT (estimate)              | sign-off power           | recorded |
+| workload             |                        |                                        |                          |          |
++----------------------+------------------------+----------------------------------------+--------------------------+----------+
+
+Limits
+~~~~~~
+
+- Release 1.1's setup slack on core_clk is +6.3 ps at SS against 1.0's +29.7 ps. The worst path runs
+  from the core reset synchronizer to the tracker's clock-gate enable, whose net now also feeds the
+  ECO's buffer for the new counters' resets. The setup rounds only size cells, because repair on the
+  routed database crashed OpenROAD's global router (``runs/r15_release_1_1.rst``). Release 1.2 wins
+  it back with four SLVT buffers on that net (+41.2 ps there).
+- Two CLEAR writes within one transfer time cancel each other (1.0 and 1.1); the interface asks
+  software to space them by 40 hclk cycles (design review E9).
+- A second draw of mutants (``--seed 2``) on the 1.1 copy (which is also 1.2's design and bench)
+  left two survivors in the new logic that no port-level test can catch: the AHB reset of
+  ``cntclr_waiting_q`` (the first transfer after the reset always leaves before a write can reach
+  the flag) and ``toggle_known_q`` held at 1 (it only moves a clear within a window that the
+  interface leaves open). The default draw catches all.
+- The deferral of a flip while a resynchronizing transfer is due cannot be seen at the ports,
+  because every CNTCLR write starts a transfer of its own with the old toggle; it has no bad input.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``48a16d4``, signed off by run r13 (``runs/r13_release.rst``). Its RTL, flow
+scripts and database are unchanged in 1.1: ``rtl/`` is locked at its 1.0 content, and
+``make signoff`` still builds 1.0 from it and signs it off before the ECO starts. In r15 the 1.0
+build's DEF, final report, LEF and timing views came out byte for byte those of r13, and in r16
+those of r15.
+
+RTL freeze was declared at commit ``8282968``. Two changes followed, each with its reason in a run
+record: a reset on the report queue's last flag, found by the four-state simulation (``b16dacb``,
+``runs/r06_four_state.rst``), and the removal of ten register bits that always held a constant and
+that synthesis removed, so that the netlist-to-RTL proof had no partner for them (``c585f71``,
+``runs/r09_rtl_proof.rst``). Bench, coverage and mutants passed again after each. Release 1.1
+changes no file of ``rtl/``: its RTL change is the patch ``eco/eco1_rtl.patch``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure is from run r13 at commit ``48a16d4`` unless the row names another. Every timing and
+power figure through a macro rests on the macros' typical-only views and is an estimate.
+
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| target                 | limit                  | measured                               | source                    | state    |
++========================+========================+========================================+===========================+==========+
+| core_clk setup at SS,  | 941 ps, slack 0        | +29.7 ps (estimate)                    | sign-off slack            | met      |
+| func                   |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| setup in mode shift at | slack 0                | +5,648 ps                              | sign-off slack            | met      |
+| SS                     |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| hold at FF, func and   | slack 0                | +3.8 ps in both (estimate); +18.7 ps   | sign-off slack            | met      |
+| shift                  |                        | at SS                                  |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| skew within each       | 80 ps                  | core_clk 68.8 ps at SS, 50.8 ps at FF; | ``make clock-tree``       | met      |
+| domain, SS and FF      |                        | others at most 32.7 ps                 |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| insertion delay, every | 350 ps                 | core_clk 318.1 ps at SS (latest leaf,  | ``make clock-tree``       | met      |
+| clock                  |                        | a macro clock pin); others at most     |                           |          |
+|                        |                        | 125.8 ps                               |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| port registers near    | sign-off's bars        | every port register within its bar,    | sign-off clocks           | met      |
+| the mean clock arrival |                        | every mode and corner                  |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| Gray pointer bit       | 940 ps                 | at most 539.8 ps (lane 3 write, SS)    | ``make gray``             | met      |
+| delay, 8 buses, SS and |                        |                                        |                           |          |
+| FF                     |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| Gray pointer arrival   | 400 ps                 | at most 88.0 ps (lane 3 write, SS)     | ``make gray``             | met      |
+| spread                 |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| die outline, 3:2       | ratio 1.497 to 1.503,  | 249.10 x 166.05 um, ratio 1.5002,      | sign-off goals,           | met      |
+|                        | at most 41,403 um2     | 41,363 um2                             | ``make lef``              |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| starting utilization   | 53% +/- 1              | 53.10% with taps, core 244.78 x        | ``make slvt``             | met      |
+|                        |                        | 161.73 um                              |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| signal layers          | M1 to M7               | M2 to M7 used, none above              | sign-off routing          | met      |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| static IR drop per     | 3%                     | 1.17% on VDD, 1.04% on VSS (every      | sign-off ir               | met      |
+| rail                   |                        | macro at its stated power; estimate)   |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| SLVT share of cells    | 25%                    | 2.26%                                  | ``make slvt``             | met      |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| slew, capacitance      | Liberty and SDC limits | none over; clock pin slew at most      | sign-off electrical,      | met      |
+|                        |                        | 28.3 ps at TT                          | clocks                    |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| cells                  | 100,000                | 56,720 after synthesis, 62,361 placed  | sign-off size, placement  | met      |
+|                        |                        | (plan: about 50,000 instances), 6,192  |                           |          |
+|                        |                        | taps                                   |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| hold buffers           | fewer than 3,000       | 2,558 (flow logs, every stage)         | ``runs/r12_hold_eco.rst`` | met      |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| subfield-to-correction | 40 cycles              | 27 cycles (NUM_PATHS = 2)              | ``make latency``          | met      |
+| latency                |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| throughput             | 2 samples per core     | 2.0                                    | ``test=saturate``         | met      |
+|                        | cycle                  |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| updates per subfield   | 1                      | 1.0                                    | ``test=workload``         | met      |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| bit-exact against the  | every word             | 12 of 12 runs pass, on the RTL and     | sign-off bench, gatesim   | met      |
+| model, resets stepped  |                        | both netlists                          |                           |          |
+| over every cycle of    |                        |                                        |                           |          |
+| each crossing transfer |                        |                                        |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+| power on the workload  | none                   | 117.8 mW at TT, 90.6 of it the macros' | sign-off power            | recorded |
+|                        |                        | stated figures (estimate)              |                           |          |
++------------------------+------------------------+----------------------------------------+---------------------------+----------+
+
+Limits
+~~~~~~
+
+- The cause of r12's 13 unrouted ECO nets is found (``runs/r14_eco_routing_cause.rst``): the
+  router's incremental window rerouted nothing, and later ECO rounds repaired with wire-load
+  estimates. The 1.1 ECO uses the fix. The 1.0 ECO scripts keep their workaround, because a fix
+  there would change the released 1.0 database: in r13, 18 touched nets were detail-routed from
+  stale guides (all connected, LVS passing) and the shift rounds repaired new nets on wire-load
+  estimates.
+
+Checks
+------
+
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| check                                    | command                                       | state in r18 (all three releases,            |
+|                                          |                                               | ``make signoff`` from a clean checkout of    |
+|                                          |                                               | ``4bc45ee``; r16 gave the same for 1.0 and   |
+|                                          |                                               | 1.1), and in r20 and r21 for 1.3 (r21:       |
+|                                          |                                               | ``make signoff`` from a clean checkout, all  |
+|                                          |                                               | four releases)                               |
++==========================================+===============================================+==============================================+
+| lock, design, bench, coverage, mutants   | ``make function`` (in CI)                     | pass: 98.8% of lines, 98.1% of branches, 30  |
+|                                          |                                               | of 30 and 20 of 20 mutants                   |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| gate-level simulation, size,             | ``make signoff``                              | pass                                         |
+| equivalence, netlist against RTL,        |                                               |                                              |
+| structure, crossings                     |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| placement, macros, grid, routing, power, | ``make signoff``                              | pass; antenna N/A (no ASAP7 rules)           |
+| IR, DRC, LVS                             |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| corners, parasitics, slack, clocks, SDC, | ``make signoff``                              | pass                                         |
+| constrained, exceptions, electrical      |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| goals (die area and ratio), rebuilt      | ``make signoff``                              | pass                                         |
+| views, record                            |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| release bars                             | ``make release``                              | pass                                         |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| hand-off views (GDS, LEF, Liberty SS and | ``make handoff``, inside ``make signoff``     | built from the signed-off database; LEF and  |
+| FF, netlist, SPEF, SDC of both modes)    |                                               | Liberty committed in ``views/``              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| Gray buses, clock trees, SLVT and        | ``make own-checks``, inside ``make signoff``  | pass                                         |
+| utilization, scan shift through all 16   |                                               |                                              |
+| chains, four-state RTL, hand-off LEF     |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| each own check fails on its bad input    | ``make test-own-checks``                      | pass, all six (on r16's 1.0 database, again  |
+|                                          |                                               | after the 1.2 changes to the SLVT check)     |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| each reset-step checker of the bench     | ``make test-reset-checkers`` (in CI)          | pass                                         |
+| fails on its bad input                   |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| early sign-off on the placed database    | ``make early`` (in CI)                        | PARTIAL, every judged check passes           |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| floorplan targets, rejection of a        | ``make check-floorplan test-check-floorplan`` | pass                                         |
+| misplaced floorplan and of a die that is | (in CI)                                       |                                              |
+| not 3:2                                  |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| reference model self-test and case       | ``make model-check`` (in CI)                  | pass                                         |
+| regeneration                             |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: lock, design, bench, coverage,      | ``make eco1-function`` (in CI)                | pass: 98.8% of lines, 98.5% of branches, 30  |
+| mutants on the patched copy              |                                               | of 30 and 20 of 20 mutants                   |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: every sign-off check, with          | ``make signoff``                              | pass: SIGNOFF PASS tumen_btp_eco1, 31 checks |
+| ``frozen`` and the ECO's goals (no start |                                               |                                              |
+| cell moved, at most 600 cells added)     |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: release bars                        | ``make release-eco1``                         | pass                                         |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: the six own checks on the ECO       | ``make eco1-own-checks``, inside              | pass (in r15's ``make signoff`` four-state   |
+| database, and its LEF equal to 1.0's     | ``make signoff``                              | had failed: Icarus and the patch's           |
+|                                          |                                               | assertion, fixed in ``e28d451``)             |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: each CNTCLR checker of the bench    | ``make test-eco1-checkers`` (in CI)           | pass, six bad inputs                         |
+| fails on its bad input                   |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.1: the LEF comparison fails on its bad | ``make test-eco1-lef-equal``                  | pass (on r15's views)                        |
+| input                                    |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.2: lock of the 1.2 configuration (its  | ``make eco2-lock`` (in CI)                    | pass                                         |
+| design and bench are exactly 1.1's       |                                               |                                              |
+| patched copy, so its function groups are |                                               |                                              |
+| those of ``make eco1-function``)         |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.2: every sign-off check, with          | ``make signoff``                              | pass: SIGNOFF PASS tumen_btp_eco2, 31 checks |
+| ``frozen`` on every metal and via layer  |                                               | with record (r18; 30 in r17, whose run wrote |
+| and the goals (nothing added, removed,   |                                               | the record)                                  |
+| moved or rerouted; leakage; setup)       |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.2: release bars                        | ``make release-eco2``                         | pass on r17's and r18's builds: SIGNOFF PASS |
+|                                          |                                               | tumen_btp_eco2, 31 checks, release true,     |
+|                                          |                                               | nothing not run                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.2: the six own checks on the swapped   | ``make eco2-own-checks``, inside              | pass: own-checks 6 passed, eco2-lef-equal,   |
+| database, its LEF equal to 1.0's, clock  | ``make signoff``                              | eco2-compare and def_diff PASS (r17 and r18) |
+| trees and Gray buses within 2 ps of      |                                               |                                              |
+| 1.1's, DEF equal to 1.1's but for        |                                               |                                              |
+| flavour suffixes                         |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.2: the comparisons fail on their bad   | ``make test-eco2-checks`` (in CI)             | pass                                         |
+| inputs (moved clock and Gray figures,    |                                               |                                              |
+| differing or missing endpoints, a moved  |                                               |                                              |
+| or resized cell)                         |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.3: lock of the 1.3 configuration       | ``make eco3-lock`` (in CI)                    | pass                                         |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.3: every sign-off check, with          | ``make signoff``                              | pass in r20 and r21: SIGNOFF PASS            |
+| ``frozen`` on every layer the tie nets   |                                               | tumen_btp_eco3, 31 checks with record (rows  |
+| do not use and the goals (1,800 cells    |                                               | from r19 build 3)                            |
+| added, nothing removed, moved or         |                                               |                                              |
+| resized, no 1.2 net rerouted; setup;     |                                               |                                              |
+| leakage)                                 |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.3: release bars                        | ``make release-eco3``                         | pass on r20's and r21's builds: release      |
+|                                          |                                               | true, nothing not run                        |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.3: the six own checks on the database  | ``make eco3-own-checks``, inside              | pass in r21 (inside ``make signoff``) and in |
+| with spares, its LEF equal to 1.0's,     | ``make signoff``                              | r20 (second run, after ``1a82deb``):         |
+| clock trees and Gray buses within 0.1 ps |                                               | own-checks 6 passed, eco3-lef-equal,         |
+| of 1.2's, the DEF comparison with 1.2,   |                                               | eco3-compare, def_diff and spares PASS       |
+| and the spare check                      |                                               |                                              |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+| 1.3: the spare check and the DEF         | ``make test-eco3-checks`` (in CI),            | pass: seven dumps and three DEFs in CI;      |
+| comparison fail on their bad inputs      | ``make test-spares-database``                 | three faults in a copy of r20's 1.3 database |
++------------------------------------------+-----------------------------------------------+----------------------------------------------+
+
+The states are from r18 unless the row names another run. The function groups (first rows) also pass
+in CI at every landing. ``make release`` (1.0) ran on r16's build too and passed (release true,
+nothing not run).
+
+The bench has twelve runs, the most that sign-off takes, so the resets stepped over every cycle of a
+configuration transfer, a status snapshot and a lane's readmission run inside the four reset runs
+(``doc/testbench.rst``). After a core reset the next subfield is always a first update, so a
+configuration taken in part that touched only the FOLD or TRACK fields would not show in the
+core-reset steps; the AHB and lane steps cover those fields.
