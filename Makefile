@@ -216,6 +216,7 @@ include mk/eco1.mk
 include mk/eco1_bench_checks.mk
 include mk/eco2.mk
 include mk/eco3.mk
+include mk/eco4.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off

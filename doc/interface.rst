@@ -175,7 +175,7 @@ to them are ignored. Bits not listed read 0.
 address  name               type  fields (reset value)
 =======  =================  ====  =================================================================
 0x000    ``ID``             RO    [31:16] ``16'h5442``, [15:8] release (1 in release 1.0, 2 in
-                                  release 1.1), [2:0] NUM_PATHS
+                                  releases 1.1 to 1.3, 3 from release 1.4), [2:0] NUM_PATHS
 0x004    ``CTRL``           RW    [0] DEROT, derotation on (1); [1] CIR, CIR words in reports (0);
                                   [2] CLEAR, write 1 to clear every AWV's history at the next
                                   subfield start, reads 0; [3] CNTCLR, write 1 to clear the five
@@ -247,6 +247,42 @@ next one (10 ns), the transfer's four phases take at most 24 ns, and the next la
 another 6 ns, so such a clear comes at most 42 ns after the reset ends. The tables below round this
 to 50 ns.
 
+Clearing the history
+~~~~~~~~~~~~~~~~~~~~
+
+A ``CTRL`` write with bit 2 set (a ``CLEAR`` write) clears the history flags of every AWV at a
+subfield start after the write. Like ``CNTCLR``, the request travels to the core as a toggle inside
+the configuration transfer. The rules below hold from release 1.4; releases 1.0 to 1.3 flip the
+toggle on every write, so that two writes could cancel (see the end of this section).
+
+- The hclk side flips its toggle in the cycle after the write's data phase, and the write starts a
+  new transfer. The flip *leaves* when a transfer is launched with it, that is when the hclk side
+  loads the held copy of the configuration: in the next cycle when no transfer is in progress,
+  otherwise as soon as the transfer in progress has ended.
+- A ``CLEAR`` write while an earlier flip has not yet left is served by that flip, and the toggle
+  stays as it is. The held copy records the toggle that last left, and every ``CLEAR`` write sets
+  the toggle to the opposite of that one.
+- A ``CLEAR`` write after the flip has left flips the toggle again and gives a clear of its own.
+- The core takes a transfer whose toggle differs from the one that it last took, except the first
+  transfer after either reset, which only resynchronizes. The history is cleared at the first
+  subfield start after the core takes the flip, as the subfield control sees it. A flip that the
+  core takes in the cycle of a subfield start is served by the start after that one.
+- A flip that the core takes while an earlier one still waits for its subfield start is served
+  by that start: the history is cleared there once. Releases 1.0 to 1.3 turned each flip into a
+  change of the core's own toggle, so two flips before one start cancelled there as well.
+
+Every ``CLEAR`` write is therefore followed by one clear of the history at a subfield start, apart
+from the cases in the reset table below, and the history is never cleared without a ``CLEAR``
+write or a core reset. Two writes in consecutive cycles are served by one flip. Writes two or
+more cycles apart, with no transfer in progress, give two flips, and the core clears once at the
+next start if both arrive before it, or once at each of two starts otherwise. There is no longer
+any spacing rule: software may write ``CLEAR`` at any time. A write reaches the core within about
+20 ns when no transfer is in progress (at most 31 ns, as for ``CNTCLR``), and the clear comes at
+the first subfield start after that.
+
+A clear acts at the start itself: the subfield that begins there reads its AWV's history as
+cleared, as in release 1.0.
+
 Where requests meet
 -------------------
 
@@ -261,6 +297,13 @@ Where requests meet
   after the write. A transfer in progress carries the toggle of its launch, and a new transfer
   follows with the flipped toggle, so the core clears once for the flip. Further ``CNTCLR`` writes
   before that transfer leaves are served by the same clear.
+- ``CLEAR`` against the configuration transfer (from release 1.4): a transfer in progress carries
+  the toggle of its launch, and a new transfer follows with the flip. Further ``CLEAR`` writes
+  before that transfer leaves are served by the same flip, and a write after it has left flips
+  again. A flip that the core takes while an earlier one waits for its subfield start is served by
+  that start.
+- ``CLEAR`` against a subfield start: a flip that the core takes before the start's cycle is
+  served by that start; one taken in the start's cycle or later by the next start.
 - ``CNTCLR`` against the status snapshot: the snapshot in flight carries the counts of its launch,
   from before or after the clear, and the next snapshot carries the counts since the clear.
 - ``CNTCLR`` against a counted event: the event counts before the clear if it falls before the
@@ -354,11 +397,53 @@ AHB reset, lane readmission           None on the lanes or the core.
 lane reset, configuration or status   None on either transfer.
 ====================================  ===========================================================
 
-A CLEAR written shortly before an AHB reset applies at the next subfield start if the core took
-it before the reset, and is lost otherwise, so the order is free there. A CLEAR that is still on
-its way to the core when a core reset acts is lost, which changes nothing because the reset
-clears every history flag itself. Two CLEAR writes inside one transfer time flip the toggle twice
-and cancel, so software leaves 40 hclk cycles between CLEAR writes (release 1.0 and 1.1 alike).
+``CLEAR`` meets the resets as follows (release 1.4). A core reset clears every history flag
+itself, so a clear lost to it changes nothing that can be seen; an AHB reset clears no history.
+
+====================================  ===========================================================
+reset, and the ``CLEAR`` it meets     outcome
+====================================  ===========================================================
+core reset, write before the reset    The reset clears the history. A flip that the core took
+                                      before the reset is dropped with the core's state if its
+                                      subfield start had not come. A flip that the core had not
+                                      taken is only resynchronized on when it rides on the first
+                                      transfer that the core takes after the reset, and clears
+                                      at the first subfield start after the reset otherwise,
+                                      where the history is still empty. Nothing that can be seen
+                                      changes.
+core reset, write during the reset    As in the row above: each flip is either resynchronized
+                                      on or clears at the first subfield start after the reset,
+                                      where the history is still empty.
+core reset, write after the reset     A write whose flip rides on the first transfer that the
+                                      core takes after the reset is only resynchronized on. That
+                                      transfer is one launched during the reset, which waits for
+                                      the core, or else the one that the hclk side launches once
+                                      it sees the end of the reset (at most four hclk cycles
+                                      after it). The clear would have come at the first subfield
+                                      start after the reset, where the history is still empty.
+                                      A later write clears once at the next subfield start after
+                                      the core takes it.
+AHB reset, write before the reset     The history is cleared at the next subfield start if the
+                                      core took the flip before the reset, and not otherwise, so
+                                      the order is free there. The AHB reset itself never clears
+                                      the history.
+AHB reset, write during the reset     Ignored, like every transfer during the reset.
+AHB reset, write after the reset      A write whose data phase comes before the first transfer
+                                      after the reset has left is lost: that transfer only
+                                      resynchronizes the core. It leaves in the first hclk cycle
+                                      after the reset, before any write can reach its data
+                                      phase, unless the reset cut a transfer short and the
+                                      core's acknowledge is still up; it then leaves as soon as
+                                      the acknowledge falls. A later write clears once at the
+                                      next subfield start after the core takes it.
+lane reset                            None.
+====================================  ===========================================================
+
+Releases 1.0 to 1.3 flipped the toggle on every ``CLEAR`` write, and the core turned every flip
+into a change of its own toggle. Two writes whose flips had not left, or two flips that reached
+the core before one subfield start, therefore cancelled, and the interface asked software to
+leave 40 hclk cycles between ``CLEAR`` writes. That rule did not prevent the second case, and from
+release 1.4 neither case cancels.
 
 ``CNTCLR`` meets the resets as follows (release 1.1).
 

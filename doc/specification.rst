@@ -726,3 +726,120 @@ Metal-only ECO. A fix that takes a spare cuts the tie net's wire at the spare's 
 M3, and wires its pins to the nets of the fix on M1 to M7 and the vias between them. The masks that
 change are those of the metal and via layers that the fix's wires use. The base layers (active,
 gate, contacts, V0 and the threshold implants) stay, since every cell of the fix is already placed.
+
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 changes the function in two places (interface document, Registers: "Clearing the
+history" and the ``ID`` register) by a functional ECO on the signed-off 1.3 layout that changes
+metal and via layers only (``flow/eco4``, ``mk/eco4.mk``). Every cell keeps its master and place,
+fill too; two 1.3 spares are claimed. This section is the plan, written before the layout stage's
+run: the query and the patch session below were run on the 1.3 database to find the spares and
+the nets, and the routing was tried once in the working build (92 s, no new router violation).
+
+RTL. ``eco/eco4_rtl.patch``, applied to the 1.1 copy after the locked 1.1 patches, changes:
+
+- ``ahb_regs``: a ``CLEAR`` write sets ``clear_toggle_q`` to ``~cfg_hold[2]``, the opposite of
+  the toggle that last left in a transfer, in place of ``~clear_toggle_q``. A flip that has not
+  left already holds that value, so it serves the write; the held copy is loaded at every launch
+  and needs no new register. ``ID[15:8]`` reads 3.
+- ``core_csr``: a taken change sets ``cfg_q[2]`` to ``~clear_next`` in place of ``~cfg_q[2]``,
+  where ``clear_next`` is the value that ``core_ctrl``'s ``clear_toggle_q`` takes at the same edge
+  (its D input: 0 in reset, ``cfg[2]`` when a subfield activates, else itself). A change taken
+  while an earlier one waits for its subfield start therefore leaves ``cfg[2]`` as it is, and the
+  start clears once; without it the two changes cancelled there. ``core_ctrl`` gains the output
+  ``clear_next`` and ``core_pipe`` passes it up to ``core_csr``. No register and no logic of the
+  core pipeline changes; the core gains one output port that exposes an existing net.
+
+Logic difference. ``flow/eco1/netlist_diff.py`` (the 1.1 stage's comparison) on the 1.1
+synthesis and the 1.4 synthesis, both from the 1.0 script (``flow/synth.tcl``), found 3,533
+endpoints structurally changed, proved 3,530 of them equal in function with Yosys, and left three
+changed: the register ``u_ahb.clear_toggle_q``, the register ``u_csr.cfg_q[2]`` and the output
+``ahb_hrdata[8]``. The 1.3 netlist has the 1.1 synthesis's function (sign-off's ``equiv`` of 1.3,
+run r21), so these are its differences from the 1.4 RTL too. The script was also run with the 1.3
+netlist itself as the old netlist: its cone proof reads only the LVT Liberty, and the 1.2 threshold
+swap put RVT and SLVT cells into that netlist, so the proof stopped on an unknown cell. The script
+belongs to the 1.1 stage and stays as it is. Sign-off's ``equiv`` proves the 1.4 database against
+the 1.4 synthesis.
+
+The fix in gates, on the 1.3 netlist (instance and net names as the 1.3 database has them):
+
+1. ``u_ahb.clear_toggle_q`` (scan flop ``SDFHx1``, QN ``_00407_``). Its D is
+   ``AND3(OR3(~W, QN, ~hwdata2), AO21(W, hwdata2, Q), ~rst)`` with W the CTRL write: with
+   E = W and hwdata2 that is ``~rst & (Q xor E)``. Moving the OR3's input B (cell ``_96647_``)
+   from ``_00407_`` (QN of the toggle) to ``_03668_`` (QN of ``u_ahb.cfg_hold[2]``, that is ~H)
+   gives ``~rst & ~(E & H) & (E | Q)``: Q when E is 0, ~H when E is 1, which is the 1.4 rule. One
+   pin moves; no gate.
+2. ``u_csr.cfg_q[2]`` (QN ``_00399_``, its inverse C on ``_50727_``). Its D (through the hold
+   buffer ``hold3913``) is ``OA21(C, K, AOI21(C, K, rst))`` with K the taken change (``net3911``):
+   ``~rst & (C xor K)``. Moving the AOI21's input A1 (cell ``_96722_``) from ``_50727_`` to
+   ``_15709_`` (the D net of ``u_core.u_ctrl.clear_toggle_q``, which is ``clear_next``) gives
+   ``~rst & (C | K) & ~(N & K)``: C when K is 0, ~N when K is 1. One pin moves; no gate.
+3. ``ahb_hrdata[8]``. Bit 8 of the read data ORs in the ID read, which is the net
+   ``u_ahb.hrdata[17]`` (bit 17 is 1 in ``ID`` and 0 in every other register, so that net is the
+   read of ``ID``). A spare NOR2 takes ``eco1_u_ahb.hrdata[8]`` (the read mux's output) and
+   ``u_ahb.hrdata[17]``, a spare INVx1 inverts it, and the output buffer ``output1456`` moves to the
+   inverter's output: two spares.
+
+No register is needed, so no spare flop is claimed and the scan chains stay as they are.
+
+Spares claimed. ``flow/eco4/query.tcl`` takes, for each gate in the order of ``flow/eco4/fix.tsv``,
+the free spare of its kind (every input on its tie net) with the least sum of Manhattan distances
+from its centre to the nearest pin of each of its nets, as the fix leaves them and with the gates
+chosen before it. Its result is committed as ``flow/eco4/claimed.tsv``, and the stage stops when
+its query claims others:
+
+==========  ====================  ==================  ==============================================
+gate        spare                 place (um)          distances to the nearest pin of each net (um)
+==========  ====================  ==================  ==============================================
+NOR2        ``spare_ahb_01_nor2``  (42.66, 159.97)    A ``eco1_u_ahb.hrdata[8]`` 3.76, B ``u_ahb.hrdata[17]`` 4.17
+INVx1       ``spare_ahb_01_inv1``  (41.66, 158.90)    A (the NOR2) 2.08, Y (``output1456``) 11.09
+==========  ====================  ==================  ==============================================
+
+Both are in the AHB unit's first module, whose tie nets 1 and 2 lose their pins.
+
+Nets. These ten nets change their pins and are routed again (``flow/eco4/nets.tsv``, written by the
+patch session and committed; the stage stops when the patch touches others):
+
+=========================  ====================================================================
+net                        change
+=========================  ====================================================================
+``_00407_``                loses ``_96647_/B``
+``_03668_``                gains ``_96647_/B``
+``_15709_``                gains ``_96722_/A1``
+``_50727_``                loses ``_96722_/A1``
+``eco1_u_ahb.hrdata[8]``   gains ``spare_ahb_01_nor2/A``, loses ``output1456/A``
+``u_ahb.hrdata[17]``       gains ``spare_ahb_01_nor2/B``
+``eco4_id_nor``            new: ``spare_ahb_01_nor2/Y`` to ``spare_ahb_01_inv1/A``
+``eco4_id_or``             new: ``spare_ahb_01_inv1/Y`` to ``output1456/A``
+``spare_ahb_01_tie1_net``  loses ``spare_ahb_01_inv1/A``
+``spare_ahb_01_tie2_net``  loses ``spare_ahb_01_nor2/A`` and ``/B``
+=========================  ====================================================================
+
+Ten nets is the goal on sign-off's ``nets_rerouted``. Every other 1.3 net keeps its pins and its
+wires on every layer.
+
+Routing and layers. The ten nets lose their wires and are routed again, whole, in a scratch
+session that holds every other net's wiring as special wiring, as 1.3 routed its tie nets; only
+their wiring goes into the database (``flow/eco4/route.tcl``, ``final.tcl``). They are routed on
+M2 and M3 from the cells' M1 pins: the new wires use M1, V1, M2, V2 and M3. ``_50727_`` had a
+segment on M4 with two V3 vias, which go with its old wires, so M4 and V3 lose shapes and gain
+none. V0, V4 to V9, M5 to M9 and Pad keep 1.3's shapes exactly, and so does every base layer.
+Sign-off's ``[frozen]`` holds those layers; the mask list compares the GDS with 1.3's layer by
+layer.
+
+Timing expected. From 1.3's sign-off parasitics at SS, func mode (an own session on the 1.3
+database, before the change):
+
+- ``u_core.u_ctrl.clear_toggle_q`` setup: +277.9 ps. The new path to ``u_csr.cfg_q[2]`` adds
+  about 21 um of wire, the AOI21, the OA21 and the hold buffer, roughly 100 to 150 ps, so about
+  +130 to +180 ps is expected there; the existing worst into that register is +74.1 ps (from the
+  core reset).
+- ``ahb_hrdata[8]``: +299.0 ps within its 1.0 ns output budget; the NOR2, the INVx1 and about 12 um
+  of wire add some 40 to 60 ps.
+- ``u_ahb.clear_toggle_q``: +642.4 ps from ``ahb_hwdata[2]``; the new term from ``cfg_hold[2]`` is
+  a register path within hclk's 2,000 ps.
+- Hold: the moved pins lengthen no short path, and at FF the toggle's input path has +57.5 ps.
+
+No hold or setup repair is expected, and none may add a cell: if one were needed it would come
+from the spares too.

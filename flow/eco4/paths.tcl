@@ -1,0 +1,33 @@
+# Release 1.4: the worst setup and hold paths through each net of the fix, one corner and mode a
+# session as sign-off times them, on a final database with the sign-off session's parasitics.
+# Run on 1.3 and on 1.4 (make eco4-paths) for the slacks before and after.
+source flow/common.tcl
+source flow/eco2/common.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+eco2_load $::env(DB) $corner $mode $::env(SPEF)
+
+set out [open $::env(OUT) w]
+puts $out "net\tmode\tcorner\tsetup_ps\tsetup_endpoint\thold_ps\thold_endpoint"
+foreach name [split $::env(NETS) " "] {
+  set nets [get_nets -quiet $name]
+  if {![llength $nets]} {
+    puts $out "$name\t$mode\t$corner\t-\tno such net\t-\tno such net"
+    continue
+  }
+  set row [list $name $mode $corner]
+  foreach side {max min} {
+    set paths [find_timing_paths -through $nets -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      lappend row "-" "unconstrained"
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend row [format %.1f [get_property $path slack]] \
+      [get_full_name [get_property $path endpoint]]
+  }
+  puts $out [join $row "\t"]
+}
+close $out
+puts [read [open $::env(OUT)]]
+puts "stage time: [expr {[clock seconds] - $stage_start}] s"
