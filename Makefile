@@ -259,8 +259,8 @@ early: $(FLOW_DIR)/5_global_place.odb
 	$(SIGNOFF) --early $< -j 8 --out $(SIGNOFF_DIR)/early
 
 # Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
-# and the own checks on that database; then the 1.1 ECO, the 1.2 threshold swap and the 1.3
-# spare cells, each on the database before it, each with its own sign-off and own checks. Each
+# and the own checks on that database; then the 1.1 ECO, the 1.2 threshold swap, the 1.3
+# spare cells and the 1.4 metal-only ECO, each on the database before it, each with its own sign-off and own checks. Each
 # sign-off runs beside the next release's build. In a clean checkout this takes hours. It fails
 # when any sign-off or own check fails, and always goes on to the end so that every verdict is
 # seen.
@@ -294,10 +294,19 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory eco3-gds eco3-handoff || status=1; \
 	wait $$eco2 || status=1; \
 	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO2_NAME).log; \
-	echo "== sign-off of $(DESIGN)_$(ECO3_NAME)"; \
+	echo "== sign-off and own checks of $(DESIGN)_$(ECO3_NAME), logs in $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log and own_checks_$(ECO3_NAME).log"; \
+	( s=0; \
+	  $(ECO3_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME) > $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log 2>&1 || s=1; \
+	  $(MAKE) --no-print-directory eco3-own-checks > $(SIGNOFF_DIR)/own_checks_$(ECO3_NAME).log 2>&1 || s=1; \
+	  exit $$s ) & eco3=$$!; \
+	echo "== metal-only ECO $(ECO4_NAME) on the $(DESIGN)_$(ECO3_NAME) database"; \
+	$(MAKE) --no-print-directory eco4-src eco4-synth eco4-gds eco4-handoff || status=1; \
+	wait $$eco3 || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO3_NAME).log; \
+	echo "== sign-off of $(DESIGN)_$(ECO4_NAME)"; \
 	set -o pipefail; \
-	$(ECO3_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log || status=1; \
-	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	$(ECO4_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO4_NAME) | tee $(SIGNOFF_DIR)/$(DESIGN)_$(ECO4_NAME).log || status=1; \
+	$(MAKE) --no-print-directory eco4-own-checks || status=1; \
 	echo "== make signoff"; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN).log; tail -n 1 $(CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO_NAME).log; tail -n 1 $(ECO_CHECKS_DIR)/own-checks.txt; \
@@ -306,6 +315,9 @@ signoff: gds handoff
 	tail -n 1 $(ECO2_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO2_CHECKS_DIR)/compare.txt; \
 	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log; tail -n 1 $(ECO3_CHECKS_DIR)/own-checks.txt; \
 	tail -n 1 $(ECO3_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO3_CHECKS_DIR)/compare.txt; tail -n 1 $(ECO3_CHECKS_DIR)/spares.txt; \
+	tail -n 1 $(SIGNOFF_DIR)/$(DESIGN)_$(ECO4_NAME).log; tail -n 1 $(ECO4_CHECKS_DIR)/own-checks.txt; \
+	tail -n 1 $(ECO4_CHECKS_DIR)/lef-equal.txt; tail -n 1 $(ECO4_CHECKS_DIR)/compare.txt; tail -n 1 $(ECO4_CHECKS_DIR)/def-diff.txt; \
+	tail -n 1 $(ECO4_CHECKS_DIR)/spares.txt; tail -n 1 $(ECO4_CHECKS_DIR)/masks.txt; \
 	exit $$status
 
 # the release bars, on what make signoff built

@@ -53,7 +53,8 @@ $(ECO_DIR)/design.json: design.json $(ECO_SRC)/applied
 	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(ECO_SRC) $@
 
 # synthesis of the patched RTL, the netlist that the ECO copies its changed logic from
-$(ECO_DIR)/synth/$(DESIGN).v: $(call stamp,$(ECO_RTL) flow/synth.tcl flow/settings.tcl) $(ECO_FILELIST)
+# The file list is remade whenever the copy is (new test cases too), so its content counts, not its date.
+$(ECO_DIR)/synth/$(DESIGN).v: $(call stamp,$(ECO_RTL) $(ECO_FILELIST) flow/synth.tcl flow/settings.tcl)
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco1 synth: log in $(ECO_DIR)/logs/synth.log"
 	@STAGE_DIR=$(ECO_DIR) FILELIST=$(ECO_FILELIST) NUM_PATHS=$(NUM_PATHS) \

@@ -47,7 +47,8 @@ $(ECO4_DIR)/design.json: design.json $(ECO4_SRC)/applied
 	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(ECO4_SRC) $@
 
 # synthesis of the 1.4 RTL with the 1.0 script, the netlist that equiv compares the ECO with
-$(ECO4_DIR)/synth/$(DESIGN).v: $(call stamp,$(ECO4_RTL) flow/synth.tcl flow/settings.tcl) $(ECO4_FILELIST)
+# The file list is remade whenever the copy is (new test cases too), so its content counts, not its date.
+$(ECO4_DIR)/synth/$(DESIGN).v: $(call stamp,$(ECO4_RTL) $(ECO4_FILELIST) flow/synth.tcl flow/settings.tcl)
 	@mkdir -p $(ECO4_DIR)/logs
 	@echo "eco4 synth: log in $(ECO4_DIR)/logs/synth.log"
 	@STAGE_DIR=$(ECO4_DIR) FILELIST=$(ECO4_FILELIST) NUM_PATHS=$(NUM_PATHS) \
