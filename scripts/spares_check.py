@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of release 1.3 against the module composition, from the dump of scripts/spares.tcl."""
+"""Spare cells of release 1.3 against the module composition, from the dump of scripts/spares.tcl.
+With --claimed, the spares that a later fix uses are checked as used cells and the rest as 1.3's."""
 
 import argparse
 import os
@@ -176,6 +177,31 @@ def read_chain_names(path):
     return names
 
 
+def read_claimed(path, dump, kinds):
+    """Spare name -> (gate, kind) from a claimed-spare list: a header, then gate, kind, spare, master, ..."""
+    if not os.path.exists(path):
+        fatal(f"no claimed-spare list {path}")
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][:4] != ["gate", "kind", "spare", "master"]:
+        fatal(f"{path}: empty, or its header is not gate, kind, spare, master")
+    claimed = {}
+    for row in rows[1:]:
+        if len(row) < 4:
+            fatal(f"{path}: line not understood: {chr(9).join(row)!r}")
+        gate, kind, name, master = row[:4]
+        match = SPARE_NAME.fullmatch(name)
+        inst = dump["insts"].get(name)
+        if name in claimed:
+            fatal(f"{path}: {name} claimed twice")
+        if inst is None or inst["kind"] != "spare" or not match:
+            fatal(f"{path}: {name} is no spare of the dump")
+        if kind not in kinds or match.group(3) != kind or inst["master"] != master:
+            fatal(f"{path}: {name} is {inst['master']}, of kind {match.group(3)}, not {kind} {master}")
+        claimed[name] = (gate, kind)
+    return claimed
+
+
 def flavour(master):
     match = re.search(r"_ASAP7_75t_(L|SL|R)$", master)
     return match.group(1) if match else "other"
@@ -279,7 +305,7 @@ def tie_net(region, index, group):
     return f"spare_{region}_{index}_tie{group}_net"
 
 
-def check_ties(dump, kinds, modules, findings):
+def check_ties(dump, kinds, modules, findings, claimed=()):
     check = "ties"
     groups = sorted({kind["group"] for kind in kinds.values()})
     inputs = 0
@@ -312,6 +338,8 @@ def check_ties(dump, kinds, modules, findings):
                                      f"{' '.join(outside[:4])}{' ...' if len(outside) > 4 else ''}")
 
         for kind, name in sorted(module["spares"].items()):
+            if name in claimed:
+                continue
             net_name = tie_net(region, index, kinds[kind]["group"])
             for pin, (direction, net) in sorted(dump["pins"].get(name, {}).items()):
                 if direction != "INPUT":
@@ -325,11 +353,13 @@ def check_ties(dump, kinds, modules, findings):
     findings.close(check)
 
 
-def check_outputs(dump, modules, findings):
+def check_outputs(dump, modules, findings, claimed=()):
     check = "outputs"
     outputs = 0
     for module in modules.values():
         for name in module["spares"].values():
+            if name in claimed:
+                continue
             for pin, (direction, net) in sorted(dump["pins"].get(name, {}).items()):
                 if direction == "INPUT":
                     continue
@@ -346,7 +376,7 @@ def check_outputs(dump, modules, findings):
     findings.close(check)
 
 
-def check_scan(dump, kinds, modules, chains, findings):
+def check_scan(dump, kinds, modules, chains, findings, claimed=()):
     check = "scan"
     names = read_chain_names(chains)
     for name in names:
@@ -359,7 +389,7 @@ def check_scan(dump, kinds, modules, chains, findings):
     for (region, index), module in sorted(modules.items()):
         for kind, name in sorted(module["spares"].items()):
             pins = dump["pins"].get(name, {})
-            if "CLK" not in pins:
+            if "CLK" not in pins or name in claimed:
                 continue
             flops += 1
             net_name = tie_net(region, index, kinds[kind]["group"])
@@ -371,7 +401,70 @@ def check_scan(dump, kinds, modules, chains, findings):
     findings.close(check)
 
 
-def check_reach(dump, kinds, modules, bar, findings):
+def net_ends(dump, net, inst, pin):
+    """Drivers and loads of a net, the given pin left out."""
+    drivers, loads = [], []
+    for other, other_pin, direction in dump["nets"][net]["pins"]:
+        if (other, other_pin) == (inst, pin):
+            continue
+        if direction != "INPUT":
+            drivers.append(f"{other}/{other_pin}")
+        if direction != "OUTPUT":
+            loads.append(f"{other}/{other_pin}")
+    for port, direction in dump["nets"][net]["ports"]:
+        if direction != "OUTPUT":
+            drivers.append(f"port {port}")
+        if direction != "INPUT":
+            loads.append(f"port {port}")
+    return drivers, loads
+
+
+def check_claimed(dump, kinds, modules, claimed, findings):
+    check = "claimed"
+    ties = {tie_net(region, index, group) for region, index in modules
+            for group in {kind["group"] for kind in kinds.values()}}
+    inputs = outputs = 0
+    print(f"{'spare':24} {'gate':10} {'pin':4} net")
+    for name, (gate, _) in sorted(claimed.items()):
+        for pin, (direction, net) in sorted(dump["pins"].get(name, {}).items()):
+            print(f"{name:24} {gate:10} {pin:4} {net or '-'}")
+            if direction == "INPUT":
+                inputs += 1
+                if net is None:
+                    findings.fail(check, f"{name}/{pin} is floating")
+                    continue
+                drivers, _ = net_ends(dump, net, name, pin)
+                tied = any(dump["insts"].get(other, {}).get("kind") == "tie"
+                           for other, _, other_direction in dump["nets"][net]["pins"] if other_direction != "INPUT")
+                if net in ties or tied:
+                    findings.fail(check, f"{name}/{pin} is still tied, on {net}")
+                elif not drivers:
+                    findings.fail(check, f"{name}/{pin} is on {net}, which nothing drives")
+            else:
+                outputs += 1
+                if net is None:
+                    findings.fail(check, f"{name}/{pin} is unconnected")
+                    continue
+                _, loads = net_ends(dump, net, name, pin)
+                if not loads:
+                    findings.fail(check, f"{name}/{pin} drives {net}, which has no load")
+    print(f"{len(claimed)} claimed spares: {inputs} inputs each driven and on no tie net, "
+          f"{outputs} outputs each with a load")
+    findings.close(check)
+
+
+def left_inventory(dump, kinds, modules, claimed):
+    print(f"{'kind':8} {'master':24} {'cells':>6} {'claimed':>7} {'left':>6}")
+    for kind, row in kinds.items():
+        cells = [module["spares"][kind] for module in modules.values() if kind in module["spares"]]
+        used = sum(1 for name in cells if name in claimed)
+        print(f"{kind:8} {row['master']:24} {len(cells):6d} {used:7d} {len(cells) - used:6d}")
+    total = sum(len(module["spares"]) for module in modules.values())
+    print(f"spares left after the claim: {total - len(claimed)} of {total}")
+    print()
+
+
+def check_reach(dump, kinds, modules, bar, findings, claimed=()):
     check = "reach"
     try:
         import numpy as np
@@ -390,14 +483,15 @@ def check_reach(dump, kinds, modules, bar, findings):
     worst = np.zeros(len(cells))
     worst_kind = np.zeros(len(cells), dtype=int)
     print(f"{len(cells)} placed function cells{f', {unplaced} unplaced ones left out' if unplaced else ''}, "
-          f"bar {bar:g} um (Manhattan, centre to centre)")
+          f"{f'bar {bar:g} um' if bar is not None else 'no bar'} (Manhattan, centre to centre)"
+          f"{', claimed spares left out' if claimed else ''}")
     print(f"{'kind':8} {'spares':>6} {'median':>7} {'p99':>7} {'worst':>7}  cell")
     kind_names = list(kinds)
     placed = {}
     for k, kind in enumerate(kind_names):
         spares = [(module["spares"][kind], dump["insts"][module["spares"][kind]]) for module in modules.values()
                   if kind in module["spares"]]
-        spares = [(name, inst) for name, inst in spares if inst["status"] not in UNPLACED]
+        spares = [(name, inst) for name, inst in spares if inst["status"] not in UNPLACED and name not in claimed]
         if not spares:
             findings.fail(check, f"no placed spare {kind}")
             continue
@@ -428,6 +522,16 @@ def check_reach(dump, kinds, modules, bar, findings):
           f"to {spare_name} at ({spare['x']:.2f}, {spare['y']:.2f})")
     print("percentiles of each cell's distance to its farthest kind: " +
           ", ".join(f"p{p:g} {np.percentile(worst, p):.2f}" for p in (50, 90, 99, 99.9)) + f", max {worst[far]:.2f} um")
+    if bar is None:
+        # no bar: 5 um steps up to the worst cell
+        step = 5.0
+        for k in range(int(worst[far] // step) + 1):
+            low, high = step * k, step * (k + 1)
+            count = int(((worst >= low) & (worst < high)).sum())
+            label = f"{low:.1f} to {high:.1f} um"
+            print(f"  {label:18} {count:9d} {100.0 * count / len(cells):6.2f}%")
+        findings.close(check)
+        return
     step = bar / 4.0
     for k in range(4):
         low, high = step * k, step * (k + 1)
@@ -443,13 +547,23 @@ def check_reach(dump, kinds, modules, bar, findings):
     findings.close(check)
 
 
+def reach_bar(text):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"invalid bar: {text!r}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dump", required=True)
     parser.add_argument("--composition", default="flow/eco3/module.tsv")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--modules", type=int, required=True)
-    parser.add_argument("--reach-um", type=float, required=True)
+    parser.add_argument("--reach-um", type=reach_bar, required=True, help="bar in um, or none to measure only")
+    parser.add_argument("--claimed", help="claimed-spare list of a later fix")
     args = parser.parse_args()
 
     kinds = read_composition(args.composition)
@@ -462,12 +576,16 @@ def main():
           f", {sum(dump['fill'].values())} filler")
     print()
 
+    claimed = read_claimed(args.claimed, dump, kinds) if args.claimed else {}
     findings = Findings()
     modules = inventory(dump, kinds, args.modules, findings)
-    check_ties(dump, kinds, modules, findings)
-    check_outputs(dump, modules, findings)
-    check_scan(dump, kinds, modules, args.chains, findings)
-    check_reach(dump, kinds, modules, args.reach_um, findings)
+    if args.claimed:
+        left_inventory(dump, kinds, modules, claimed)
+        check_claimed(dump, kinds, modules, claimed, findings)
+    check_ties(dump, kinds, modules, findings, claimed)
+    check_outputs(dump, modules, findings, claimed)
+    check_scan(dump, kinds, modules, args.chains, findings, claimed)
+    check_reach(dump, kinds, modules, args.reach_um, findings, claimed)
 
     if findings.total:
         print(f"spares: FAIL ({findings.total})")

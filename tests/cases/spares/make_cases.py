@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Small spare cell dumps, one good and several bad, for scripts/spares_check.py."""
+"""Small spare cell dumps, one good and several bad, for scripts/spares_check.py. With --claimed, the
+dumps of a later fix that uses two spares of one module, and its claimed-spare list."""
 
 import argparse
 import os
@@ -169,12 +170,65 @@ def chain_lines(last):
     return [GENERATED, CHAIN_HEADER, f"0      core_clk           40          40  u_core.u_track.state_q\\[0\\]$_DFF_P_ {last}"]
 
 
+CLAIMED = [("id_nor", "nor2", "spare_ahb_01_nor2", "NOR2xp33_ASAP7_75t_L", "A=eco1_u_ahb.hrdata[8] B=u_ahb.hrdata[17]"),
+           ("id_inv", "inv1", "spare_ahb_01_inv1", "INVx1_ASAP7_75t_L", "A=eco4_id_nor Y=eco4_id_or")]
+
+
+def fixed_design(kinds):
+    """The good design with the fix: a NOR2 and an inverter of spare_ahb_01 between function cells."""
+    design = good_design(kinds)
+    design.connect("_1000_", "Y", "eco1_u_ahb.hrdata[8]")
+    design.connect("spare_ahb_01_nor2", "A", "eco1_u_ahb.hrdata[8]")
+    design.connect("_1006_", "Y", "u_ahb.hrdata[17]")
+    design.connect("spare_ahb_01_nor2", "B", "u_ahb.hrdata[17]")
+    design.connect("spare_ahb_01_nor2", "Y", "eco4_id_nor")
+    design.connect("spare_ahb_01_inv1", "A", "eco4_id_nor")
+    design.connect("spare_ahb_01_inv1", "Y", "eco4_id_or")
+    design.connect("_1001_", "A", "eco4_id_or")
+    return design
+
+
+def claimed_cases(folder, kinds):
+    write(folder, "claimed.tsv", [GENERATED, "gate\tkind\tspare\tmaster\tnets"] + ["\t".join(row) for row in CLAIMED])
+    write(folder, "good.tsv", fixed_design(kinds).lines())
+
+    design = fixed_design(kinds)
+    design.connect("spare_ahb_01_nor2", "B", "spare_ahb_01_tie2_net")
+    write(folder, "claimed_still_tied.tsv", design.lines())
+
+    design = fixed_design(kinds)
+    design.connect("spare_ahb_01_inv1", "Y", None)
+    write(folder, "claimed_output_open.tsv", design.lines())
+
+    design = fixed_design(kinds)
+    design.connect("spare_ahb_01_nor2", "A", "eco4_undriven")
+    write(folder, "claimed_input_undriven.tsv", design.lines())
+
+    design = fixed_design(kinds)
+    design.connect("spare_corr_01_nand2", "A", None)
+    write(folder, "unclaimed_floating.tsv", design.lines())
+
+    # a spare that the fix uses but does not claim
+    design = fixed_design(kinds)
+    design.connect("spare_ahb_01_nand2", "A", "u_ahb.hrdata[17]")
+    design.connect("spare_ahb_01_nand2", "Y", "eco4_extra")
+    design.connect("_1007_", "A", "eco4_extra")
+    write(folder, "unclaimed_used.tsv", design.lines())
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases/spares")
+    parser.add_argument("--out")
+    parser.add_argument("--claimed", action="store_true", help="the dumps of a fix that claims spares")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
     kinds = read_composition()
+    if args.claimed:
+        args.out = args.out or "tests/cases/spares_eco4"
+        os.makedirs(args.out, exist_ok=True)
+        claimed_cases(args.out, kinds)
+        return
+    args.out = args.out or "tests/cases/spares"
+    os.makedirs(args.out, exist_ok=True)
 
     good = good_design(kinds)
     write(args.out, "good.tsv", good.lines())
