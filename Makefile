@@ -217,6 +217,7 @@ include mk/eco1_bench_checks.mk
 include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco4.mk
+include mk/eco4_checks.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -334,7 +335,7 @@ release-eco3: eco1-src
 	$(ECO3_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO3_NAME)
 
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function eco1-function eco2-lock eco3-lock test-reset-checkers test-eco1-checkers test-eco2-checks test-eco3-checks flow-ci early
+CI_STEPS := model-check latency function eco1-function eco2-lock eco3-lock test-reset-checkers test-eco1-checkers test-eco2-checks test-eco3-checks test-eco4-checks flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
