@@ -93,6 +93,99 @@ pin and a moved cell (``tests/cases/def_diff_eco3``). ``make test-spares-databas
 three faults in a copy of the 1.3 database (``tests/cases/spares_*.tcl``) and runs the full check
 on each.
 
+Release 1.4
+-----------
+
+Release 1.4 changes metal and vias only, on the 1.3 layout, so three more checks hold it to that.
+``make eco4-own-checks`` runs them after the six own checks and the comparisons with 1.3. They are
+in ``mk/eco4_checks.mk`` and write to ``build/checks_eco4``.
+
+- ``make eco4-masks``: ``scripts/gds_layers.py`` compares the 1.4 GDS with 1.3's layer by layer
+  and prints the mask list, a table with each layer's name, its shape count in both files and
+  whether it differs. The names come from the kit's layer properties (``asap7.lyp``), and for a
+  layer that they leave out from the layer maps of the kit's technology file (235/0 is
+  ``DIEAREA``). The comparison is exact and hierarchical. It compares the top cell's own shapes
+  on each layer (with their properties, such as the net name that the GDS writer attaches), the
+  top cell's instances by cell name and transformation, and the content of each cell by name, down
+  the hierarchy. A moved, added or removed instance counts as a difference on every layer of its
+  cell's subtree. The counts are those of the flattened layout, counted through the hierarchy, so
+  the 1.3 GDS with its 1.3 million top-level instances is never flattened. Only the header dates
+  are left out, since KLayout keeps no date for each cell.
+- ``make eco4-def-diff``: ``scripts/def_diff_eco4.py`` reads the 1.3 and 1.4 DEFs with the reader
+  of ``flow/eco3/def_diff.py``. Every 1.3 component, fill included, must keep its master, place and
+  orientation, and none may be added or removed. Every 1.3 net outside the plan
+  (``flow/eco4/nets.tsv``) must keep its pins and wiring exactly. Only the plan's nets may be new,
+  and each of them must be in the 1.4 DEF. Pins, special nets, regions, groups and the header must
+  be equal. Via definitions may be added, because the router may need one for a new wire, but a
+  1.3 definition may not change. The plan names nets as the database does
+  (``u_ahb.hrdata[17]``), so the DEF's escaped names are compared without their backslashes. The
+  output counts the 1.3 nets outside the plan with equal pins and wiring, and lists each plan net
+  with the pins that it gained and lost.
+- ``make eco4-spares``: ``scripts/spares.tcl`` dumps the 1.4 database and ``scripts/spares_check.py``
+  reads it with ``--claimed flow/eco4/claimed.tsv``. Every input of a claimed spare must be on a
+  net that is no tie net, is driven by no tie cell and has a driver, and every output must drive a
+  net with at least one load. Every other spare keeps the 1.3 checks (inputs on its group's tie
+  net, outputs open, in no scan chain), and the module inventory is 1.3's. A table gives the
+  spares left after the claim by kind, and the reach is measured on those. The reach is recorded
+  with ``--reach-um none``, which prints the distances in 5 um steps and sets no bar. The 1.3 bar
+  of 20 um stays in ``make spares``, and without ``--claimed`` the script prints exactly what it did
+  before (the 1.3 fixtures and the dump of the 1.3 database give the same text).
+
+The base layers, which may never differ, are every layer below M1 and the implants: ``well``,
+``fin``, ``Gate``, ``Dummy``, ``GCut``, ``Active``, ``Nselect``, ``Pselect``, ``SDT``, ``LIG``,
+``LISD``, ``V0``, ``SLVT``, ``LVT``, ``SRAMDRC``, ``SRAMVT`` and ``P_SUB``, with every datatype.
+ASAP7 has no RVT layer (an RVT cell is one without an implant), so a swap to RVT shows on ``LVT``.
+Any other layer may differ only when ``--allowed`` names it, by name (every datatype) or as
+layer/datatype. For 1.4 these are M1 to M4 and V1 to V3, as the specification's plan gives them
+("Metal-only ECO of release 1.4"): the rerouted nets use M1 to M3 with V1 and V2, and the old wire
+of ``_50727_`` leaves M4 and two V3 vias. ``BOUNDARY``, the die area and the region layer (31/0)
+must stay equal too.
+
+``make test-eco4-checks`` (in CI, about 6 s) runs the three scripts on their bad and good inputs
+and fails if a bad input passes or a good one fails. The GDS cases are built when the test runs by
+``tests/cases/masks/make_cases.py``, from three cells of the kit's LVT GDS (``INVx1``,
+``NAND2xp5`` and ``DFFHQNx1``) in two rows of a top cell with three M2 wires and their V1 vias, so
+no kit file is committed. The DEF and dump fixtures are generated and committed, and each test
+first checks them against a fresh run of its generator
+(``tests/cases/def_diff_eco4/make_cases.py`` and ``tests/cases/spares/make_cases.py --claimed``).
+
+==============  ==================================================  ===================================================
+script          input                                               seen
+==============  ==================================================  ===================================================
+gds_layers      the same layout, GDS dates left out                 PASS, no layer differs
+gds_layers      one M2 wire added, M2 allowed                       PASS, M2 drawing differs
+gds_layers      one M2 wire added, nothing allowed                  FAIL, M2 drawing outside the allowed list
+gds_layers      one NAND2 moved by a site                           FAIL, 14 base layers (well to LVT) and M1, M1 pin,
+                                                                    ``BOUNDARY``
+gds_layers      one gate shape of the INVx1 layout moved            FAIL, base layer Gate drawing
+def_diff_eco4   the start against itself, empty plan                PASS
+def_diff_eco4   the fix (a NOR2 spare between three nets), its      PASS, 3 plan nets changed and 1 new, 1 via
+                plan                                                definition added
+def_diff_eco4   a net outside the plan rewired                      FAIL, net ``a`` changed its wiring
+def_diff_eco4   a net outside the plan on a spare pin               FAIL, net ``a`` gained ``spare_ahb_01_nand2/A``
+def_diff_eco4   a cell moved by a site                              FAIL, ``_102_`` changed its place
+def_diff_eco4   a cell's master changed                             FAIL, ``_102_`` from INVx1 to INVx2
+def_diff_eco4   a fill cell removed, a cell added                   FAIL, each
+def_diff_eco4   a new net outside the plan                          FAIL, ``eco4_extra`` new and not in the plan
+def_diff_eco4   a 1.3 via definition changed                        FAIL, ``VIA12`` changed
+def_diff_eco4   a plan net that is in neither DEF                   FAIL, plan net ``eco4_id_or`` missing
+def_diff_eco4   the fix with an empty plan                          FAIL, ``n1`` gained a pin and changed its wiring
+spares_check    the fix (a NOR2 and an INVx1 of ``spare_ahb_01``)   PASS, 70 of 72 spares left
+spares_check    a claimed spare with one input still tied           FAIL, ``spare_ahb_01_nor2/B`` still tied
+spares_check    a claimed spare's output unconnected                FAIL, ``spare_ahb_01_inv1/Y`` unconnected
+spares_check    a claimed spare's input on an undriven net          FAIL, ``spare_ahb_01_nor2/A`` on a net that nothing
+                                                                    drives
+spares_check    an unclaimed spare's input floating                 FAIL, ``spare_corr_01_nand2/A`` floating
+spares_check    an unclaimed spare used by the fix                  FAIL, its input off its tie net, its output with a
+                                                                    load
+==============  ==================================================  ===================================================
+
+On the 1.3 files of the working build (``build/eco3/final``), the mask list of the 1.3 GDS (115
+MB) against itself passed with none of its 39 layers differing, in 25 s and 1.2 GB of memory. The
+1.2 GDS against it failed, as it should, on 15 base layers, where the spares and their fill
+windows changed the cells. ``def_diff_eco4.py`` on the 1.3 DEF against itself with an empty plan
+passed (620,259 components and 64,433 nets equal) in 9 s.
+
 Databases
 ---------
 
