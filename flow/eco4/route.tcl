@@ -66,6 +66,26 @@ foreach net [$block getNets] {
 if {$to_route != [dict size $open]} { fail "$to_route of the [dict size $open] nets to route are in the DEF" }
 puts "eco4 route: $held nets held as special wiring ($shapes shapes), $to_route nets to route"
 
+# Boxes that an earlier round's rule checker found against a routed net (flow/eco4/drc_new.py):
+# the scratch router does not apply every rule to the held wiring (LEF58 corner spacing among
+# them), so the routed nets keep out of these boxes on their layer.
+set dbu [$block getDefUnits]
+set avoided 0
+if {[file exists $::env(AVOID)]} {
+  set file [open $::env(AVOID)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign [split $line "\t"] layer x0 y0 x1 y1
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} { fail "$::env(AVOID): no layer $layer" }
+    odb::dbObstruction_create $block $tech_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    incr avoided
+  }
+  close $file
+}
+puts "eco4 route: $avoided boxes avoided"
+
 set_routing_layers -signal [join $eco4_route_layers -]
 global_route -verbose
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1 -droute_end_iter $::env(END_ITER)

@@ -37,28 +37,40 @@ if ! diff -u <(grep -v '^#' $(setting eco4_nets_file)) <(grep -v '^#' $dir/touch
   exit 1
 fi
 
-# those nets routed with every other wire held, in a scratch session
-run route env PATCHED_DEF=$dir/1_patch.def TOUCHED=$dir/touched.txt END_ITER=$(setting eco4_route_iterations) \
-  $openroad flow/eco4/route.tcl || exit 1
-grep -E "^eco4|Number of violations" $logs/eco4_route.log | tail -n 2
-# Held 1.3 wiring has violations of its own in such a session (1.3's last round left six): only
-# new ones count.
-python3 flow/eco4/drc_new.py --start $start/route_drc.rpt --report $dir/route_drc.rpt --label "eco4 route" || exit 1
-
-# their wiring onto the patched database, and the final files
-run wires python3 flow/eco4/wires.py --routed $dir/routed_scratch.def --placed $dir/1_patch.def \
-  --nets $dir/touched.txt --out $dir/wires.def || exit 1
-cat $logs/eco4_wires.log
-run final env TOUCHED=$dir/touched.txt WIRES_DEF=$dir/wires.def $openroad flow/eco4/final.tcl || exit 1
-grep -E "^eco4" $logs/eco4_final.log
-run wiring python3 flow/eco4/wires.py --routed $dir/wires.def --final $dir/final/tumen_btp.def --nets $dir/touched.txt || exit 1
-cat $logs/eco4_wiring.log
-
-# the router's rule checker on the final database, where every net is ordinary wiring again
-run check_drc $openroad flow/eco3/check_drc.tcl || exit 1
-# (flow/eco3/check_drc.tcl serves both releases; its lines say eco3.) The 1.3 database has
-# markers among its own nets that sign-off's rule deck passes: only new ones count.
-grep -E "^eco3 check_drc" $logs/eco4_check_drc.log
-python3 flow/eco4/drc_new.py --start $start/check_drc.rpt --report $dir/check_drc.rpt --label "eco4 check_drc" || exit 1
+# Those nets routed with every other wire held, in a scratch session, then their wiring onto the
+# patched database and the final files, and the router's rule checker on the final database,
+# where every net is ordinary wiring again. The scratch router does not apply every rule to the
+# held wiring (LEF58 corner spacing on M2 and M3 among them, as 1.3 found): a new violation of a
+# routed net becomes a box that the next round's router avoids, for up to three rounds.
+: > $dir/avoid.tsv
+for round in 1 2 3; do
+  run route_$round env PATCHED_DEF=$dir/1_patch.def TOUCHED=$dir/touched.txt AVOID=$dir/avoid.tsv \
+    END_ITER=$(setting eco4_route_iterations) $openroad flow/eco4/route.tcl || exit 1
+  grep -E "^eco4|Number of violations" $logs/eco4_route_$round.log | tail -n 3
+  # Held 1.3 wiring has violations of its own in such a session (1.3's last round left six):
+  # only new ones count.
+  python3 flow/eco4/drc_new.py --start $start/route_drc.rpt --report $dir/route_drc.rpt --label "eco4 route" || exit 1
+  run wires_$round python3 flow/eco4/wires.py --routed $dir/routed_scratch.def --placed $dir/1_patch.def \
+    --nets $dir/touched.txt --out $dir/wires.def || exit 1
+  cat $logs/eco4_wires_$round.log
+  run final_$round env TOUCHED=$dir/touched.txt WIRES_DEF=$dir/wires.def $openroad flow/eco4/final.tcl || exit 1
+  grep -E "^eco4" $logs/eco4_final_$round.log
+  run wiring_$round python3 flow/eco4/wires.py --routed $dir/wires.def --final $dir/final/tumen_btp.def \
+    --nets $dir/touched.txt || exit 1
+  cat $logs/eco4_wiring_$round.log
+  # flow/eco3/check_drc.tcl serves both releases; its lines say eco3. The 1.3 database has
+  # markers among its own nets that sign-off's rule deck passes: only new ones count.
+  run check_drc_$round $openroad flow/eco3/check_drc.tcl || exit 1
+  grep -E "^eco3 check_drc" $logs/eco4_check_drc_$round.log
+  cp $dir/check_drc.rpt $dir/check_drc_$round.rpt
+  if python3 flow/eco4/drc_new.py --start $start/check_drc.rpt --report $dir/check_drc.rpt --label "eco4 check_drc" \
+      --nets $dir/touched.txt --avoid $dir/avoid.tsv > $logs/eco4_drc_new_$round.log 2>&1; then
+    cat $logs/eco4_drc_new_$round.log
+    break
+  fi
+  cat $logs/eco4_drc_new_$round.log
+  grep -q "no routed net of the fix to move" $logs/eco4_drc_new_$round.log && exit 1
+  [ $round = 3 ] && { echo "FAIL: three rounds leave new rule violations"; exit 1; }
+done
 
 cat $dir/final_report.txt
