@@ -218,6 +218,7 @@ include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco4.mk
 include mk/eco4_checks.mk
+include mk/eco4_map.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
