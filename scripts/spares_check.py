@@ -448,8 +448,8 @@ def check_claimed(dump, kinds, modules, claimed, findings):
                 _, loads = net_ends(dump, net, name, pin)
                 if not loads:
                     findings.fail(check, f"{name}/{pin} drives {net}, which has no load")
-    print(f"{len(claimed)} claimed spares: {inputs} inputs each driven and on no tie net, "
-          f"{outputs} outputs each with a load")
+    print(f"{len(claimed)} claimed spares: {inputs} inputs checked to be driven and on no tie net, "
+          f"{outputs} outputs to have a load")
     findings.close(check)
 
 
