@@ -138,8 +138,8 @@ ASAP7 has no RVT layer (an RVT cell is one without an implant), so a swap to RVT
 Any other layer may differ only when ``--allowed`` names it, by name (every datatype) or as
 layer/datatype. For 1.4 these are M1 to M4 and V1 to V3, as the specification's plan gives them
 ("Metal-only ECO of release 1.4"): the rerouted nets use M1 to M3 with V1 and V2, and the old wire
-of ``_50727_`` leaves M4 and two V3 vias. ``BOUNDARY``, the die area and the region layer (31/0)
-must stay equal too.
+of ``_50727_`` leaves M4 and V3. ``BOUNDARY``, the die area and the region layer (31/0) must stay
+equal too.
 
 ``make test-eco4-checks`` (in CI, about 6 s) runs the three scripts on their bad and good inputs
 and fails if a bad input passes or a good one fails. The GDS cases are built when the test runs by
@@ -185,6 +185,37 @@ MB) against itself passed with none of its 39 layers differing, in 25 s and 1.2 
 1.2 GDS against it failed, as it should, on 15 base layers, where the spares and their fill
 windows changed the cells. ``def_diff_eco4.py`` on the 1.3 DEF against itself with an empty plan
 passed (620,259 components and 64,433 nets equal) in 9 s.
+
+The three checks were run on the 1.4 working build in ``build/eco4`` (the final files of the
+stage's second routing round) against the 1.3 files above, and all three passed:
+
+===================  ==========================================================================
+check                result
+===================  ==========================================================================
+``eco4-masks``       PASS in 28 s. 7 of 39 layers differ: M1 drawing (1,910,696 shapes in 1.3,
+                     1,910,698 in 1.4), V1 (2,903,050 and 2,903,052), M2 (885,127 and 885,233),
+                     V2 (388,565 and 388,633), M3 (681,628 and 681,719), V3 (98,610 and 98,604)
+                     and M4 (172,547 and 172,538). The top cell lost 3 M4 wires and 6 V3-to-M4
+                     via instances, all of ``_50727_``'s old wire, and gained none. Every base
+                     layer, V4 to V6, M5 to M7, every pin and label layer, ``BOUNDARY`` and the
+                     die area are equal.
+``eco4-def-diff``    PASS in 8 s. 620,259 of 620,259 components equal (549,714 of them fill), none
+                     added or removed. 64,425 of 64,425 1.3 nets outside the plan with equal pins
+                     and wiring. Of the plan's ten nets eight changed and two are new
+                     (``eco4_id_nor``, ``eco4_id_or``). 17 via definitions kept and none added.
+                     Pins, special nets and the header equal.
+``eco4-spares``      PASS in 8 s. 100 modules, 1,200 spares and 600 ties as in 1.3. The claimed
+                     ``spare_ahb_01_nor2`` and ``spare_ahb_01_inv1`` have 3 inputs driven and
+                     on no tie net and 2 outputs with a load. 1,198 spares are left (99 INVx1,
+                     99 NOR2, 100 of each other kind), with 2,397 inputs on their tie nets,
+                     1,198 outputs open and 200 flops in no chain. Reach of what is left: worst
+                     22.28 um (``output1452`` to ``spare_eb0_01_inv1``), p99 15.82 um, and 20
+                     of 61,239 function cells (0.03%) farther than 20 um from some kind (1.3:
+                     worst 19.01 um).
+===================  ==========================================================================
+
+The spare check with the 1.4 claim list on the 1.3 database's dump fails, as it should: both
+claimed spares are still tied and their outputs are open (5 failures).
 
 Databases
 ---------
