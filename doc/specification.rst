@@ -822,11 +822,19 @@ wires on every layer.
 Routing and layers. The ten nets lose their wires and are routed again, whole, in a scratch
 session that holds every other net's wiring as special wiring, as 1.3 routed its tie nets; only
 their wiring goes into the database (``flow/eco4/route.tcl``, ``final.tcl``). They are routed on
-M2 and M3 from the cells' M1 pins: the new wires use M1, V1, M2, V2 and M3. ``_50727_`` had a
-segment on M4 with two V3 vias, which go with its old wires, so M4 and V3 lose shapes and gain
-none. V0, V4 to V9, M5 to M9 and Pad keep 1.3's shapes exactly, and so does every base layer.
+M2 and M3 from the cells' M1 pins: the new wires use M1, V1, M2, V2 and M3. ``_50727_`` had three
+segments on M4 with six V3 vias, which go with its old wires, so M4 and V3 lose shapes and gain
+none. (The first text of this plan said one segment and two vias; the 1.3 DEF and the mask list
+give three and six.) V0, V4 to V9, M5 to M9 and Pad keep 1.3's shapes exactly, and so does every base layer.
 Sign-off's ``[frozen]`` holds those layers; the mask list compares the GDS with 1.3's layer by
 layer.
+
+The scratch router does not apply LEF58 corner spacing to held wiring, as 1.3 found, so each
+round of the stage runs the router's rule checker on the final database and compares its markers
+with 1.3's; a new marker on a routed net becomes a box on its layer that the next round's router
+avoids. In the stage's run (run r22) the first round left one new marker, a corner spacing on M3
+between ``_15709_`` and the held net ``_07919_`` at (73.78, 119.99) um; the second round routed
+``_15709_`` clear of it and left no new marker.
 
 Timing expected. From 1.3's sign-off parasitics at SS, func mode (an own session on the 1.3
 database, before the change):

@@ -24,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Every 1.3 cell keeps its master and place, fill too; only the plan's ten nets are wired again
 # (doc/specification.rst, "Metal-only ECO of release 1.4"). Their new wires use M1 to M3 and
-# V1 and V2; one of them (_50727_) loses an old M4 segment and its V3 vias. Every other layer is
+# V1 and V2; one of them (_50727_) loses its old M4 segments and their V3 vias. Every other layer is
 # held.
 [frozen]
 start = "$eco3/final/tumen_btp.odb"
