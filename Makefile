@@ -217,6 +217,7 @@ include mk/eco1_bench_checks.mk
 include mk/eco2.mk
 include mk/eco3.mk
 include mk/eco4.mk
+include mk/eco4_bench.mk
 include mk/eco4_checks.mk
 include mk/eco4_map.mk
 
