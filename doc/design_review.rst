@@ -95,14 +95,21 @@ E8   the clear's cycle cannot be seen at the ports                low       the 
                                                                             and judges each read by a range; the model steps   in every run; ``lockloss`` trials; checker
                                                                             the counters cycle by cycle                        ``eco1_loss_in_clear_cycle``; model
                                                                                                                                self-test
-E9   two CLEAR writes inside one transfer time cancel (1.0 and    medium    not changed, since release 1.1 changes only the    none                                         open
-     1.1)                                                                   counters; the interface asks software to leave
-                                                                            40 hclk cycles between CLEAR writes
+E9   two CLEAR writes inside one transfer time cancel, and so do  medium    release 1.4: a write while an earlier flip has     1.4 testbench: ``clear`` case in ``config``  pass
+     two flips that reach the core before one subfield start                not left is served by that flip, and a flip that   (pairs 1 to 40 cycles apart, crossing idle
+     (1.0 to 1.3)                                                           the core takes while an earlier one waits for its  and behind a transfer), ``core_reset`` and
+                                                                            subfield start is served by that start; the        ``ahb_reset`` (around both resets);
+                                                                            40-cycle spacing rule is dropped                   ``config``: CLEAR against a subfield start;
+                                                                                                                               ``make test-eco4-checkers``
 E10  a write in the cycle of the flip asked for a second flip,    high      a write in the flip's cycle is served by that      ``config``: two writes in consecutive        pass
      so two writes one cycle apart gave no clear                            flip                                               cycles; checker ``eco1_flip_cycle_write``
 ===  ===========================================================  ========  =================================================  ===========================================  =====
 
-State is the result of the test or run at the commit named in the README. For R10 the routed r08
+State is the result of the test or run at the commit named in the README. E9's state comes
+from run r22 on the 1.4 patched copy: every run of the 1.4 testbench passed on the 1.4 RTL, in
+``tb/run_bench.sh`` and in sign-off's bench group, every checker of ``make test-eco4-checkers``
+failed as required, and the ``CLEAR`` runs failed on the RTL and both netlists of release 1.3
+(``make eco4-bench-on-1-3-rtl``, ``make eco4-bench-on-1-3``). For R10 the routed r08
 database has 64.7 ps of skew on core_clk at SS, with every macro clock pin behind its gate. For R12
 the routed runs r07 and r08 needed 9,644 hold buffers in all, most of them on the Golay delay
 lines rather than at the macros. That count was the cost of a 20 ps margin after the tree rather

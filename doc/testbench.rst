@@ -61,8 +61,8 @@ truncation and drop    back-pressure run only: a truncated report is a prefix of
                        dropped report is a whole report missing, found by its header
 reset quiet            ``tmg_corr_valid`` and ``rpt_valid`` are low while the core reset acts
 AHB                    ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle
-registers after reset  ID (release field 1, or 2 in release 1.1), reset values, STATUS 0 and
-                       counters 0; unmapped addresses read 0
+registers after reset  ID (release field 1, 2 in releases 1.1 to 1.3, 3 from release 1.4),
+                       reset values, STATUS 0 and counters 0; unmapped addresses read 0
                        and ignore writes; writes with ``ahb_hsize`` other than 2 and writes to
                        read-only registers are ignored; unused bits read 0 and CLEAR reads 0
 configuration          every register written from ``config.hex`` reads back, and random reads
@@ -402,6 +402,129 @@ with the old toggle and clears on the next one. Only a write in the first hclk c
 reset, while the last acknowledge is still up, would show it, and there the interface document
 leaves the outcome free.
 
+History clear (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes how ``CLEAR`` writes meet each other and the subfield starts (interface
+document, Clearing the history). The ``config``, ``core_reset`` and ``ahb_reset`` runs end with
+passes of the ``clear`` case (verification document), each after a core reset and a marker, as
+the reset steps begin. Its 28 subfields form two segments on one AWV each, the second after a
+core reset in a 110-column gap. Sixteen subfields hold a ``CLEAR`` write of the case, in groups of
+two followed by a subfield without one, so every start after a write must clear the history, and
+the start after each group and the second start of each segment must fold. The model decides
+both, bit for bit, through the corrections and report words. A mismatch in one of these
+subfields fails with "history not cleared after ..." or "history cleared at ..., where no clear
+is due", naming the sequence, the pass and the subfield, and then the word that differs.
+
+The testbench stands one of its sequences in for each write of the case. Its ``CTRL`` writes keep
+the configuration, and a ``SIGNS`` or ``FOLD`` write rewrites the value that the register holds,
+so the one clear that the model applies stays the only change.
+
+=======================  ================================================================  =================
+sequence                 writes                                                            runs
+=======================  ================================================================  =================
+pair, crossing idle      two ``CLEAR`` writes d hclk cycles apart (d = 1 is consecutive    config (d = 1 to
+                         cycles), with ID reads between them                               40), core_reset
+pair behind a transfer   a ``SIGNS`` or ``FOLD`` write, then the pair with its first       config (d = 1 to
+                         write in the next cycle, so that its flip waits for the transfer  40), core_reset,
+                         that the ``SIGNS`` or ``FOLD`` write launched                     ahb_reset
+pair after an AHB reset  an AHB reset of the minimum length with ``CLEAR`` writes sampled  ahb_reset (16)
+                         at its third and fourth edges and in the first and second hclk
+                         cycles after it, which the block ignores, then the pair from the
+                         third cycle
+ignored writes           the same AHB reset and ignored writes, without the pair, in a     ahb_reset (10 a
+                         subfield without a write of the case; the next start must fold    pass)
+around a core reset      at every core reset of a pass, a ``CLEAR`` write 2 to 8 ns        core_reset (4)
+                         before it, one 3 to 7 ns into it and a pair d cycles apart from
+                         r hclk cycles after it (r and d from 1 to 40); each flip is
+                         resynchronized on or clears at the first start, where the
+                         history is empty, so the second start must fold
+=======================  ================================================================  =================
+
+With the crossing idle, a pair one cycle apart is served by one flip, and a pair two or more
+cycles apart gives two flips that both reach the core before the next start. Behind a transfer,
+the second write is served by the waiting flip while that transfer is in progress (up to about
+12 cycles), and gives a second flip after it. The ``config`` run plans all 80 pairs (d from 1 to
+40, crossing idle and behind a transfer) in a random order over five passes. ``core_reset`` and
+``ahb_reset`` plan 32 each with random gaps over two passes, and ``ahb_reset`` makes half of
+them after an AHB reset. Each sequence prints a line with its time. The ``CLEAR`` write of the
+``config`` case itself (subfield 7) is named in the same way when the subfield after it
+differs.
+
+The core takes a flip near a subfield start either before the start's cycle, and the start
+serves it, or in that cycle or later, and the next start serves it. The ports do not show which,
+so the ``config`` run ends with three more passes of the case in which the testbench makes its
+own writes, 24 trials in all. In each trial a ``CLEAR`` write well inside subfield k waits for
+the start of k + 1, and a ``CTRL`` write with ``CLEAR`` and ``CIR`` set goes near that start. The
+core takes a transfer whole, so the ``CIR`` setting shows which start took the second flip. When
+subfield k + 1 carries CIR words, its start served both flips and k + 2 must fold. Otherwise
+k + 2 must carry CIR words and start from a cleared history. A ``CLEAR`` write with ``CIR`` off
+well inside k + 2 gives k + 3 a cleared history without CIR words, and k + 3 begins the next
+trial. After each trial the write moves by about one hclk cycle towards the other outcome, so
+the trials stay on the edge and some meet the start's own cycle. These passes have no model
+result. Every report is checked for form, as the final subfield of ``all_resets`` is, and each
+correction against its path word. Only these trials show the rule for a flip that the core takes
+in a start's cycle while an earlier flip waits (``eco4_next_without_start.sed`` below).
+
+The ID check expects release field 3. ``+id_release=N`` makes every run expect N, and
+``tb/run_bench.sh`` passes the plusargs in ``BENCH_ARGS`` to every run, so that the 1.4 runs
+can reach their ``CLEAR`` sequences on the RTL of an earlier release. The ``clear`` case comes
+with the 1.4 patch, and sign-off runs the testbench from the project's root, whose
+``tests/cases`` holds only the cases of release 1.0. The testbench therefore reads the case
+beside its own sources, from the path under which Verilator read ``tumen_btp_tb_clear.svh``
+(``+cleardir`` names another folder).
+
+The queue of the AHB master held 16 transfers, and the register map check of every run queues
+20. Verilator does not bound the index, so in releases 1.0 to 1.3 the last four entries were
+written past the queue's arrays into whatever the simulator placed after them, and the runs
+still passed. The queue now holds 64, and the testbench fails when a sequence would overflow it.
+
+The checkers fail on these edits of the 1.4 patched RTL. ``make test-eco4-checkers``
+(``mk/eco4_bench.mk``) applies each script to a copy of ``build/eco4/src/rtl``, builds the 1.4
+testbench on it and requires the failure below.
+
+============================  ==============================  ========  ========================================
+script                        edit                            run       first failure
+============================  ==============================  ========  ========================================
+``eco4_id_two``               ``ahb_regs.sv``: ID keeps       workload  ID after reset reads 0x54420202 where
+                              release field 2                           0x54420302 is expected
+``eco4_toggle_flips_itself``  ``ahb_regs.sv``: a CLEAR write  config    history not cleared after CLEAR writes 2
+                              flips the toggle from itself              cycles apart behind a FOLD write (pass
+                              (the 1.3 rule)                            1, subfield 17)
+``eco4_toggle_not_inverted``  ``ahb_regs.sv``: a CLEAR write  config    history not cleared after the CLEAR
+                              sets the toggle to the one                write on line 854 of the ``config`` case
+                              that last left
+``eco4_next_without_start``   ``core_ctrl.sv``:               config    history not cleared at subfield 16 after
+                              ``clear_next`` without the                the CLEAR and CIR write 27.3 ns after
+                              start term                                line 1638 (against a subfield start,
+                                                                        pass 1)
+``eco4_next_from_config``     ``core_ctrl.sv``:               config    history not cleared after CLEAR writes
+                              ``clear_next`` from ``cfg[2]``            30 cycles apart (pass 1, subfield 2)
+                              in every cycle
+``eco4_csr_flips_itself``     ``core_csr.sv``: a taken flip   config    as the one above
+                              inverts ``cfg[2]`` (the 1.3
+                              rule)
+``eco4_next_port_low``        ``tumen_btp.sv``:               config    history not cleared after the CLEAR
+                              ``core_csr``'s ``clear_next``             write on line 854 of the ``config``
+                              input tied low                            case, the second flip since the reset
+============================  ==============================  ========  ========================================
+
+The names stand for ``tests/cases/<name>.sed``. The seven builds and runs took about 12 minutes
+on the shared machine, most of it in Verilator's builds. A run fails on the first of its
+sequences that the edit breaks: with the toggle flipped from itself, a pair with the crossing
+idle still gives one clear, because each write's flip leaves before the next, so ``config``
+fails on the first pair behind a transfer whose second write comes while the transfer is in
+progress. Without the start term, the core loses a flip that it takes in the very cycle of a
+start while another flip waits, which only the trials against a subfield start reach. On seeds
+1 to 10, 13 and 14 ``config`` failed on it in the first or second of its three passes.
+
+``eco4_next_without_reset.sed`` (``core_ctrl.sv``: ``clear_next`` not held low during the core
+reset) is not in the list. ``core_csr`` reads ``clear_next`` only when it takes a transfer out of
+reset, and both modules share the synchronized core reset, so the edit changes no output. A
+Yosys proof shows it (run r22): ``core_csr`` with ``!rst && x`` on the port and with ``x`` are
+equivalent for every input sequence (``equiv_make``, ``equiv_simple``, ``equiv_induct``, with the
+clock gate as a wire in both). All twelve runs pass on it.
+
 Results
 -------
 
@@ -495,6 +618,70 @@ after it, where the testbench accepts a clear after the reset (Counter clear, ab
 other four survivors are in release 1.0 logic (elastic buffer write clock, CORDIC zero test and
 two in the combiner).
 
+Release 1.4
+~~~~~~~~~~~
+
+The runs below are on the 1.4 patched copy (``make eco4-src``: the 1.1 patches, then the 1.4
+testbench and RTL patches), built with Verilator 5.046, in run r22. ``make eco4-bench`` took
+3.9 s and 6.0 s for all twelve runs, build excluded, on the shared machine, and sign-off's bench
+group gives 4.46 s of RTL simulation (``rtl_simulation_s``). Without the ``CLEAR`` sequences
+the twelve runs took 2.8 s on the same RTL. Every run also passes on seeds 1 to 6, and
+``config`` on seeds 1 to 10, 13 and 14.
+
+============  ======  ============================================================
+run           result  CLEAR sequences
+============  ======  ============================================================
+workload      pass
+saturate      pass
+skew          pass
+backpressure  pass
+strobes       pass
+lockloss      pass
+lane_reset    pass
+core_reset    pass    32 sequences in 2 passes of the ``clear`` case, 4 core
+                      resets with CLEAR writes around them
+ahb_reset     pass    32 sequences in 2 passes, 16 of them after an AHB reset; 20
+                      AHB resets with ignored writes
+all_resets    pass
+single_path   pass
+config        pass    80 sequences in 5 passes; 24 trials against a subfield
+                      start, 14 taken before the start
+============  ======  ============================================================
+
+On the RTL of release 1.3, which is the 1.1 patched copy, every run stops at its first ID read
+(``expected 0x54420302, seen 0x54420202``). With ``+id_release=2`` (``make
+eco4-bench-on-1-3-rtl``) the nine runs without ``CLEAR`` sequences pass, and ``config``,
+``core_reset`` and ``ahb_reset`` fail on their first sequence with the history not cleared. On a
+scratch copy of the testbench that makes one kind of sequence and one gap in every place of a
+run, each of the 120 (crossing idle, behind a transfer and after an AHB reset, gaps 1 to 40)
+failed alone on the 1.3 RTL and passed on the 1.4 RTL. ``make eco4-bench-on-1-3`` runs the same
+testbench in sign-off's gate simulation on the synthesized netlist of release 1.1 and the final
+netlist of release 1.3 (``signoff/tumen_btp_eco4_on_1_3.toml``). There the three runs fail from
+all four starts on both netlists with the same lines, and the other nine pass.
+
+Sign-off's function groups on the patched copy (``signoff/tumen_btp_eco4.toml``, ``--only
+lock,design,bench,coverage,mutants``, at ``-j 4``) pass: lines 98.8 % (1222 of 1237), branches
+98.5 % (525 of 533), mutants 30 of 30 and 20 of 20. No mutant of the default draw lies on a line
+that the 1.4 RTL patch changes, so the checkers above stand in for them. The gate simulation of
+the 1.4 netlists was not run here.
+
+These sequences leave gaps:
+
+- A flip that meets a subfield start is judged only through its own configuration, which
+  rests on the reading that a transfer is taken whole (Readings, below). The trials find the
+  start's cycle by a search, and without the start term they failed on the twelve seeds tried,
+  but a run can in principle miss that cycle on another seed.
+- The history is empty after a core reset, so writes before, in and just after a core reset
+  can only be checked for leaving no clear behind. A flip lost to the reset cannot be seen.
+- A ``CLEAR`` write just before an AHB reset has a free outcome and is not made.
+- Each segment of the ``clear`` case uses one AWV. That a clear reaches every AWV is shown only
+  by the ``CLEAR`` write of the ``config`` case, as in release 1.0.
+- The passes run with the reset configuration, so a ``CLEAR`` write that also changes ``CTRL``
+  is made only in the trials against a subfield start.
+- The twelve runs now simulate 523 us of time, against 361 us before, mostly in ``config``
+  (121 us, was 13 us). Sign-off's gate simulation runs at about 1.1 us a second, so each of its
+  starts of ``config`` takes about 110 s.
+
 Mutants
 ~~~~~~~
 
@@ -527,6 +714,10 @@ Readings
 --------
 
 Some points of the specification needed a reading for the testbench:
+
+- The core takes a configuration transfer whole, so a ``CTRL`` write's configuration and its
+  ``CLEAR`` flip apply from the same subfield start (release 1.4, trials against a subfield
+  start).
 
 - While one lane waits for its marker, the other three keep running. Deskew rule 4 keeps their
   buffers below 16 words, so the marker's start words are not dropped. The ``lockloss`` run fails

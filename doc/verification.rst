@@ -77,6 +77,36 @@ name                               function
 The testbench does not run these classes. It judges the counters by time windows at the ports
 (testbench document, Counter clear), and the classes settle what those windows stand for.
 
+History clear (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/history_clear.py`` holds the ``CTRL.CLEAR`` toggles of release 1.4 on both sides of the
+crossing, cycle by cycle, as the interface document gives them (Clearing the history). With
+``legacy`` set, both classes play the rule of releases 1.0 to 1.3 instead, in which every write
+and every taken flip inverts a toggle.
+
+=================================  ==========================================================
+name                               function
+=================================  ==========================================================
+``clear_requested(addr, data)``    a ``CTRL`` write with bit 2 set
+``HistoryClearSender``             the hclk side: ``cycle(write, launch)``, in which a write
+                                   sets the toggle to the opposite of the one that last left
+                                   and a launch carries the toggle; ``ahb_reset()``,
+                                   ``core_reset_seen()``
+``HistoryClearReceiver``           the core side: ``cycle(take, start)``, in which a taken
+                                   flip sets the crossing's toggle against the one that the
+                                   subfield control holds after the cycle, and a start clears
+                                   when the two differ; ``core_reset()``
+``play(steps)``                    both sides over a list of hclk and core cycles, and the
+                                   clears at each start
+=================================  ==========================================================
+
+``TumenModel`` needs no change. It clears the history of every AWV at the first subfield after
+any ``CLEAR`` write, which is the 1.4 outcome of every sequence that the testbench makes well
+inside a subfield. The testbench does not run these classes either. They settle the outcomes,
+and the self-test holds them to the interface document. The ID of ``model/counters.py`` carries
+release field 3.
+
 Readings of the specification
 -----------------------------
 
@@ -110,12 +140,19 @@ correlator      the seven-stage delay-and-add structure gives exactly the direct
 single_path     one path of gain 60 at 37 degrees, at delay 20 and then 21, derotation on: the
                 strongest peak is at the path's tap and its phase is within 2 degrees of 37
 divider         the restoring divider gives exactly the q of the interpolation formula (20,000 cases)
-counters        release 1.1: ID 0x54420202; an event in the clear cycle counts after the clear and
+counters        release 1.1: ID 0x54420202 (0x54420302 from release 1.4); an event in the clear
+                cycle counts after the clear and
                 one in the cycle before does not; a dropped and a discarded strobe in the cycle
                 before the clear give 2; over 200 random event streams every event is counted once,
                 before or after the clear; saturation and a fresh start after a clear; one clear
                 for a write, for two writes before the flip leaves, for a write after an AHB reset
                 and for one during a core reset, none for a flip that a core reset overtakes
+history_clear   release 1.4: one clear at the next start for one write, for two writes in
+                consecutive cycles, for two writes behind a transfer in progress, for two flips
+                taken before one start and for a write after an AHB reset; a clear at each of two
+                starts for a write after its start and for a flip taken in a start's cycle while
+                another waits; none for a flip on the first transfer after a core reset, or
+                without a write
 ==============  =====================================================================================
 
 The model also checks the Golay pair when it is imported. The current result:
@@ -129,15 +166,18 @@ The model also checks the Golay pair when it is imported. The current result:
    single_path: pass
    divider: pass
    counters: pass
+   history_clear: pass
    SELFTEST PASS
 
 ``python3 -m model.selftest --inject`` corrupts the input of every check (one Golay chip, one
 sample on the delay-and-add side, the j^d turn, one divider bit, and a counter bank that loses
-the events of the clear cycle with a sender whose waiting flip does not absorb writes) and must
-end with SELFTEST FAIL, with each of the five checks failing. Each counter fault fails the check
-on its own as well (``SUBFIELDS is not 1 after an event in the clear cycle``, ``two writes
-before the flip leaves: 0 clears, 1 expected``). Without the j^d turn the phase at delay 21 is
-off by 90 degrees.
+the events of the clear cycle with a sender whose waiting flip does not absorb writes, and from
+release 1.4 the ``CLEAR`` rules of releases 1.0 to 1.3) and must end with SELFTEST FAIL, with
+every check failing. The ``CLEAR`` rules of release 1.3 fail with ``two writes in consecutive
+cycles: clears [False, False] at the starts, [True, False] expected``. Each counter fault fails
+the check on its own as well (``SUBFIELDS is not 1 after an event in the clear cycle``, ``two
+writes before the flip leaves: 0 clears, 1 expected``). Without the j^d turn the phase at delay
+21 is off by 90 degrees.
 
 Stimulus
 --------
@@ -317,6 +357,14 @@ case             columns  strobes  corrections  report words  covers
                                                               then 36 lane reset steps (flags 4
                                                               and 5), each with two markers in
                                                               its gap
+``clear``        2955     28       56           112           release 1.4, for the ``CLEAR``
+                                                              sequences of ``config``,
+                                                              ``core_reset`` and ``ahb_reset``:
+                                                              14 back-to-back subfields on AWV
+                                                              24, a core reset (flag 2) in a
+                                                              110-column gap, 14 on AWV 25; 16
+                                                              ``CLEAR`` writes, in two of every
+                                                              three subfields
 ===============  =======  =======  ===========  ============  ===================================
 
 In the reset step cases every subfield after a transfer step runs with a configuration that
@@ -353,7 +401,9 @@ see the large x.
 Regenerating the cases
 ----------------------
 
-The case files are generated and committed. From the repository root:
+The case files are generated and committed. The ``clear`` case of release 1.4 comes with the
+1.4 bench patch, which adds it to the generator, so the commands below run in the patched copy
+(``build/eco4/src``) generate, compare and replay it with the others. From the repository root:
 
 .. code-block:: text
 
