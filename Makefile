@@ -337,7 +337,7 @@ release-eco3: eco1-src
 	$(ECO3_SIGNOFF) --release -j 8 --out $(SIGNOFF_DIR)/release_$(ECO3_NAME)
 
 # the landing check, about 15 minutes
-CI_STEPS := model-check latency function eco1-function eco2-lock eco3-lock test-reset-checkers test-eco1-checkers test-eco2-checks test-eco3-checks test-eco4-checks flow-ci early
+CI_STEPS := model-check latency function eco1-function eco2-lock eco3-lock eco4-function test-reset-checkers test-eco1-checkers test-eco2-checks test-eco3-checks test-eco4-checks test-eco4-checkers flow-ci early
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
