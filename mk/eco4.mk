@@ -184,7 +184,7 @@ eco4-paths:
 	        OUT=$(ECO4_CHECKS_DIR)/paths/$$release.$$mode.$$corner.tsv STAGE_DIR=$(ECO4_CHECKS_DIR)/paths \
 	        $(OPENROAD) -threads 2 flow/eco4/paths.tcl > $(ECO4_CHECKS_DIR)/paths/$$release.$$mode.$$corner.log 2>&1 & \
 	    done; \
+	    wait; \
 	  done; \
-	  wait; \
 	done
 	@python3 flow/eco4/paths.py $(ECO4_CHECKS_DIR)/paths | tee $(ECO4_CHECKS_DIR)/paths.txt
