@@ -288,3 +288,48 @@ arc. The tie wires run beside 1.2 wires, and sign-off's worst slacks moved by le
 at SS +30.4 ps against +29.6 ps, hold at FF +3.9 ps as before, run r20). Sign-off measures 0.0122 mW
 more leakage at SS than for 1.2 (3.4242 against 3.4120 mW, most of it the macros' typical figures,
 an estimate).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two changes of function, made from 1.3's spare cells by
+changing metal and via layers only (interface document, Registers, "Clearing the history" and the
+``ID`` register):
+
+- ``CTRL.CLEAR`` writes no longer cancel. A write while an earlier flip has not yet left in a
+  configuration transfer is served by that flip, and a flip that the core takes while an earlier
+  one waits for its subfield start is served by that start. Software may write ``CLEAR`` at any
+  time; the 40-cycle spacing of releases 1.0 to 1.3 is gone.
+- ``ID[15:8]`` reads 3.
+
+Registers. No register is added or removed, and none changes its clock, reset or scan chain.
+Two registers get a new next-state function: ``u_ahb.clear_toggle_q`` (hclk) takes ``~cfg_hold[2]``
+on a ``CLEAR`` write, and ``u_csr.cfg_q[2]`` (core_clk) takes the inverse of the subfield
+control's next clear toggle on a taken change. Both changes are pin moves on 1.3 cells. The read
+data bit ``ahb_hrdata[8]`` gains the ID read through a NOR2 and an INVx1 from the spares. No spare
+flop is used, so the scan chains and their lengths are 1.3's.
+
+Masks. Every cell keeps its master and place, fill too, and the base layers (active, gate,
+contacts, V0, threshold implants) are 1.3's. The GDS differs from 1.3's on M1, V1, M2, V2 and M3,
+where the ten rewired nets run, and on M4 and V3, where one of them (``_50727_``) lost three M4
+segments and six V3 vias of its old route (``make eco4-masks``, run r22). V4 to V9, M5 to M9 and
+the pin and label layers are unchanged.
+
+Spares. Claimed: ``spare_ahb_01_nor2`` (NOR2xp33) and ``spare_ahb_01_inv1`` (INVx1), both in the
+AHB unit's first module, whose tie nets 1 and 2 now serve that module's other spares. Left:
+1,198 spares, 99 each of inv1 and nor2 and 100 of every other kind, with the 600 tie cells. Every
+placed function cell has a spare of every kind left within 22.3 um (worst ``output1452`` to
+``spare_eb0_01_inv1``; p99 15.8 um; run r22), against 19.0 um before the claim; 20 of 61,239 cells
+lie beyond 20 um. ``runs/eco4.png`` shows the claimed spares and the new wires.
+
+The hand-off views of 1.4 come from ``make eco4-handoff`` into ``build/eco4/handoff/``, and the
+LEF and the SS and FF Liberty are committed as ``views/tumen_btp_eco4.lef``,
+``views/tumen_btp_eco4_ss.lib`` and ``views/tumen_btp_eco4_ff.lib``. The LEF equals 1.0's byte for
+byte (``make eco4-lef-equal``). The Liberty changes in the arcs of ``ahb_hrdata[8]``, which gains
+two gates (about 2 ps at SS in the view), and in small amounts where the rewired nets' loads or
+coupling changed.
+
+Timing and power (sign-off, run r22; figures through a macro are estimates): worst setup at SS
++29.98 ps in func (1.3: +30.45 ps) and +5,057.5 ps in shift; worst hold +3.9 ps at FF and
++19.6 ps at SS in both modes, as in 1.3. Leakage at SS 3.4241 mW (1.3: 3.4242 mW) and total power
+at SS on the workload 112.18 mW.

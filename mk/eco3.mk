@@ -126,17 +126,21 @@ spare-map: $(ECO3_DIR)/final/$(DESIGN).odb
 # Which register the core_clk port budgets count from in the 1.2 and 1.3 sign-off sessions (func,
 # SS), how far the clock latencies moved between them, and which clock-tree nets changed
 # capacitance. A measurement after `make signoff`, not a check.
-REFERENCE_SESSIONS = $(SIGNOFF_DIR)/$(DESIGN)_$(ECO2_NAME) $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME)
-eco3-clock-reference:
-	@mkdir -p $(ECO3_CHECKS_DIR)/clock_reference
-	@for name in $(ECO2_NAME) $(ECO3_NAME); do \
-	  SESSION=$(SIGNOFF_DIR)/$(DESIGN)_$$name/timing/func/SS OUT=$(ECO3_CHECKS_DIR)/clock_reference/$$name \
-	    $(OPENROAD) -threads 1 scripts/clock_reference.tcl > $(ECO3_CHECKS_DIR)/clock_reference/$$name.log 2>&1 || \
-	    { tail -n 5 $(ECO3_CHECKS_DIR)/clock_reference/$$name.log; exit 1; }; \
+# $(1) and $(2) the two releases' names, $(3) the checks folder that takes the result
+define clock_reference
+	@mkdir -p $(3)/clock_reference
+	@for name in $(1) $(2); do \
+	  SESSION=$(SIGNOFF_DIR)/$(DESIGN)_$$$$name/timing/func/SS OUT=$(3)/clock_reference/$$$$name \
+	    $(OPENROAD) -threads 1 scripts/clock_reference.tcl > $(3)/clock_reference/$$$$name.log 2>&1 || \
+	    { tail -n 5 $(3)/clock_reference/$$$$name.log; exit 1; }; \
 	done
-	@python3 scripts/clock_reference.py $(ECO3_CHECKS_DIR)/clock_reference/$(ECO2_NAME) \
-	  $(ECO3_CHECKS_DIR)/clock_reference/$(ECO3_NAME) \
-	  --spef $(addsuffix /parasitics/SS.spef,$(REFERENCE_SESSIONS)) | tee $(ECO3_CHECKS_DIR)/clock_reference.txt
+	@python3 scripts/clock_reference.py $(3)/clock_reference/$(1) $(3)/clock_reference/$(2) \
+	  --spef $(SIGNOFF_DIR)/$(DESIGN)_$(1)/parasitics/SS.spef $(SIGNOFF_DIR)/$(DESIGN)_$(2)/parasitics/SS.spef \
+	  | tee $(3)/clock_reference.txt
+endef
+
+eco3-clock-reference:
+	$(call clock_reference,$(ECO2_NAME),$(ECO3_NAME),$(ECO3_CHECKS_DIR))
 
 test-spares-database:
 	@mkdir -p $(ECO3_CHECKS_DIR)/cases

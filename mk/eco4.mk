@@ -188,3 +188,11 @@ eco4-paths:
 	  done; \
 	done
 	@python3 flow/eco4/paths.py $(ECO4_CHECKS_DIR)/paths | tee $(ECO4_CHECKS_DIR)/paths.txt
+
+# Which register the core_clk port budgets count from in the 1.3 and 1.4 sign-off sessions (func,
+# SS), how far the clock latencies moved between them, and which clock-tree nets changed
+# capacitance, as make eco3-clock-reference does for 1.2 and 1.3. A measurement after the
+# sign-off of both, not a check.
+.PHONY: eco4-clock-reference
+eco4-clock-reference:
+	$(call clock_reference,$(ECO3_NAME),$(ECO4_NAME),$(ECO4_CHECKS_DIR))

@@ -68,3 +68,20 @@ tumen_btp_eco3,setup_slack_ns,0.030448
 tumen_btp_eco3,synth_cells,56825
 tumen_btp_eco3,timed_endpoints,45189
 tumen_btp_eco3,wire_length_um,418783
+tumen_btp_eco4,bench_cycles,16384
+tumen_btp_eco4,bench_samples_per_cycle,2
+tumen_btp_eco4,bench_updates_per_subfield,1
+tumen_btp_eco4,cell_area_um2,8968.83
+tumen_btp_eco4,core_area_um2,39588.6
+tumen_btp_eco4,die_area_um2,41363.4
+tumen_btp_eco4,die_aspect_ratio,1.50016
+tumen_btp_eco4,excepted_endpoints,358
+tumen_btp_eco4,exceptions,16
+tumen_btp_eco4,hold_slack_ns,0.003919
+tumen_btp_eco4,max_delays_ns,0.94
+tumen_btp_eco4,period_ns,0.941176
+tumen_btp_eco4,power_mw,112.178
+tumen_btp_eco4,setup_slack_ns,0.029977
+tumen_btp_eco4,synth_cells,56736
+tumen_btp_eco4,timed_endpoints,45189
+tumen_btp_eco4,wire_length_um,418829
