@@ -173,7 +173,8 @@ release-eco4: eco4-src
 # The worst setup and hold paths through each of the fix's nets, on 1.3 and on 1.4, at SS and FF
 # in both modes, with each release's sign-off parasitics: the slacks before and after. A
 # measurement after the sign-off of both, not a check.
-ECO4_PATH_NETS := _00407_ _03668_ _15709_ _50727_ eco1_u_ahb.hrdata[8] u_ahb.hrdata[17] eco4_id_nor eco4_id_or
+# the plan's nets but the tie nets, which are constant
+ECO4_PATH_NETS = $(shell cut -f 1 flow/eco4/nets.tsv | grep -E '^[A-Za-z_]' | grep -v '^spare_')
 eco4-paths:
 	@mkdir -p $(ECO4_CHECKS_DIR)/paths
 	@for release in $(ECO3_NAME) $(ECO4_NAME); do \

@@ -48,9 +48,9 @@ def read_endpoints(folder, release, mode, corner):
 
 
 def compare_endpoints(folder):
-    """Endpoints outside the fix's fanout whose worst slack moved by more than the limit."""
+    """Endpoints whose worst path, in both releases, passes no pin of a fix net and whose slack moved by more than the limit."""
     print()
-    print(f"Endpoints outside the fanout of the fix's nets whose worst slack moved by more than {MOVE_LIMIT_PS} ps")
+    print(f"Endpoints whose worst path passes no pin of a fix net and whose slack moved by more than {MOVE_LIMIT_PS} ps")
     moved = []
     for mode in MODES:
         for corner in CORNERS:
@@ -71,7 +71,7 @@ def compare_endpoints(folder):
                 largest = max(largest, abs(delta))
                 if abs(delta) > MOVE_LIMIT_PS:
                     moved.append((mode, corner, key[0], key[1], old, slack, delta))
-            print(f"  {mode} {corner}: {count} endpoint checks outside the fanout, largest move {largest:.3f} ps")
+            print(f"  {mode} {corner}: {count} endpoint checks whose worst path passes no fix net, largest move {largest:.3f} ps")
     for mode, corner, pin, side, old, new, delta in sorted(moved, key=lambda row: -abs(row[6]))[:30]:
         check = "setup" if side == "max" else "hold"
         print(f"  moved: {mode} {corner} {check} {pin}: {old:+.3f} -> {new:+.3f} ps ({delta:+.3f})")

@@ -31,19 +31,25 @@ foreach name [split $::env(NETS) " "] {
 close $out
 puts [read [open $::env(OUT)]]
 
-# Every endpoint's worst slack of each check, and whether it lies in the fanout of a fix net,
+# Every endpoint's worst slack of each check, and whether that path passes a pin of a fix net,
 # for the comparison of untouched paths (flow/eco4/paths.py)
-set fanout {}
+set fix_pins {}
 foreach name [split $::env(NETS) " "] {
   set nets [get_nets -quiet $name]
   if {![llength $nets]} continue
-  foreach pin [all_fanout -from $nets -endpoints_only -flat] { dict set fanout [get_full_name $pin] 1 }
+  foreach pin [get_pins -of_objects $nets] { dict set fix_pins [get_full_name $pin] 1 }
 }
 set out [open $::env(OUT).endpoints w]
 foreach side {max min} {
   foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_full_name [get_property $path endpoint]]
-    puts $out [format "%s\t%s\t%.3f\t%d" $pin $side [get_property $path slack] [dict exists $fanout $pin]]
+    set touched 0
+    foreach point [get_property $path points] {
+      if {[dict exists $fix_pins [get_full_name [get_property $point pin]]]} {
+        set touched 1
+        break
+      }
+    }
+    puts $out [format "%s\t%s\t%.3f\t%d" [get_full_name [get_property $path endpoint]] $side [get_property $path slack] $touched]
   }
 }
 close $out
