@@ -775,11 +775,14 @@ The fix in gates, on the 1.3 netlist (instance and net names as the 1.3 database
    ``~rst & (C xor K)``. Moving the AOI21's input A1 (cell ``_96722_``) from ``_50727_`` to
    ``_15709_`` (the D net of ``u_core.u_ctrl.clear_toggle_q``, which is ``clear_next``) gives
    ``~rst & (C | K) & ~(N & K)``: C when K is 0, ~N when K is 1. One pin moves; no gate.
-3. ``ahb_hrdata[8]``. Bit 8 of the read data ORs in the ID read, which is the net
-   ``u_ahb.hrdata[17]`` (bit 17 is 1 in ``ID`` and 0 in every other register, so that net is the
-   read of ``ID``). A spare NOR2 takes ``eco1_u_ahb.hrdata[8]`` (the read mux's output) and
-   ``u_ahb.hrdata[17]``, a spare INVx1 inverts it, and the output buffer ``output1456`` moves to the
-   inverter's output: two spares.
+3. ``ahb_hrdata[8]``. Bit 8 of the read data ORs in the ID read. The net ``u_ahb.hrdata[17]`` is
+   the read of ``ID`` (bit 17 is 1 in ``ID`` and 0 in every other register), and ``net1443``, the
+   output of its buffer ``_97587_`` that feeds only the output buffer of ``ahb_hrdata[17]``, is a
+   copy of it. The read mux's last gate for bit 8 is the OA21 ``eco1__56471_``,
+   ``(A1 | A2) & B``, and its B is 1 on every read of ``ID`` (the 1.3 netlist evaluated at the ID
+   address with every other register free). A spare NOR2 takes ``eco1__19613_`` (the net on A2)
+   and ``net1443``, a spare INVx1 inverts it, and A2 moves to the inverter's output, so that bit 8
+   is ``(A1 | A2 | ID) & B``: two spares. This is the plan's second form (below).
 
 No register is needed, so no spare flop is claimed and the scan chains stay as they are.
 
@@ -789,12 +792,12 @@ from its centre to the nearest pin of each of its nets, as the fix leaves them a
 chosen before it. Its result is committed as ``flow/eco4/claimed.tsv``, and the stage stops when
 its query claims others:
 
-==========  ====================  ==================  ==============================================
-gate        spare                 place (um)          distances to the nearest pin of each net (um)
-==========  ====================  ==================  ==============================================
-NOR2        ``spare_ahb_01_nor2``  (42.66, 159.97)    A ``eco1_u_ahb.hrdata[8]`` 3.76, B ``u_ahb.hrdata[17]`` 4.17
-INVx1       ``spare_ahb_01_inv1``  (41.66, 158.90)    A (the NOR2) 2.08, Y (``output1456``) 11.09
-==========  ====================  ==================  ==============================================
+=====  =======================  ===============  ===================================================
+gate   spare                    place (um)       distance to the nearest pin of each net (um)
+=====  =======================  ===============  ===================================================
+NOR2   ``spare_ahb_01_nor2``    (42.66, 159.97)  A ``eco1__19613_`` 7.11, B ``net1443`` 4.01
+INVx1  ``spare_ahb_01_inv1``    (41.66, 158.90)  A (the NOR2) 2.08, Y (``eco1__56471_``) 3.49
+=====  =======================  ===============  ===================================================
 
 Both are in the AHB unit's first module, whose tie nets 1 and 2 lose their pins.
 
@@ -808,10 +811,10 @@ net                        change
 ``_03668_``                gains ``_96647_/B``
 ``_15709_``                gains ``_96722_/A1``
 ``_50727_``                loses ``_96722_/A1``
-``eco1_u_ahb.hrdata[8]``   gains ``spare_ahb_01_nor2/A``, loses ``output1456/A``
-``u_ahb.hrdata[17]``       gains ``spare_ahb_01_nor2/B``
+``eco1__19613_``           gains ``spare_ahb_01_nor2/A``, loses ``eco1__56471_/A2``
+``net1443``                gains ``spare_ahb_01_nor2/B``
 ``eco4_id_nor``            new: ``spare_ahb_01_nor2/Y`` to ``spare_ahb_01_inv1/A``
-``eco4_id_or``             new: ``spare_ahb_01_inv1/Y`` to ``output1456/A``
+``eco4_id_or``             new: ``spare_ahb_01_inv1/Y`` to ``eco1__56471_/A2``
 ``spare_ahb_01_tie1_net``  loses ``spare_ahb_01_inv1/A``
 ``spare_ahb_01_tie2_net``  loses ``spare_ahb_01_nor2/A`` and ``/B``
 =========================  ====================================================================
@@ -836,6 +839,19 @@ avoids. In the stage's run (run r22) the first round left one new marker, a corn
 between ``_15709_`` and the held net ``_07919_`` at (73.78, 119.99) um; the second round routed
 ``_15709_`` clear of it and left no new marker.
 
+First and second form. The plan's first form (``eb6373d``) took the ID read from
+``u_ahb.hrdata[17]`` into the NOR2 with the read mux's output ``eco1_u_ahb.hrdata[8]``, and moved
+the output buffer ``output1456`` to the inverter. Its layout (run r22) passed sign-off, but the own
+check of the Gray buses found the lane 0 read pointer up to 0.4 ps faster than in 1.3, against a
+bar of 0.1 ps. The wire of ``_10359_`` (bit 3's source flop to its Gray inverter) runs on M4 at
+y = 157.55 um beside the old route of ``eco1_u_ahb.hrdata[8]``, which the first form moved; it
+lost 0.041 fF (ground and grounded coupling capacitance of that M4 segment in the stage's
+extraction), and its flop and inverter became 0.34 ps faster. Tapping ``net1443`` in place of
+``u_ahb.hrdata[17]`` alone changed nothing measurable (the second run of the stage). The second
+form leaves ``eco1_u_ahb.hrdata[8]`` and ``u_ahb.hrdata[17]`` with their 1.3 wires, as item 3
+above gives it, and its layout has every Gray bus figure within 0.0 ps of 1.3's. Both forms use the
+same two spares and rewire ten nets.
+
 Timing expected. From 1.3's sign-off parasitics at SS, func mode (an own session on the 1.3
 database, before the change):
 
@@ -843,8 +859,8 @@ database, before the change):
   about 21 um of wire, the AOI21, the OA21 and the hold buffer, roughly 100 to 150 ps, so about
   +130 to +180 ps is expected there; the existing worst into that register is +74.1 ps (from the
   core reset).
-- ``ahb_hrdata[8]``: +299.0 ps within its 1.0 ns output budget; the NOR2, the INVx1 and about 12 um
-  of wire add some 40 to 60 ps.
+- ``ahb_hrdata[8]``: +299.0 ps within its 1.0 ns output budget; the NOR2, the INVx1 and a few um
+  of wire add some 40 to 60 ps on the paths through A2 and through the ID read.
 - ``u_ahb.clear_toggle_q``: +642.4 ps from ``ahb_hwdata[2]``; the new term from ``cfg_hold[2]`` is
   a register path within hclk's 2,000 ps.
 - Hold: the moved pins lengthen no short path, and at FF the toggle's input path has +57.5 ps.
