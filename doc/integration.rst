@@ -306,7 +306,8 @@ Registers. No register is added or removed, and none changes its clock, reset or
 Two registers get a new next-state function: ``u_ahb.clear_toggle_q`` (hclk) takes ``~cfg_hold[2]``
 on a ``CLEAR`` write, and ``u_csr.cfg_q[2]`` (core_clk) takes the inverse of the subfield
 control's next clear toggle on a taken change. Both changes are pin moves on 1.3 cells. The read
-data bit ``ahb_hrdata[8]`` gains the ID read through a NOR2 and an INVx1 from the spares. No spare
+data bit ``ahb_hrdata[8]`` gains the ID read through a NOR2 and an INVx1 from the spares, ahead of
+the last gate of its read mux. No spare
 flop is used, so the scan chains and their lengths are 1.3's.
 
 Masks. Every cell keeps its master and place, fill too, and the base layers (active, gate,
@@ -325,9 +326,11 @@ lie beyond 20 um. ``runs/eco4.png`` shows the claimed spares and the new wires.
 The hand-off views of 1.4 come from ``make eco4-handoff`` into ``build/eco4/handoff/``, and the
 LEF and the SS and FF Liberty are committed as ``views/tumen_btp_eco4.lef``,
 ``views/tumen_btp_eco4_ss.lib`` and ``views/tumen_btp_eco4_ff.lib``. The LEF equals 1.0's byte for
-byte (``make eco4-lef-equal``). The Liberty changes in the arcs of ``ahb_hrdata[8]``, which gains
-two gates (about 2 ps at SS in the view), and in small amounts where the rewired nets' loads or
-coupling changed.
+byte (``make eco4-lef-equal``). The Liberty differs from 1.3's in three pins. ``ahb_hrdata[8]``,
+whose worst path now runs through the ID read and the two spare gates, has a clock-to-output 71 ps
+longer on the rise and 106 ps on the fall at SS (530.5 and 593.3 ps at the smallest load, within
+its 1.0 ns budget). ``ahb_hrdata[17]``, whose buffered net now also drives the NOR2, is 2.0 ps
+later, and the setup arcs of ``ahb_hwdata[2]`` move by 0.1 ps.
 
 Timing and power (sign-off, run r22; figures through a macro are estimates): worst setup at SS
 +29.98 ps in func (1.3: +30.45 ps) and +5,057.5 ps in shift; worst hold +3.9 ps at FF and

@@ -11,7 +11,79 @@ macro rests on the macros' typical-only views and is an estimate.
 Release 1.4
 -----------
 
-In progress.
+Release 1.4 fixes the cancelling ``CTRL.CLEAR`` writes (design review E9) and reads 3 in
+``ID[15:8]``, as a functional ECO built from 1.3's spare cells that changes metal and via layers
+only. Every cell keeps its master and place, fill too; two spares are claimed (a NOR2 and an
+INVx1), two 1.3 cells each have one input pin moved, and ten nets are wired again. It was
+developed and signed off in run r22 (``runs/r22_release_1_4.rst``) on a working build whose 1.0 to
+1.3 databases are r21's, where sign-off printed::
+
+    SIGNOFF PASS tumen_btp_eco4: 30 passed; not applicable: antenna, levels, faults, record
+
+(the record check is not applicable in the run that writes the record). The plan is the
+specification's "Metal-only ECO of release 1.4"; the function is the interface document's
+"Clearing the history".
+
+.. image:: ../runs/eco4.png
+   :alt: Release 1.4 metal-only ECO over the 1.3 layout, run r22
+
+The picture is drawn by ``make eco4-map`` (``flow/eco4/eco_map.py``) from the 1.3 and 1.4 final
+DEFs of run r22: the whole die with the claimed spares, the area of the fix with the three cells
+whose pin moved, the new M2 and M3 wires and V1 and V2 vias of the ten nets over their removed 1.3
+wires, and the claimed spares enlarged.
+
+Changes
+~~~~~~~
+
++--------------------------------------------------------------+------------------------------------+
+| change against 1.3                                           | where                              |
++==============================================================+====================================+
+| a ``CLEAR`` write sets the hclk toggle to the inverse of the | ``eco/eco4_rtl.patch``             |
+| toggle that last left (``~cfg_hold[2]``), so a write while a | (``ahb_regs``); in the layout the  |
+| flip has not left is served by it                            | OR3 ``_96647_`` input B moves from |
+|                                                              | ``_00407_`` to ``_03668_``         |
++--------------------------------------------------------------+------------------------------------+
+| a taken change sets the core's toggle to the inverse of the  | ``core_csr``, ``core_ctrl``,       |
+| subfield control's next toggle (``clear_next``), so two      | ``core_pipe``; the AOI21           |
+| flips before one subfield start no longer cancel             | ``_96722_`` input A1 moves from    |
+|                                                              | ``_50727_`` to ``_15709_``         |
++--------------------------------------------------------------+------------------------------------+
+| ``ID[15:8]`` reads 3: the read mux's last OA21 for bit 8     | ``spare_ahb_01_nor2``,             |
+| (``eco1__56471_``) takes A2 or the ID read (``net1443``, the | ``spare_ahb_01_inv1``,             |
+| buffered ``u_ahb.hrdata[17]``)                               | ``eco1__56471_`` input A2 moved    |
++--------------------------------------------------------------+------------------------------------+
+| ten nets wired again on M1 to M3 with every other wire held; | ``flow/eco4``, ``mk/eco4.mk``      |
+| three M4 segments and six V3 vias of ``_50727_`` removed     |                                    |
++--------------------------------------------------------------+------------------------------------+
+| testbench: CLEAR pairs 1 to 40 hclk cycles apart, idle and   | ``eco/eco4_bench.patch``,          |
+| behind a transfer, around both resets, against a subfield    | ``doc/testbench.rst``              |
+| start; a clear case of 28 subfields; ID 3                    |                                    |
++--------------------------------------------------------------+------------------------------------+
+
+Targets
+~~~~~~~
+
+Sign-off of run r22 unless named; the slacks through a macro are estimates.
+
+========================================  ==================================  ==============================================
+target                                    bar                                 measured
+========================================  ==================================  ==============================================
+cells added, removed, moved, resized      0                                   0, 0, 0, 0
+base layers and fill                      as 1.3                              0 changes (``frozen``)
+nets                                      only the plan's 10                  ``nets_rerouted`` 10; 64,425 of 64,425 1.3
+                                                                              nets outside the plan keep pins and wiring
+                                                                              (``make eco4-def-diff``)
+masks that differ (GDS, layer by layer)   no base layer                       M1, V1, M2, V2, M3, V3, M4 (``make
+                                                                              eco4-masks``)
+function                                  ``equiv`` and ``rtl`` on the 1.4    PASS; 12 of 12 runs on the RTL and both
+                                          RTL; the bench passes on 1.4 and    netlists; config, core_reset and ahb_reset
+                                          its CLEAR test fails on 1.3         fail on the 1.3 RTL and netlists
+worst func setup at SS                    at least +29.629 ps                 +29.977 ps (1.3: +30.448 ps)
+hold, SS and FF, both modes               0                                   +3.9 ps at FF, +19.6 ps at SS
+leakage at SS                             at most 3.5400 mW                   3.4241 mW (1.3: 3.4242 mW)
+LEF                                       equal to 1.0's                      equal byte for byte
+spares left                               recorded, no bar                    1,198; reach worst 22.28 um, p99 15.82 um
+========================================  ==================================  ==============================================
 
 Release 1.3
 -----------

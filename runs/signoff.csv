@@ -84,4 +84,4 @@ tumen_btp_eco4,power_mw,112.178
 tumen_btp_eco4,setup_slack_ns,0.029977
 tumen_btp_eco4,synth_cells,56736
 tumen_btp_eco4,timed_endpoints,45189
-tumen_btp_eco4,wire_length_um,418829
+tumen_btp_eco4,wire_length_um,418841
