@@ -11,18 +11,22 @@ macro rests on the macros' typical-only views and is an estimate.
 Release 1.4
 -----------
 
-Release 1.4 fixes the cancelling ``CTRL.CLEAR`` writes (design review E9) and reads 3 in
-``ID[15:8]``, as a functional ECO built from 1.3's spare cells that changes metal and via layers
-only. Every cell keeps its master and place, fill too; two spares are claimed (a NOR2 and an
-INVx1), two 1.3 cells each have one input pin moved, and ten nets are wired again. It was
-developed and signed off in run r22 (``runs/r22_release_1_4.rst``) on a working build whose 1.0 to
-1.3 databases are r21's, where sign-off printed::
+Release 1.4 is commit ``6f9f19e``. It fixes the cancelling ``CTRL.CLEAR`` writes (design review
+E9) and reads 3 in ``ID[15:8]``, as a functional ECO built from 1.3's spare cells that changes
+metal and via layers only. Every cell keeps its master and place, fill too; two spares are claimed
+(a NOR2 and an INVx1), three 1.3 cells each have one input pin moved, and ten nets are wired again.
+It was developed and signed off in run r22 (``runs/r22_release_1_4.rst``) on a working build whose
+1.0 to 1.3 databases are r21's, where sign-off printed::
 
     SIGNOFF PASS tumen_btp_eco4: 30 passed; not applicable: antenna, levels, faults, record
 
-(the record check is not applicable in the run that writes the record). The plan is the
-specification's "Metal-only ECO of release 1.4"; the function is the interface document's
-"Clearing the history".
+(the record check is not applicable in the run that writes the record), every own check passed on
+the 1.4 database, and ``make release-eco4`` ran on the same build. It has not been built and signed
+off by one ``make signoff`` from a clean checkout: run r23 (``runs/r23_stopped_clean_run.rst``) was
+killed for memory in 1.0's ECO routing. The plan is the specification's "Metal-only ECO of release
+1.4", which also says why its first form, which moved the read mux's output wire, was left (it
+made the lane 0 Gray read pointer 0.34 ps faster, over the 0.1 ps bar); the function is the
+interface document's "Clearing the history".
 
 .. image:: ../runs/eco4.png
    :alt: Release 1.4 metal-only ECO over the 1.3 layout, run r22

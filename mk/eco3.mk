@@ -130,9 +130,9 @@ spare-map: $(ECO3_DIR)/final/$(DESIGN).odb
 define clock_reference
 	@mkdir -p $(3)/clock_reference
 	@for name in $(1) $(2); do \
-	  SESSION=$(SIGNOFF_DIR)/$(DESIGN)_$$$$name/timing/func/SS OUT=$(3)/clock_reference/$$$$name \
-	    $(OPENROAD) -threads 1 scripts/clock_reference.tcl > $(3)/clock_reference/$$$$name.log 2>&1 || \
-	    { tail -n 5 $(3)/clock_reference/$$$$name.log; exit 1; }; \
+	  SESSION=$(SIGNOFF_DIR)/$(DESIGN)_$$name/timing/func/SS OUT=$(CURDIR)/$(3)/clock_reference/$$name \
+	    $(OPENROAD) -threads 1 scripts/clock_reference.tcl > $(3)/clock_reference/$$name.log 2>&1 || \
+	    { tail -n 5 $(3)/clock_reference/$$name.log; exit 1; }; \
 	done
 	@python3 scripts/clock_reference.py $(3)/clock_reference/$(1) $(3)/clock_reference/$(2) \
 	  --spef $(SIGNOFF_DIR)/$(DESIGN)_$(1)/parasitics/SS.spef $(SIGNOFF_DIR)/$(DESIGN)_$(2)/parasitics/SS.spef \

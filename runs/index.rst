@@ -30,6 +30,8 @@ r18  2          swap 1.2   +29.6      0    +3.9    0         0    8,800         
 r19  2          spare 1.3  +30.4      0    +3.9    0         7    8,969            64,330  2,568   ``r19_spare_cells``
 r20  2          spare 1.3  +30.4      0    +3.9    0         0    8,969            64,330  2,568   ``r20_clean_signoff``
 r21  2          spare 1.3  +30.4      0    +3.9    0         0    8,969            64,330  2,568   ``r21_clean_signoff``
+r22  2          ECO 1.4    +30.0      0    +3.9    0         0    8,969            64,330  2,568   ``r22_release_1_4``
+r23  2          routed     n/a        n/a  n/a     n/a       n/a  n/a              n/a     n/a     ``r23_stopped_clean_run``
 ===  =========  =========  =========  ===  ======  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
@@ -42,7 +44,10 @@ from a clean checkout; its databases are byte for byte r15's. r17 swapped the th
 54,192 of r16's 1.1 cells, adding, moving and rerouting nothing, and r18 built all three releases
 from a clean checkout, each database byte for byte r16's or r17's. The figures of r19 to r21
 are sign-off's own too; r21 built all four releases in one ``make signoff``, each database byte
-for byte r20's. r07's hold figure is mode
+for byte r20's. r22 is the release 1.4 metal-only ECO on a working build with r21's databases,
+its figures sign-off's own (second form of the fix); r23, a clean ``make signoff``, was killed for
+memory in 1.0's ECO routing and judged nothing, its files up to 1.0's detailed routing byte for byte
+r21's. r07's hold figure is mode
 ``shift`` (mode ``func`` has +6.8 ps at FF).
 
 Records:
@@ -80,3 +85,7 @@ Records:
 - ``r21_clean_signoff.rst``: one uninterrupted ``make signoff`` from a clean checkout, SIGNOFF PASS
   and the own checks for all four releases, every database equal to r20's, and why the output
   ``tmg_corr_awv[2]`` moved in 1.3
+- ``r22_release_1_4.rst``: release 1.4, the CLEAR fix and ID 3 as a metal-only ECO from two 1.3
+  spares, its two forms, sign-off, own checks, paths through the fix and the paths that moved
+  (with ``r22_bench_1_3.txt``, the 1.4 bench on the 1.3 function, and ``r22_mutants.txt``)
+- ``r23_stopped_clean_run.rst``: a clean ``make signoff`` killed for memory in 1.0's ECO routing

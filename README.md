@@ -7,41 +7,46 @@ subfield's antenna weight vector and tracks that AWV's strongest paths. Delay an
 corrections go east to the timing-recovery block, and a report stream goes north to the MAC. It is
 one flat block, `tumen_btp`, in ASAP7 at 1.0625 GHz, with 23 SRAM macros.
 
-<img src="runs/spares.png" width="480" alt="Release 1.3 layout with its spare cells, run r20">
+<img src="runs/eco4.png" width="560" alt="Release 1.4 metal-only ECO over the 1.3 layout, run r22">
 
-*Release 1.3 from run r20: placed cells grey, the 100 spare modules boxed in colour (`make spare-map`).*
+*Release 1.4 from run r22: the two claimed spares and the new wires of the ten rewired nets over
+the 1.3 layout (`make eco4-map`).*
 
-Releases 1.0 to 1.3 are signed off. In run r21 one uninterrupted `make signoff` from a clean
+Releases 1.0 to 1.3 are signed off: in run r21 one uninterrupted `make signoff` from a clean
 checkout built all four and ended in SIGNOFF PASS for each, with the own checks passing on every
-database.
+database. Release 1.4 (commit `6f9f19e`) is signed off on the working build of run r22, whose 1.0
+to 1.3 databases are r21's: SIGNOFF PASS tumen_btp_eco4 (30 checks), every own check passing on
+its database, and `make release-eco4`. One `make signoff` from a clean checkout has not yet built
+and signed off all five releases: run r23 rebuilt 1.0 byte for byte through detailed routing and
+was then killed for memory, while working-build jobs ran beside it.
 
 ## Targets and results
 
 The bars are those of the Tumen-BTP requirements (Function, Clocks, Targets and Exit criteria).
-The figures are release 1.3's, from run r20 and equal in run r21, unless the row names another
-release. Every timing and power figure through a macro rests on the macros' typical-only views
-and is an estimate. Release 1.4 is in progress and has no figures yet.
+The figures are release 1.4's, from sign-off and the own checks of run r22, unless the row
+names another release. Every timing and power figure through a macro rests on the macros' typical-only views
+and is an estimate.
 
 | target | bar | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, func | 1.0625 GHz (941 ps), slack 0 with 3% uncertainty and 5% OCV | +30.4 ps (+30.448 ps, output `tmg_corr_awv[2]`) | r20, r21 |
-| setup in mode shift at SS | 100 MHz scan clock, slack 0 | +5,057.5 ps | r20 |
-| hold at SS and FF, func and shift | slack 0 with 8 ps uncertainty | +3.9 ps at FF (+3.919 ps), +19.6 ps at SS | r20, r21 |
-| clock skew within each domain, SS and FF | 80 ps | core_clk 69.9 ps at SS in 1.2; other clocks at most 32.7 ps in 1.1; 1.3 against 1.2: largest change 0.0 ps of 48 clock-tree figures | r17 (1.2), r16 (1.1), r20, r21 |
-| insertion delay, every clock | 350 ps | core_clk 318.2 ps at SS in 1.1 and 1.2; other clocks at most 125.9 ps in 1.1; 1.3 against 1.2 as above | r16 (1.1), r17 (1.2), r20, r21 |
-| clock-tree slew | no clock slew limit in the constraints | not measured on 1.3; clock pin slew at most 28.3 ps at TT in 1.0 | r13 (1.0) |
-| Gray pointer bit delay, 8 buses, SS and FF | 940 ps | at most 539.8 ps (lane 3 write, SS) in 1.2; 1.3 within 0.1 ps of 1.2 on 80 figures | r17 (1.2), r20, r21 |
-| Gray pointer arrival spread | 400 ps | at most 88.3 ps (lane 3 write, SS) in 1.2; 1.3 as above | r17 (1.2), r20, r21 |
-| die outline, 3:2 | ratio 1.497 to 1.503, at most 41,403 um2 | 249.10 x 166.05 um, ratio 1.5002, 41,363 um2, equal in every release; 1.3's LEF equals 1.0's byte for byte | r13 (1.0), r20, r21 |
+| core_clk setup at SS, func | 1.0625 GHz (941 ps), slack 0 with 3% uncertainty and 5% OCV | +30.0 ps (+29.977 ps, output `tmg_corr_awv[2]`; 1.3: +30.448 ps) | r22 |
+| setup in mode shift at SS | 100 MHz scan clock, slack 0 | +5,057.5 ps | r22 |
+| hold at SS and FF, func and shift | slack 0 with 8 ps uncertainty | +3.9 ps at FF (+3.919 ps), +19.6 ps at SS | r22 |
+| clock skew within each domain, SS and FF | 80 ps | core_clk 69.9 ps at SS in 1.2; other clocks at most 32.7 ps in 1.1; 1.3 against 1.2 and 1.4 against 1.3: largest change 0.0 ps of 48 clock-tree figures | r17 (1.2), r16 (1.1), r21, r22 |
+| insertion delay, every clock | 350 ps | core_clk 318.2 ps at SS in 1.1 and 1.2; other clocks at most 125.9 ps in 1.1; 1.3 and 1.4 as above | r16 (1.1), r17 (1.2), r21, r22 |
+| clock-tree slew | no clock slew limit in the constraints | 27.9 ps, sign-off's clock-slew figure at TT; clock pin slew at most 28.3 ps at TT in 1.0 | r22, r13 (1.0) |
+| Gray pointer bit delay, 8 buses, SS and FF | 940 ps | at most 539.8 ps (lane 3 write, SS) in 1.2; 1.3 within 0.1 ps of 1.2 and 1.4 within 0.0 ps of 1.3 on 80 figures | r17 (1.2), r21, r22 |
+| Gray pointer arrival spread | 400 ps | at most 88.3 ps (lane 3 write, SS) in 1.2; 1.3 and 1.4 as above | r17 (1.2), r21, r22 |
+| die outline, 3:2 | ratio 1.497 to 1.503, at most 41,403 um2 | 249.10 x 166.05 um, ratio 1.5002, 41,363 um2, equal in every release; 1.4's LEF equals 1.0's byte for byte | r13 (1.0), r22 |
 | starting utilization | 53% +/- 1 | 53.10% with taps, core 244.78 x 161.73 um; later releases are ECOs on 1.0's placement | r13 (1.0) |
-| static IR drop per rail | 3% | 1.28% at SS (estimate); per rail in 1.1: 1.18% on VDD, 1.04% on VSS | r20, r16 (1.1) |
-| SLVT share of cells | at most 25% | 1.93% of 64,330 cells | r20 |
-| signal layers | M1 to M7 | M2 to M7 in 1.0, none above; 1.3 adds tie nets on M1 to M3 and leaves M4 to M9 unchanged (0 changes) | r13 (1.0), r20 |
-| size | about 50,000 placed instances (estimate), 2 to 4 paths; sign-off limit 100,000 cells | NUM_PATHS = 2; 56,825 cells after synthesis, 64,330 placed (1,800 of them spares), cell area 8,968.8 um2, 23 macros | r20 (synthesis count from the r19 build 3 record) |
-| subfield-to-correction latency | 40 core cycles | 27 cycles (NUM_PATHS = 2) on 1.0's RTL; not measured apart on 1.1 to 1.3 | r13 (1.0) |
-| throughput | 2 samples per core cycle | 2 | r19 build 3 record, equal in r20, r21 |
-| updates per subfield | 1 | 1 | r19 build 3 record, equal in r20, r21 |
-| bit-exact against the model, independent lane phases, up to 8 words of skew | every word | sign-off's bench and gatesim pass (SIGNOFF PASS tumen_btp_eco3, 31 checks); 12 of 12 runs on the RTL and both netlists in 1.1 | r20, r21, r16 (1.1) |
+| static IR drop per rail | 3% | 1.28% at SS (estimate); per rail in 1.1: 1.18% on VDD, 1.04% on VSS | r22, r16 (1.1) |
+| SLVT share of cells | at most 25% | 1.93% of 64,330 cells | r22 |
+| signal layers | M1 to M7 | M2 to M7 in 1.0, none above; 1.4's new wires run on M1 to M3 (one rerouted net leaves M4), and V4 to V9 and M5 to M9 are unchanged | r13 (1.0), r22 |
+| size | about 50,000 placed instances (estimate), 2 to 4 paths; sign-off limit 100,000 cells | NUM_PATHS = 2; 56,736 cells in the 1.4 synthesis, 64,330 placed (1,800 of them spares, 2 now claimed), cell area 8,968.8 um2, 23 macros | r22 |
+| subfield-to-correction latency | 40 core cycles | 27 cycles (NUM_PATHS = 2) on 1.0's RTL; not measured apart on 1.1 to 1.4 | r13 (1.0) |
+| throughput | 2 samples per core cycle | 2 | r22 |
+| updates per subfield | 1 | 1 | r22 |
+| bit-exact against the model, independent lane phases, up to 8 words of skew | every word | sign-off's bench (12 of 12 runs on the 1.4 RTL) and gatesim (12 of 12 runs on the 1.4 synthesis and the final netlist, from four starts each) pass | r22 |
 
 ## Releases
 
@@ -50,7 +55,7 @@ limits and the checks.
 
 | release | commit | runs | change |
 |---|---|---|---|
-| 1.4 | | | in progress |
+| 1.4 | `6f9f19e` | r22 (r23 stopped) | `CTRL.CLEAR` writes no longer cancel (review E9) and `ID[15:8]` reads 3, as a metal-only ECO from two 1.3 spares: no cell added, removed, moved or resized; ten nets rewired on M1 to M3 |
 | 1.3 | `5f18088` | r19, r20, r21 | 100 spare modules (1,200 LVT spare cells and 600 tie cells) in free sites of the 1.2 layout, for later metal-only fixes |
 | 1.2 | `4bc45ee` | r17, r18 | threshold flavour of 54,192 cells swapped; standard-cell leakage at SS 46.6% of 1.1's, worst setup at SS back to +29.6 ps |
 | 1.1 | `ece2fdb` | r15, r16 | `CTRL.CNTCLR` clears the five statistics counters without a core reset, as a functional ECO on the 1.0 database |
@@ -62,6 +67,37 @@ Nothing is pending for any release: `signoff/pending` is empty. These limits of 
 checked remain. The release history gives the release-specific ones in full under each release's
 Limits.
 
+- 1.4 is signed off on a working build, not yet by one `make signoff` from a clean checkout. Run
+  r23 (a fresh clone of `1c8fab2`, which builds what `6f9f19e` builds up to 1.3) rebuilt 1.0
+  byte for byte through detailed routing and was killed by the kernel for memory in 1.0's ECO
+  routing, while the working build's 1.4 stage and timing sessions ran beside it. So "1.0 to 1.3
+  rebuild byte for byte" is shown through 1.0's detailed routing only.
+- 1.4: `tmg_corr_awv[2]` ends at +29.977 ps, 0.47 ps under 1.3's +30.448 ps (bar +29.629 ps),
+  with no cell or wire of the fix on its path. `make eco4-clock-reference`: the new wires change
+  the capacitance of 31 of 830 clock-tree nets (at most +0.098 fF), register latencies move by at
+  most 0.096 ps, and the register nearest the mean core_clk arrival, from which the port budgets
+  count, changes, moving the port's required time by 0.47 ps, as in 1.3.
+- 1.4: 281 endpoint checks whose worst path passes no pin of a fix net moved by more than 0.5 ps
+  (`make eco4-paths`; 57 of them in func at SS), none to a negative slack. Traced on three
+  endpoints: the report counters' logic now runs beside the new route of `_15709_` (up to 1.2 ps
+  later), and `rpt_data[4]` lost its M4 neighbour when `_50727_`'s old M4 segments went (6.0 ps
+  earlier); clock arrivals at the moved registers changed by at most 0.022 ps.
+- 1.4: after the claim, the spares left reach every function cell within 22.28 um, 20 of 61,239
+  cells beyond 20 um (1.3: 19.01 um); 1.4 records the reach without a bar.
+- 1.4: a CLEAR write whose data phase comes before the first transfer after an AHB reset has left
+  is lost (interface document, CLEAR reset table); that transfer leaves in the first cycle after
+  the reset unless the reset cut a transfer short. The 1.4 bench makes no CLEAR write just before
+  an AHB reset, where the interface gives no single outcome, and around a core reset it can only
+  check that no clear is left behind, since the history is empty.
+- 1.4: the mutant of `clear_next` without its subfield-start term is caught only by the trials
+  of a CLEAR write against a subfield start (on each of 12 seeds tried); another seed could miss
+  it. The mutant with its reset term removed changes no output (proved), and stays listed.
+- 1.4's stage repeats two procedures of 1.3's (held wiring, wire encoding) rather than sharing
+  them, since an edit of `flow/eco3` would rebuild 1.3.
+- The 1.0 and 1.1 benches' AHB master queue held 16 transfers while the register-map check queues
+  20, so four entries were written past the arrays (Verilator does not check the index) and the
+  runs still passed. The 1.4 bench's copy holds 64 and fails on overflow; the locked benches keep
+  the fault.
 - 1.3: sign-off's `nets_rerouted` also counts the 600 new tie nets, which `frozen.except` does not
   take out, so the goal bars `nets_rerouted - 600`; `make eco3-def-diff` shows that all 63,833
   1.2 nets keep their pins and wiring.
@@ -96,8 +132,8 @@ Limits.
   core reset synchronizer to the tracker's clock-gate enable. The setup rounds only size cells,
   because repair on the routed database crashed OpenROAD's global router. Release 1.2 wins it back
   with four SLVT buffers on that net (+41.2 ps there).
-- Two CLEAR writes within one transfer time cancel each other (1.0 and 1.1); the interface asks
-  software to space them by 40 hclk cycles (design review E9).
+- Releases 1.0 to 1.3: two CLEAR writes cancel when both flips are in one transfer or reach the
+  core before one subfield start (design review E9); 1.4 fixes both cases.
 - After a core reset the next subfield is always a first update, so a configuration taken in part
   that touched only the FOLD or TRACK fields would not show in the core-reset steps.
 - A second draw of mutants (`--seed 2`) on the 1.1 copy left two survivors in the new logic that
@@ -117,15 +153,15 @@ project's sign-off command. Only a run of `signoff` that ends in SIGNOFF PASS si
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model checks, the
 latency testbench for 2, 3 and 4 paths, sign-off's function groups with coverage and mutants on
-1.0 and on the patched 1.1 copy, the lock checks of the 1.2 and 1.3 configurations, the
-reset-step and CNTCLR checkers, the 1.2 comparisons and the 1.3 spare and DEF checks against their
-bad inputs, the flow through global placement with its checks, and early sign-off on the placed
-database, in about 13 minutes from a clean checkout. The 1.2 configuration's function groups are
+1.0, on the patched 1.1 copy and on the 1.4 copy (lock included), the lock checks of the 1.2 and
+1.3 configurations, the reset-step, CNTCLR and 1.4 CLEAR checkers, the 1.2 comparisons, the 1.3
+spare and DEF checks and the 1.4 mask, DEF and spare checks against their bad inputs, the flow through global placement with its checks, and early sign-off on the placed
+database, in about CI_MINUTES minutes from a clean checkout. The 1.2 configuration's function groups are
 not run apart, because its design and bench are exactly 1.1's patched copy, which
 `make eco1-function` judges.
 
 `make signoff` rebuilds 1.0 to GDS with its hand-off views and signs it off with the own checks,
-then builds and signs off 1.1, 1.2 and 1.3 in turn, each stage beside the sign-off of the release
+then builds and signs off 1.1, 1.2, 1.3 and 1.4 in turn, each stage beside the sign-off of the release
 before it, with the own checks on every database. It fails when any of these fails. From a clean
 checkout it took 169 minutes for three releases in r18 (69 to the 1.0 views, 57 for the 1.1 ECO
 beside the 1.0 sign-off, 16 for the 1.2 swap and 24 for the 1.2 sign-off), and 214 minutes for
@@ -135,15 +171,19 @@ machine's 47 GB were in use; a further large job beside it can run out of memory
 
 | target | does |
 |---|---|
-| `make release`, `make release-eco1`, `make release-eco2`, `make release-eco3` | release bars of each release on what `make signoff` built |
+| `make release`, `make release-eco1` to `make release-eco4` | release bars of each release on what `make signoff` built |
 | `make own-checks` | the own checks alone |
-| `make handoff`, `make eco1-handoff`, `make eco2-handoff`, `make eco3-handoff` | views for chip integration |
+| `make handoff`, `make eco1-handoff` to `make eco4-handoff` | views for chip integration |
 | `make bench` | the 1.0 testbench alone |
 | `make eco1-src` | the patched copy under `build/eco1/src` |
 | `make eco2-baseline`, `make eco2-power-tt`, `make eco2-report` | 1.1's power at SS with the 1.2 configuration, 1.2's power at TT, the swap tables of the run record |
 | `make eco3`, `make spares`, `make spare-map` | place, check and draw the spare cells |
 | `make eco3-clock-reference` | after `make signoff`, which register the core_clk port budgets count from in the 1.2 and 1.3 sign-off sessions |
 | `make test-spares-database` | the spare check's three faults in a copy of the 1.3 database |
+| `make eco4-src`, `make eco4-synth`, `make eco4`, `make eco4-claim` | the 1.4 patched copy, its synthesis, the metal-only stage, and the committed claim and net lists written again from the query |
+| `make eco4-own-checks`, `make test-eco4-checks`, `make test-eco4-checkers` | the 1.4 own checks (with the mask list, the DEF comparison and the claimed spares) and their bad inputs; the mutants of the 1.4 RTL patch |
+| `make eco4-bench-on-1-3-rtl`, `make eco4-bench-on-1-3` | the 1.4 bench on the 1.3 RTL and, in sign-off's gate simulation, on the 1.3 netlists: it must fail its CLEAR runs |
+| `make eco4-paths`, `make eco4-clock-reference`, `make eco4-map` | after sign-off: slacks through the fix on 1.3 and 1.4 and every other endpoint that moved; the port budgets' reference register; the ECO picture |
 
 ## Layout of the repository
 
@@ -153,12 +193,12 @@ machine's 47 GB were in use; a further large job beside it can run out of memory
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/cases/` | generated case files (`tests/cases/README.rst`) and the own checks' bad inputs; `compare_checks/`, `compare_endpoints/` and `def_diff/` are 1.2's, `spares/`, `spares_*.tcl` and `def_diff_eco3/` 1.3's (`doc/checks.rst`) |
+| `tests/cases/` | generated case files (`tests/cases/README.rst`) and the own checks' bad inputs; `compare_checks/`, `compare_endpoints/` and `def_diff/` are 1.2's, `spares/`, `spares_*.tcl` and `def_diff_eco3/` 1.3's, `masks/`, `def_diff_eco4/`, `spares_eco4/` and `eco4_*.sed` 1.4's (`doc/checks.rst`) |
 | `tb/` | top-level testbench, unit testbenches and cell models for our own simulations |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, and `flow/eco1/` (1.1 functional ECO), `flow/eco2/` (1.2 threshold swap) and `flow/eco3/` (1.3 spare cells) |
-| `eco/` | release 1.1's patches to the RTL, bench and model, applied by make to a copy |
-| `mk/` | make rules of the own checks, the bench checkers, the 1.1 ECO, the 1.2 swap and the 1.3 spares |
-| `views/` | hand-off LEF and Liberty at SS and FF of 1.0, 1.1 (`*_eco1*`), 1.2 (`*_eco2*`) and 1.3 (`*_eco3*`), from `make handoff` and `make eco1-handoff` to `make eco3-handoff` |
-| `signoff/` | sign-off configurations of 1.0 to 1.3 (1.2's with its power corner files), the 1.1 ECO's frozen exceptions and the locked limits |
-| `runs/` | table of runs, records of the runs that decided something, and the pictures: `spares.png` (1.3, r20, `flow/eco3/spare_map.py`), `thresholds.png` (1.2, r17, `flow/eco2/vt_map.py`), `routed.png` and `placed.png` (1.1, r15, `flow/final.tcl` and `flow/eco1/patch.tcl`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage on the routed database, and `flow/eco1/` (1.1 functional ECO), `flow/eco2/` (1.2 threshold swap), `flow/eco3/` (1.3 spare cells) and `flow/eco4/` (1.4 metal-only ECO) |
+| `eco/` | the patches of release 1.1 and 1.4 to the RTL, bench and model, applied by make to a copy (1.4's after 1.1's) |
+| `mk/` | make rules of the own checks, the bench checkers, the 1.1 ECO, the 1.2 swap, the 1.3 spares and the 1.4 ECO |
+| `views/` | hand-off LEF and Liberty at SS and FF of 1.0, 1.1 (`*_eco1*`), 1.2 (`*_eco2*`), 1.3 (`*_eco3*`) and 1.4 (`*_eco4*`), from `make handoff` and `make eco1-handoff` to `make eco4-handoff` |
+| `signoff/` | sign-off configurations of 1.0 to 1.4 (1.2's with its power corner files; `tumen_btp_eco4_on_1_3.toml` runs the 1.4 bench on the 1.3 netlists), the 1.1 ECO's frozen exceptions and the locked limits |
+| `runs/` | table of runs, records of the runs that decided something, and the pictures: `eco4.png` (1.4, r22, `flow/eco4/eco_map.py`), `spares.png` (1.3, r20, `flow/eco3/spare_map.py`), `thresholds.png` (1.2, r17, `flow/eco2/vt_map.py`), `routed.png` and `placed.png` (1.1, r15, `flow/final.tcl` and `flow/eco1/patch.tcl`) |
