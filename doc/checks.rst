@@ -186,15 +186,18 @@ MB) against itself passed with none of its 39 layers differing, in 25 s and 1.2 
 windows changed the cells. ``def_diff_eco4.py`` on the 1.3 DEF against itself with an empty plan
 passed (620,259 components and 64,433 nets equal) in 9 s.
 
-The three checks were run on the 1.4 working build in ``build/eco4`` (the final files of the
-stage's second routing round) against the 1.3 files above, and all three passed:
+The three checks were run on the 1.4 working build of run r22 in ``build/eco4`` against the 1.3
+files above, first on the first form of the fix (``eb6373d``) and again, through
+``make eco4-own-checks``, on the second form (``f2ceb9e``, the release). Both passed; the table
+gives the second form's figures, which differ from the first form's only in the shape counts of
+M2, V2 and M3 (first form: 885,233, 388,633 and 681,719):
 
 ===================  ==========================================================================
 check                result
 ===================  ==========================================================================
-``eco4-masks``       PASS in 28 s. 7 of 39 layers differ: M1 drawing (1,910,696 shapes in 1.3,
-                     1,910,698 in 1.4), V1 (2,903,050 and 2,903,052), M2 (885,127 and 885,233),
-                     V2 (388,565 and 388,633), M3 (681,628 and 681,719), V3 (98,610 and 98,604)
+``eco4-masks``       PASS in 27 s. 7 of 39 layers differ: M1 drawing (1,910,696 shapes in 1.3,
+                     1,910,698 in 1.4), V1 (2,903,050 and 2,903,052), M2 (885,127 and 885,234),
+                     V2 (388,565 and 388,634), M3 (681,628 and 681,721), V3 (98,610 and 98,604)
                      and M4 (172,547 and 172,538). The top cell lost 3 M4 wires and 6 V3-to-M4
                      via instances, all of ``_50727_``'s old wire, and gained none. Every base
                      layer, V4 to V6, M5 to M7, every pin and label layer, ``BOUNDARY`` and the

@@ -190,3 +190,7 @@ the mechanism that moved it in 1.3, now through the new wires' coupling to clock
 Release bars and CI
 -------------------
 
+``make release-eco4`` (``signoff run signoff/tumen_btp_eco4.toml --release -j 8``) on the r22 build
+printed ``SIGNOFF PASS tumen_btp_eco4: 31 passed; not applicable: antenna, levels, faults``; its
+report has release true and nothing not run, and its record check passed 19 of 19 items against
+the rows of ``runs/signoff.csv``.
