@@ -194,3 +194,7 @@ Release bars and CI
 printed ``SIGNOFF PASS tumen_btp_eco4: 31 passed; not applicable: antenna, levels, faults``; its
 report has release true and nothing not run, and its record check passed 19 of 19 items against
 the rows of ``runs/signoff.csv``.
+
+CI (``.ci/run`` from a clean clone of ``0ee8035`` with an empty ``HOME``, the locked files beside
+it) ran its 15 steps, ``eco4-function``, ``test-eco4-checks`` and ``test-eco4-checkers`` among
+them, from 16:03 to 16:25 and printed ``ci: 15 passed, 0 failed``.
