@@ -167,7 +167,10 @@ checkout it took 169 minutes for three releases in r18 (69 to the 1.0 views, 57 
 beside the 1.0 sign-off, 16 for the 1.2 swap and 24 for the 1.2 sign-off), and 214 minutes for
 all four in r21 (the 1.0 views at 67 minutes, 1.3's stage 39 minutes and its views 6 more, beside
 the 1.2 sign-off, and the 1.3 sign-off and own checks 25 minutes). At most 39.8 GB of the
-machine's 47 GB were in use; a further large job beside it can run out of memory, as in r20.
+machine's 47 GB were in use; a further large job beside it can run out of memory, as in r20 and
+r23: run nothing large beside it. The 1.4 stage adds about 25 minutes beside the 1.3 sign-off
+and the 1.4 sign-off and own checks about 30 (r22 on a working build); no clean run of all five
+releases has finished yet.
 
 | target | does |
 |---|---|
