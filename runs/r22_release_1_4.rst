@@ -36,6 +36,13 @@ the 1.3 netlist's cone at the ID address, with 20 random draws of every other re
 A1 = A2 = 0 and bit 8 = 0 in each. Sign-off's ``equiv`` proves the 1.4 database against the 1.4
 synthesis (6 of 6 items) and ``rtl`` against the 1.4 RTL (7 of 7).
 
+The ten nets whose pins change, routed again (``flow/eco4/nets.tsv``, the ``nets_rerouted`` goal):
+``_00407_`` (loses ``_96647_/B``), ``_03668_`` (gains it), ``_15709_`` (gains ``_96722_/A1``),
+``_50727_`` (loses it), ``eco1__19613_`` (loses ``eco1__56471_/A2``, gains the NOR2's A),
+``net1443`` (gains the NOR2's B), the new ``eco4_id_nor`` (NOR2 to INVx1) and ``eco4_id_or``
+(INVx1 to ``eco1__56471_/A2``), and the tie nets ``spare_ahb_01_tie1_net`` and
+``spare_ahb_01_tie2_net``, which lose the claimed spares' inputs.
+
 Spares claimed by ``flow/eco4/query.tcl``: ``spare_ahb_01_nor2`` at (42.66, 159.97) um, 7.11 um
 from ``eco1__19613_`` and 4.01 um from ``net1443``; ``spare_ahb_01_inv1`` at (41.66, 158.90) um,
 2.08 um from the NOR2 and 3.49 um from ``eco1__56471_``. No spare flop: no register is needed.

@@ -106,7 +106,8 @@ Limits.
   0.07 fF to 197 of the 830 clock-tree nets, the register nearest the mean core_clk arrival, from
   which every core_clk port budget counts, changes, and the budgets move by 0.82 ps. Keeping the
   tie wires out of coupling range of the clock nets was not tried. The worst internal path is
-  0.2 ps worse than in 1.2 (+30.6 against +30.8 ps), and its cause was not traced.
+  0.2 ps worse than in 1.2 (+30.6 against +30.8 ps), and its cause was not traced; 1.4 leaves it
+  at +30.6 ps (`u_deskew.column_q[67]`, r22).
 - 1.3's spare flops are `DFFHQNx1`, without a scan mux, so a register built from one is in no
   scan chain. The scan flop `SDFHx1` runs its pins on M2 over most of the row's tracks and could
   not reach every cell within 20 um.
