@@ -92,8 +92,9 @@ Limits.
 - 1.4: the mutant of `clear_next` without its subfield-start term is caught only by the trials
   of a CLEAR write against a subfield start (on each of 12 seeds tried); another seed could miss
   it. The mutant with its reset term removed changes no output (proved), and stays listed.
-- 1.4's stage repeats two procedures of 1.3's (held wiring, wire encoding) rather than sharing
-  them, since an edit of `flow/eco3` would rebuild 1.3.
+- 1.4's stage repeats two procedures of 1.3's (held wiring, wire encoding) and parts of its final
+  session rather than sharing them, since an edit of `flow/eco3` would rebuild 1.3; `mk/eco4.mk`
+  repeats 1.1's rules for the patched copy (`duplicates --change` lists 27 such pairs).
 - The 1.0 and 1.1 benches' AHB master queue held 16 transfers while the register-map check queues
   20, so four entries were written past the arrays (Verilator does not check the index) and the
   runs still passed. The 1.4 bench's copy holds 64 and fails on overflow; the locked benches keep
