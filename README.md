@@ -71,7 +71,10 @@ Limits.
   r23 (a fresh clone of `1c8fab2`, which builds what `6f9f19e` builds up to 1.3) rebuilt 1.0
   byte for byte through detailed routing and was killed by the kernel for memory in 1.0's ECO
   routing, while the working build's 1.4 stage and timing sessions ran beside it. So "1.0 to 1.3
-  rebuild byte for byte" is shown through 1.0's detailed routing only.
+  rebuild byte for byte" is shown for 1.0 and 1.1 only: run r24, a clean build of 1.0 to 1.3
+  from a fresh clone of `5c254bb` with nothing beside it, had built 1.0 and 1.1, each final
+  database, DEF and netlist byte for byte r21's, when this work landed; 1.2 and 1.3 were not
+  reached.
 - 1.4: `tmg_corr_awv[2]` ends at +29.977 ps, 0.47 ps under 1.3's +30.448 ps (bar +29.629 ps),
   with no cell or wire of the fix on its path. `make eco4-clock-reference`: the new wires change
   the capacitance of 31 of 830 clock-tree nets (at most +0.098 fF), register latencies move by at
