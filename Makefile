@@ -264,11 +264,13 @@ early: $(FLOW_DIR)/5_global_place.odb
 # Release 1.0 from the RTL to GDS and its hand-off views, every sign-off check in both modes
 # and the own checks on that database; then the 1.1 ECO, the 1.2 threshold swap, the 1.3
 # spare cells and the 1.4 metal-only ECO, each on the database before it, each with its own sign-off and own checks. Each
-# sign-off runs beside the next release's build. In a clean checkout this takes hours. It fails
+# sign-off runs beside the next release's build, except that the 1.4 stage's rule checker (about
+# 33 GB on its own) waits until the 1.3 sign-off and own checks have ended: in r25 it ran beside
+# them and the kernel killed it for memory. In a clean checkout this takes hours. It fails
 # when any sign-off or own check fails, and always goes on to the end so that every verdict is
 # seen.
 signoff: gds handoff
-	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/$(ECO3_NAME).done; status=0; \
 	echo "== sign-off and own checks of $(DESIGN), logs in $(SIGNOFF_DIR)/$(DESIGN).log and own_checks.log"; \
 	( s=0; \
 	  $(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN) > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 || s=1; \
@@ -301,9 +303,11 @@ signoff: gds handoff
 	( s=0; \
 	  $(ECO3_SIGNOFF) -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME) > $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log 2>&1 || s=1; \
 	  $(MAKE) --no-print-directory eco3-own-checks > $(SIGNOFF_DIR)/own_checks_$(ECO3_NAME).log 2>&1 || s=1; \
+	  touch $(SIGNOFF_DIR)/$(ECO3_NAME).done; \
 	  exit $$s ) & eco3=$$!; \
 	echo "== metal-only ECO $(ECO4_NAME) on the $(DESIGN)_$(ECO3_NAME) database"; \
-	$(MAKE) --no-print-directory eco4-src eco4-synth eco4-gds eco4-handoff || status=1; \
+	ECO4_CHECK_AFTER=$(SIGNOFF_DIR)/$(ECO3_NAME).done \
+	  $(MAKE) --no-print-directory eco4-src eco4-synth eco4-gds eco4-handoff || status=1; \
 	wait $$eco3 || status=1; \
 	cat $(SIGNOFF_DIR)/$(DESIGN)_$(ECO3_NAME).log $(SIGNOFF_DIR)/own_checks_$(ECO3_NAME).log; \
 	echo "== sign-off of $(DESIGN)_$(ECO4_NAME)"; \

@@ -60,6 +60,13 @@ for round in 1 2 3; do
   cat $logs/eco4_wiring_$round.log
   # flow/eco3/check_drc.tcl serves both releases; its lines say eco3. The 1.3 database has
   # markers among its own nets that sign-off's rule deck passes: only new ones count.
+  # The checker takes about 33 GB. Under make signoff, ECO4_CHECK_AFTER names the file that the
+  # 1.3 sign-off writes when it and its own checks have ended, so that the two never share the
+  # machine's memory (in r25 they did, and the kernel killed the checker).
+  if [ -n "${ECO4_CHECK_AFTER:-}" ] && [ ! -e "$ECO4_CHECK_AFTER" ]; then
+    echo "eco4 check_drc_$round: waits for $ECO4_CHECK_AFTER"
+    while [ ! -e "$ECO4_CHECK_AFTER" ]; do sleep 15; done
+  fi
   run check_drc_$round $openroad flow/eco3/check_drc.tcl || exit 1
   grep -E "^eco3 check_drc" $logs/eco4_check_drc_$round.log
   cp $dir/check_drc.rpt $dir/check_drc_$round.rpt
