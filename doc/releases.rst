@@ -23,7 +23,9 @@ It was developed and signed off in run r22 (``runs/r22_release_1_4.rst``) on a w
 (the record check is not applicable in the run that writes the record), every own check passed on
 the 1.4 database, and ``make release-eco4`` ran on the same build. It has not been built and signed
 off by one ``make signoff`` from a clean checkout: run r23 (``runs/r23_stopped_clean_run.rst``) was
-killed for memory in 1.0's ECO routing. The plan is the specification's "Metal-only ECO of release
+killed for memory in 1.0's ECO routing, and run r25 (``runs/r25_clean_signoff.rst``) signed off
+1.0 to 1.3 and then lost the 1.4 stage's rule checker to the kernel's memory killer, beside the
+1.3 sign-off; the checker now waits for the end of that sign-off. The plan is the specification's "Metal-only ECO of release
 1.4", which also says why its first form, which moved the read mux's output wire, was left (it
 made the lane 0 Gray read pointer 0.34 ps faster, over the 0.1 ps bar); the function is the
 interface document's "Clearing the history".

@@ -33,6 +33,7 @@ r21  2          spare 1.3  +30.4      0    +3.9    0         0    8,969         
 r22  2          ECO 1.4    +30.0      0    +3.9    0         0    8,969            64,330  2,568   ``r22_release_1_4``
 r23  2          routed     n/a        n/a  n/a     n/a       n/a  n/a              n/a     n/a     ``r23_stopped_clean_run``
 r24  2          ECO 1.1    n/a        n/a  n/a     n/a       n/a  n/a              n/a     n/a     ``r24_clean_rebuild``
+r25  2          spare 1.3  +30.4      0    +3.9    0         0    8,969            64,330  2,568   ``r25_clean_signoff``
 ===  =========  =========  =========  ===  ======  ========  ===  ===============  ======  ======  =======================
 
 Overflow is the global router's total after repair at that stage, and DRC the detailed
@@ -91,3 +92,6 @@ Records:
   (with ``r22_bench_1_3.txt``, the 1.4 bench on the 1.3 function, and ``r22_mutants.txt``)
 - ``r23_stopped_clean_run.rst``: a clean ``make signoff`` killed for memory in 1.0's ECO routing
 - ``r24_clean_rebuild.rst``: 1.0 and 1.1 rebuilt from a clean checkout, byte for byte r21's
+- ``r25_clean_signoff.rst``: a clean ``make signoff`` that signed off 1.0 to 1.3 with their own
+  checks (1.0 and 1.1 byte for byte r21's), and the 1.4 stage's rule checker killed for memory
+  beside the 1.3 sign-off

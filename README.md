@@ -14,11 +14,13 @@ the 1.3 layout (`make eco4-map`).*
 
 Releases 1.0 to 1.3 are signed off: in run r21 one uninterrupted `make signoff` from a clean
 checkout built all four and ended in SIGNOFF PASS for each, with the own checks passing on every
-database. Release 1.4 (commit `6f9f19e`) is signed off on the working build of run r22, whose 1.0
-to 1.3 databases are r21's: SIGNOFF PASS tumen_btp_eco4 (30 checks), every own check passing on
-its database, and `make release-eco4`. One `make signoff` from a clean checkout has not yet built
-and signed off all five releases: run r23 rebuilt 1.0 byte for byte through detailed routing and
-was then killed for memory, while working-build jobs ran beside it.
+database, and run r25 (a clean checkout of `6c480e1`) did the same for all four again. Release 1.4
+(commit `6f9f19e`) is signed off on the working build of run r22, whose 1.0 to 1.3 databases are
+r21's: SIGNOFF PASS tumen_btp_eco4 (30 checks), every own check passing on its database, and
+`make release-eco4`. One `make signoff` from a clean checkout has not yet built and signed off all
+five releases: in r25 the 1.4 stage's rule checker, which needs about 33 GB, ran beside the 1.3
+sign-off and was killed for memory. From `cbc9b07` the checker waits until the 1.3 sign-off and
+own checks have ended; no clean run has been made with that change.
 
 ## Targets and results
 
@@ -55,8 +57,8 @@ limits and the checks.
 
 | release | commit | runs | change |
 |---|---|---|---|
-| 1.4 | `6f9f19e` | r22 (r23 stopped) | `CTRL.CLEAR` writes no longer cancel (review E9) and `ID[15:8]` reads 3, as a metal-only ECO from two 1.3 spares: no cell added, removed, moved or resized; ten nets rewired on M1 to M3 |
-| 1.3 | `5f18088` | r19, r20, r21 | 100 spare modules (1,200 LVT spare cells and 600 tie cells) in free sites of the 1.2 layout, for later metal-only fixes |
+| 1.4 | `6f9f19e` | r22 (r23 stopped, r25 killed in its stage) | `CTRL.CLEAR` writes no longer cancel (review E9) and `ID[15:8]` reads 3, as a metal-only ECO from two 1.3 spares: no cell added, removed, moved or resized; ten nets rewired on M1 to M3 |
+| 1.3 | `5f18088` | r19, r20, r21, r25 | 100 spare modules (1,200 LVT spare cells and 600 tie cells) in free sites of the 1.2 layout, for later metal-only fixes |
 | 1.2 | `4bc45ee` | r17, r18 | threshold flavour of 54,192 cells swapped; standard-cell leakage at SS 46.6% of 1.1's, worst setup at SS back to +29.6 ps |
 | 1.1 | `ece2fdb` | r15, r16 | `CTRL.CNTCLR` clears the five statistics counters without a core reset, as a functional ECO on the 1.0 database |
 | 1.0 | `48a16d4` | r13 | the block from its frozen RTL (freeze at `8282968`) |
@@ -67,14 +69,21 @@ Nothing is pending for any release: `signoff/pending` is empty. These limits of 
 checked remain. The release history gives the release-specific ones in full under each release's
 Limits.
 
-- 1.4 is signed off on a working build, not yet by one `make signoff` from a clean checkout. Run
-  r23 (a fresh clone of `1c8fab2`, which builds what `6f9f19e` builds up to 1.3) rebuilt 1.0
-  byte for byte through detailed routing and was killed by the kernel for memory in 1.0's ECO
-  routing, while the working build's 1.4 stage and timing sessions ran beside it. So "1.0 to 1.3
-  rebuild byte for byte" is shown for 1.0 and 1.1 only: run r24, a clean build of 1.0 to 1.3
-  from a fresh clone of `5c254bb` with nothing beside it, had built 1.0 and 1.1, each final
-  database, DEF and netlist byte for byte r21's, when this work landed; 1.2 and 1.3 were not
-  reached.
+- 1.4 is signed off on a working build, not yet by one `make signoff` from a clean checkout.
+  Run r23 was killed for memory in 1.0's ECO routing while working-build jobs ran beside it. Run
+  r25, with nothing beside it, signed off 1.0 to 1.3 again (1.0 and 1.1 byte for byte r21's, as
+  r24 had shown; 1.2 and 1.3 compared with r21 through sign-off's `rebuilt` and `record` items
+  only, since r21's build was no longer on the machine), and then the 1.4 stage's rule checker
+  (about 33 GB on its own, with 4 threads as with 8) was killed for memory beside the 1.3
+  sign-off, at 46.3 GB of 47 GB in use. `cbc9b07` makes the checker wait for the end of the 1.3
+  sign-off and own checks; a clean run with it has not been made, so "1.0 to 1.3 rebuild byte for
+  byte" is still shown for 1.0 and 1.1 only, and 1.4 has not been built to its end from a clean
+  checkout.
+- `make signoff` also came within 3.2 GB of the machine's memory in r25 at 22:20, with 1.0's
+  sign-off beside the 1.1 ECO (43.8 GB; r21: 39.8 GB). Nothing was killed there, and the order of
+  those two is unchanged.
+- At r25's pace one `make signoff` of all five releases takes about six hours (an estimate from
+  r25's stage times and r22's 1.4 stage and sign-off), near the length of a working session.
 - 1.4: `tmg_corr_awv[2]` ends at +29.977 ps, 0.47 ps under 1.3's +30.448 ps (bar +29.629 ps),
   with no cell or wire of the fix on its path. `make eco4-clock-reference`: the new wires change
   the capacitance of 31 of 830 clock-tree nets (at most +0.098 fF), register latencies move by at
@@ -175,7 +184,10 @@ the 1.2 sign-off, and the 1.3 sign-off and own checks 25 minutes). At most 39.8 
 machine's 47 GB were in use; a further large job beside it can run out of memory, as in r20 and
 r23: run nothing large beside it. The 1.4 stage adds about 25 minutes beside the 1.3 sign-off
 and the 1.4 sign-off and own checks about 30 (r22 on a working build); no clean run of all five
-releases has finished yet.
+releases has finished yet. In r25 each stage took a third or more longer than in r21 (1.3's own
+checks ended at 298 minutes, against 214 in r21), and the 1.4 stage's rule checker, beside the
+1.3 sign-off, was killed for memory; it now waits for that sign-off to end, which by r25's times
+adds about 20 minutes. At r25's pace all five releases would take about six hours.
 
 | target | does |
 |---|---|
