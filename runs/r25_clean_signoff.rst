@@ -96,3 +96,6 @@ branch writes when its sign-off and own checks have ended, and ``flow/eco4/run.s
 that file before each round of the rule checker. The rest of the 1.4 stage still runs beside the
 1.3 sign-off, and ``make eco4`` alone does not wait. No input of any build changes. By this run's
 times the wait would have added about 20 minutes; a clean run with it has not been made.
+
+CI (``.ci/run`` from a clean clone of ``cbc9b07`` with an empty ``HOME``, the locked files beside
+it, nothing else running) ran from 01:43 to 02:22 and printed ``ci: 15 passed, 0 failed``.

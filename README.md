@@ -170,7 +170,7 @@ latency testbench for 2, 3 and 4 paths, sign-off's function groups with coverage
 1.0, on the patched 1.1 copy and on the 1.4 copy (lock included), the lock checks of the 1.2 and
 1.3 configurations, the reset-step, CNTCLR and 1.4 CLEAR checkers, the 1.2 comparisons, the 1.3
 spare and DEF checks and the 1.4 mask, DEF and spare checks against their bad inputs, the flow through global placement with its checks, and early sign-off on the placed
-database, in about 21 minutes from a clean checkout (run on `0ee8035`). The 1.2 configuration's function groups are
+database, in 21 minutes from a clean checkout of `0ee8035` and 39 minutes from one of `cbc9b07`, where it printed `ci: 15 passed, 0 failed`. The 1.2 configuration's function groups are
 not run apart, because its design and bench are exactly 1.1's patched copy, which
 `make eco1-function` judges.
 
