@@ -94,7 +94,7 @@ Change after the run
 From ``cbc9b07``, ``make signoff`` passes ``ECO4_CHECK_AFTER``, a file that the 1.3 sign-off's
 branch writes when its sign-off and own checks have ended, and ``flow/eco4/run.sh`` waits for
 that file before each round of the rule checker. The rest of the 1.4 stage still runs beside the
-1.3 sign-off, and ``make eco4`` alone does not wait. No input of any build changes. By this run's
+1.3 sign-off, and ``make eco4`` alone does not wait. The change moves when the checker starts, not what any stage reads from its databases or writes (the 1.4 stage reruns, since its script changed). By this run's
 times the wait would have added about 20 minutes; a clean run with it has not been made.
 
 CI (``.ci/run`` from a clean clone of ``cbc9b07`` with an empty ``HOME``, the locked files beside
